@@ -1,0 +1,187 @@
+Maelstrom-RCD design review
+===========================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and worked concrete cases through it. A
+second set of cases was found later by reading the plan and the
+requirements. Each row gives the failing case, its severity, the fix (or the
+reason for none) and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument in ``designs/maelstrom_rcd.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The issue rule booked one bank for two jobs: a pair issued while the
+       previous pair waited in the solver, and both wanted bank 0 for about
+       115 cycles, so data was wrong or the first pair ended near 401 cycles
+     - Serious
+     - Jobs reserve their banks from issue to the last read. Later replaced
+       by a stricter rule: one job reads the banks at a time (row A1)
+     - ``+test=pairs`` (two different-bank pairs back to back, a same-bank
+       pair then a different-bank pair), checking LLRs and combine time
+   * - R2
+     - A slot could be evicted or freed while a job still read it, so a pair
+       combined another packet's words with its own weights
+     - Serious
+     - A slot is pinned while any open entry names it. Eviction takes only
+       unpinned slots, and a finished slot is freed only once unpinned
+     - Murphi model of slots and jobs (``make model``); ``+test=evict``
+       (full store under eviction, a pass during a combine)
+   * - R3
+     - Two failing singles queued two combines of one packet, so it was
+       combined and decoded twice
+     - Serious
+     - One open combine per packet, queued when its last open single fails,
+       upgraded to a triple while still queued. A pass cancels queued jobs
+     - Murphi model (at most one open combine); ``+test=workload`` counts
+       combines per packet
+   * - R4
+     - Five-bit tags were reused with no generation, so a late answer to an
+       old job matched a new one, and a silent decoder filled every entry
+     - Serious
+     - ``m_llr_tag`` carries the entry and a 3-bit generation. Only an open,
+       issued entry of the same generation takes a result. Issued entries
+       time out as failed
+     - ``+test=results`` (out of order, stale generation, no job, silent
+       decoder); Murphi model with lost results
+   * - R5
+     - A two-flop synchronizer on ``hresetn`` made the slave ignore the
+       address phase in the first cycle after reset, and a write was lost
+     - Serious
+     - ``hresetn`` is used directly in the fabric domain and timed as an AHB
+       input. Only the core's ready status is synchronized into ``hclk``
+     - ``+test=resets`` (a read and a write in the first cycle after each
+       reset)
+   * - R6
+     - The lane count chosen by cell count could fall below what the combine
+       time needs (330 cycles at three lanes, 415 at two)
+     - Moderate
+     - The cell count at four lanes is reported before the count is settled.
+       The combine time of the specification is stated at four lanes
+     - First synthesis at four lanes (``runs/``); ``combine_cycles`` measured
+       by the bench at the chosen count
+   * - R7
+     - Idle read cycles differed between the kits: the sky130 model drives X
+       after every rising edge, the IHP model holds its last word
+     - Moderate
+     - The capture register loads only in the cycle after a read, and
+       ``m_llr_data`` holds while ``m_llr_valid`` is low
+     - Comparison of the IHP and sky130 netlists on the sustained workload,
+       every bit and cycle (``make compare-kits``)
+   * - R8
+     - The first outline (3.0 mm wide) could not hold the south macro row with
+       the AHB slave, register file, south pins and a write bus
+     - Serious
+     - Box of about 3.2 by 2.0 mm, a slot of about 250 um between banks 0 and
+       1, write channels of at least 40 um
+     - Floorplan check in CI (``make check-floorplan``); global route with no
+       overflow
+   * - R9
+     - With a job's slots only in the replica-table RAM, the pick took four
+       cycles to the first bank read, not two
+     - Moderate
+     - The pending flops hold the job's slots
+     - ``bench_combine_cycles`` held to at most 299 by sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Under back-pressure a single that issued beside a pair's correlation
+       still held the lanes when the pair's weights were ready, and both
+       drove the lanes. A single issued at cycle 100 collided even without
+       back-pressure
+     - Serious
+     - Fixed by row A1: one job reads at a time, so a job holds the lanes
+       until its last read and the next job starts only after it
+     - ``+test=backpressure`` (``m_llr_ready`` low for long stretches during
+       mixed jobs), checking every LLR
+   * - S2
+     - A same-bank pair and a different-bank pair both passed the bank and
+       lane checks and used the one correlator at once
+     - Serious
+     - Fixed by row A1: the correlator serves one job at a time
+     - ``+test=pairs`` (a same-bank pair next to a different-bank pair)
+   * - S3
+     - Timing analysis launches the sky130 read data at the falling edge, so
+       its hold check at the capture register shows about half a period of
+       slack, while the macro's output goes invalid soon after the next
+       rising edge. A capture clock that lags the macro's clock would sample
+       invalid data, and neither timing analysis nor a zero-delay simulation
+       shows it
+     - Serious
+     - The capture clock must not lag the macro's read clock by more than
+       0.5 ns at any corner (the macro's output hold after the rising edge
+       is not characterized; its model holds for 1 ns). The clock tree
+       balances the macros' clock pins with their capture registers. An own
+       script measures the lag at every corner after the clock tree
+     - Not built yet: the check runs after clock tree synthesis and stands
+       as ``sram_capture_lag`` in the pending list until then
+   * - S4
+     - A third replica that arrived after the pair issued was never combined:
+       the pair failed, the third failed alone, and no rule queued a new job
+     - Serious
+     - A failure of any job queues a combine of all stored replicas while
+       one of them has not yet been in a failed combine and no single or
+       combine of the packet is open. Replicas stay stored after a failed
+       combine until the packet passes, has all its copies combined, or is
+       evicted
+     - Murphi model; ``+test=triples`` (third replica after the pair issued)
+   * - S5
+     - With all twelve slots holding first replicas, each arriving second
+       replica evicted its own sibling, and no packet was combined
+     - Serious
+     - Eviction never takes a slot of the arriving burst's own packet
+     - Murphi model; ``+test=evict``
+   * - S6
+     - Evicting one replica cancelled the queued single of its stored
+       sibling, which was then never decoded
+     - Moderate
+     - Eviction removes only the evicted slot. It takes only unpinned slots,
+       which no open job names, so no job is cancelled
+     - Murphi model; ``+test=evict``
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Change and the case behind it
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan let a single or a disjoint pair run beside a pair, with
+       reservations of banks and lanes computed ahead. Rows S1 and S2 showed
+       that back-pressure and the unreserved correlator break those
+       reservations. One job now reads the banks at a time, and the next job
+       issues as soon as the previous one has issued its last read. The
+       two-replica combine time is unchanged (287 cycles). A single still
+       takes 130 cycles against the 137 of a burst
+     - Serious
+     - The scheduler issues only while no job reads. The interface
+       specification says so (Jobs)
+     - Murphi model; ``+test=pairs``, ``+test=backpressure``,
+       ``+test=workload``

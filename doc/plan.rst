@@ -1,0 +1,324 @@
+Maelstrom-RCD design plan
+=========================
+
+Maelstrom-RCD stores the soft symbols of satellite return-link bursts and
+combines the replicas of a packet when one replica fails to decode alone.
+Terminals send each packet two or three times in different slots. The block
+keeps twelve 512-symbol replicas, has each one decoded alone first, and when
+the last single of a packet fails it correlates the stored replicas, aligns
+them and sums them by maximal ratio into one LLR stream for the turbo
+decoder. The hub demodulator carries four of these blocks, one per
+return-link carrier group.
+
+The block is ported from IHP SG13G2 to sky130hd at 75 MHz. It is one flat
+block of about 37,000 cells and eight SRAM macros on an L-shaped outline.
+The same RTL, with only the kit wrappers changed, is synthesized for IHP as
+the reference netlist. What is seen at the ports and registers, including
+every arithmetic step, is in *Maelstrom-RCD interface specification*; this
+document explains how the block is built and why.
+
+Data flow
+---------
+
+.. code-block:: none
+
+   s_sym_* --> rcd_ingest --> banks 0..2 (6 x 512x32) ---+--> rcd_correlator --> rcd_solver
+                  |      \--> chest RAM (256x32) --------|------------------------^   |
+                  |       \-> replica table (256x32)     |                            v weights
+                  v                                      +--> rcd_combiner (4 x rcd_lane) --> m_llr_*
+             rcd_scheduler <------------------------------------------ s_res_*
+                  ^
+   ahb_* --> rcd_ahb_slave ==(handshake, hclk to clk)==> rcd_regfile
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingest writer
+     - ``rcd_ingest``
+     - Takes bursts from ``s_sym_*``, picks or evicts a slot, writes symbols,
+       channel estimates and the descriptor, and reports the stored slot
+   * - Symbol store
+     - ``rcd_symbol_store``
+     - The six bank macros and the two table macros behind the kit wrappers,
+       with a capture register beside every read port
+   * - Pair correlator
+     - ``rcd_correlator``
+     - Accumulates the reference replica times the conjugate of each other
+       replica, and every replica's energy, four symbols a cycle
+   * - Alignment solver
+     - ``rcd_solver``
+     - Turns the sums and the channel estimates into one complex weight per
+       replica and segment
+   * - Combiner lanes
+     - ``rcd_combiner``, ``rcd_lane`` x ``LANES``
+     - Each lane weights up to three replicas of one symbol, sums them and
+       scales the sum to two 6-bit LLRs. The combiner packs four symbols a
+       beat behind an 8-entry skid FIFO
+   * - Retry scheduler
+     - ``rcd_scheduler``
+     - Slot records and 32 pending entries in flops, the one-cycle pick,
+       result matching by tag and generation, time-outs
+   * - Register file
+     - ``rcd_regfile``, ``rcd_ahb_slave``
+     - Configuration and counters in the core domain, reached from the AHB-Lite
+       slave in the fabric domain through a handshake
+
+SRAMs, clock gates, synchronizers and the reset synchronizer sit behind
+wrappers (``rcd_sram_512x32``, ``rcd_sram_256x32``, ``rcd_clock_gate``,
+``rcd_sync``, ``rcd_reset_sync``). The SRAM and clock-gate wrappers exist
+once for each kit. Every unit has its own clock gate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - sky130 macro
+     - IHP macro
+     - Content
+   * - ``u_bank{0,1,2}_lo``, ``_hi``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - Soft symbols. A bank word is 64 bits, four symbols, symbols 0 and 1 in
+       ``_lo``
+   * - ``u_chest_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - Channel estimates at word ``slot * 16 + segment``
+   * - ``u_replica_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - Descriptors of the stored replicas at word ``slot``, read through
+       ``REPLICA_TABLE``
+
+A replica fills 128 bank words, so a bank holds four slots, and slot ``s``
+lies in bank ``s / 4``. The writer prefers a bank that holds none of the
+packet's other replicas, so that a pair can be read at full rate.
+
+Port 0 of every sky130 macro (1RW) only writes and port 1 (R) only reads.
+The IHP macros write on port A and read on port B, with ``A_DLY`` and
+``B_DLY`` tied high. Both give a one-cycle read at the wrapper boundary.
+
+The sky130 macros drive read data after the falling edge, so the read, its
+wire and the capture register share half a period, 6.67 ns. Only the capture
+register's load enable sits between a macro's ``dout1`` and that register,
+and the register is placed at the macro's read edge. The capture register
+loads only in the cycle after its macro was read. The sky130 model drives X
+on its read port after every rising edge while the IHP model holds its last
+word, so an ungated capture register would make the two netlists differ on
+idle cycles.
+
+Jobs and throughput
+-------------------
+
+Every stored replica is first decoded alone. When the last open single of a
+packet fails and a sibling is stored, one combine of all its stored replicas
+is queued. A third replica that lands while the combine is still queued
+joins it. A replica that lands later, and fails alone after the combine has
+failed, gets a new combine. The full rules, with eviction and time-outs, are
+in the interface specification (Slots, Jobs).
+
+One job reads the banks at a time. The scheduler issues the oldest queued
+job as soon as the previous job has issued its last bank read, so the next
+job's reads follow without a gap while the previous job's last beats drain
+through the lanes. The correlator, the solver and the lanes therefore never
+serve two jobs at once, and nothing has to be reserved ahead. This costs
+throughput only where a single could have run beside a pair's correlation;
+the datapath still takes a burst's single in 130 cycles against the 137
+cycles of the burst itself.
+
+The pending state that the pick needs (open, queued, age, slots) is held in
+flops, and the pick is a flat priority tree over the 32 entries.
+
+.. list-table:: Two-replica combine, replicas in different banks, four lanes
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Pick and first bank address
+     - 2
+   * - Correlation pass, 128 reads and the pipeline
+     - 133
+   * - Solver, to the first segment's weights
+     - 16
+   * - Combine pass, 128 reads
+     - 128
+   * - Last read address to last LLR beat
+     - 8
+   * - Total, against the specification's 300
+     - 287
+
+The bench cannot see the issue cycle, so it counts from the cycle in which
+the failing result that queues the combine is taken on ``s_res``, with no
+other job queued or reading, to the cycle in which the combine's last LLR
+beat is accepted, with ``m_llr_ready`` held high. That adds the result
+matching and queueing cycles to the table above. The largest count over the
+two-replica, different-bank combines of the sustained workload is printed as
+``FIGURE combine_cycles``, and sign-off holds it to at most 299.
+
+Same-bank pairs read their two replicas alternately and take about twice
+the read cycles. Singles need no correlation pass or solver step beyond the
+first segment's weights.
+
+Read path and latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Read address register drives the macro
+   * - 1
+     - Macro latches the address and drives data after the falling edge
+   * - 2
+     - Capture register beside the macro
+   * - 3
+     - Bank-to-lane select and weight fetch
+   * - 4, 5
+     - Complex multiply, partial products and final add
+   * - 6
+     - Sum over the replicas
+   * - 7
+     - Scale, round and saturate, into the output register
+
+The LLR beat is on the port seven cycles after its address, against the
+specification's limit of eight, which the decoder's input buffer is sized
+for. The lanes stop issuing reads when the skid FIFO could not take every
+read in flight, so a low ``m_llr_ready`` never loses data.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - Core
+     - ``clk``
+     - 75 MHz, 13.333 ns
+     - 25 MHz, 40 ns
+   * - Fabric
+     - ``hclk``
+     - 50 MHz, 20 ns, asynchronous to ``clk``
+     - 25 MHz, 40 ns
+
+Setup uncertainty is 0.4 ns and hold uncertainty 50 ps on every clock in
+both modes. Setup and hold are signed off at ss_100C_1v60 and hold also at
+ff_n40C_1v95, with 5% OCV on cells and nets and 10% on the macros, whose
+views are typical only. Every SRAM timing and power figure is therefore an
+estimate.
+
+The AHB-Lite slave runs on ``hclk`` and the register file on ``clk``. A
+transfer crosses by a request and acknowledge handshake through two-flop
+synchronizers, with address, data and direction held in registers until the
+other side has taken them. These held registers are the only paths between
+the clocks. Each gets a maximum delay of one period of the faster clock and
+no hold check.
+
+``rst_n`` asserts asynchronously and is released through the core's reset
+synchronizer. ``hresetn`` is used directly in the fabric domain, because
+AHB-Lite releases it after a rising ``hclk`` edge and a slave must take an
+address phase in the first cycle after reset. It is timed as an AHB input.
+The outcome of each reset during a transfer is in the interface
+specification (Resets).
+
+The block has full scan. ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]`` are declared in the RTL, with the outputs tied low until
+the flow stitches the chains. Chains never mix clock domains. ``test_mode``
+forces every clock gate open and takes the resets from their ports, so
+nothing is reset by a flop in ``shift``.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget in ``func``
+   * - ``s_sym_*``
+     - West
+     - 5.3 ns in and out
+   * - ``m_llr_*``
+     - Notch, south inner edge
+     - 6.0 ns in and out
+   * - ``s_res_*``
+     - Notch, west inner edge
+     - 6.0 ns in and out
+   * - ``ahb_*``, ``hresetn``
+     - South
+     - 9.0 ns of 20 ns in and out
+   * - ``clk``, ``rst_n``, ``hclk``, ``scan_*``, ``test_mode``
+     - South
+     - Test ports 40% of their clock's period
+
+Every port gets 40% of the period in ``shift``. Every data port is
+registered next to its pin, so a port budget covers only the pin's wire and
+one register.
+
+Floorplan
+---------
+
+The die is an L: a box with its northeast third in width and height cut out
+for the decoder's interleaver memory. Utilization is standard cells, taps
+and macros over the L's core area, and starts at 45% with the first
+scan-inserted netlist.
+
+The macros alone take 2.09 mm\ :sup:`2` (six of 683.1 x 416.5 um and two of
+479.8 x 397.5 um). With about 0.45 mm\ :sup:`2` of cells and 0.05 mm\
+:sup:`2` of taps, 45% gives an L of about 5.7 mm\ :sup:`2`. The width comes
+from the south macro row: banks 0 and 1 are four macros, 2,732 um, plus
+eight 20 um halos and a slot of about 250 um between the banks, which comes
+to a box about 3.2 mm wide. A height of 2.0 mm leaves a middle band of about
+1 mm between the south and north macro rows, after their halos and write
+channels. The notch is then about 1.07 by 0.67 mm, and the upper arm about
+2.13 mm wide, which holds bank 2 (1,366 um) and the replica-table RAM (480
+um) with their channels.
+
+Data flows from west to east. The macros' write ports are on their south
+edges and their read ports on their north edges. Banks 0 and 1 stand along
+the south edge unrotated, so their read ports face north into the middle
+band and their write buses run in a channel of at least 40 um under them.
+Bank 2 stands along the north edge of the upper arm mirrored about the x
+axis, so its read port faces south and its write bus runs above it. Each
+bank's two macros are mirrored about the y axis, so that their read
+addresses and read selects, which sit near one end of the read edge, share
+the gap between them. The ingest writer sits at the west edge with the
+channel-estimate RAM beside it. The correlator, solver and lanes fill the
+middle band towards the inner corner of the L, where the lanes' output stage
+meets the LLR pins on the notch's south edge. The replica-table RAM sits at
+the east end of the upper arm, and the scheduler just below it at the inner
+corner, beside the result pins on the notch's west edge. The register file
+and AHB slave sit in the slot between banks 0 and 1, where the AHB, clock,
+reset and scan pins are.
+
+The macros have pins on all four sides and block met1 to met4, so every
+side keeps a channel, with soft placement blockages at the channel mouths
+and halos of at least 20 um.
+
+Signals route on li1 and met1 to met4. The grid has met1 rails, met4 straps
+and met5 straps, with met5 crossing the macros to their met4 supply pins.
+Supplies are ``VPWR`` and ``VGND``, and the macros' ``vccd1`` and ``vssd1``
+join them. The hub's grid feeds the block at the ends of the met5 straps on
+the west and east edges and on the notch's west edge. Static drop is at most
+3% of the supply on each rail, with 6 mW per SRAM macro while it is accessed.
+
+Verification
+------------
+
+The Python model in ``model/`` is bit-exact at the LLR port and follows the
+interface specification. The self-checking testbench in ``tb/`` is written
+from the specification, not from the RTL, and checks every LLR beat against
+vectors that the model generates. The slot and job protocol is model-checked
+in Murphi (``formal/``) before the scheduler's RTL.
