@@ -160,6 +160,104 @@ Second review
        which no open job names, so no job is cancelled
      - Murphi model; ``+test=evict``
 
+Review of the changed plan
+--------------------------
+
+The plan and the interface specification were reviewed again after row A1,
+by a reviewer who had no part in them and read only the requirements and
+those two documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A single passed after its fourth beat. Its entry closed, the slot was
+       freed and taken by a new burst, and the job's later segments read the
+       new burst's channel estimates and symbols
+     - Serious
+     - A slot is also pinned while the job that reads the banks names it
+     - Murphi model; ``+test=results`` (a pass before the job's last beat,
+       with a burst waiting for a slot)
+   * - T2
+     - A failure and a time-out of two singles of one packet in the same
+       cycle each saw the other open, so neither queued the combine and the
+       packet was never combined
+     - Moderate
+     - Events are handled one after another, each seeing the effects of
+       those before it. The order of events within four cycles is free
+     - Murphi model (events interleaved in every order)
+   * - T3
+     - With the lowest free entry always taken, a timed-out entry's tag came
+       back after eight jobs, and its late result closed a new job
+     - Moderate
+     - Entries are taken round-robin, so a tag comes back only after at least
+       225 further jobs
+     - ``+test=results`` (a late result after a time-out and further jobs)
+   * - T4
+     - After a short ``hresetn`` the slave saw the acknowledge of the cut
+       transfer and ended the next read with the old data
+     - Serious
+     - After ``hresetn`` the slave raises no request until it has seen the
+       acknowledge low
+     - ``+test=resets`` (a one-cycle ``hresetn`` during a read, then a read
+       in the first cycle after)
+   * - T5
+     - For six cycles the lane pipeline carries reads of two jobs, so a shift
+       or tag loaded at issue would apply to the previous job's last beats
+     - Moderate
+     - Tag, last flag, shift and weight-buffer select travel with each read,
+       and the weights are double-buffered
+     - ``+test=pairs`` and ``+test=workload`` (back-to-back jobs with
+       different ``LLR_SHIFT``)
+   * - T6
+     - The quadrant rule cut the correlation sum by a fixed 16 bits, which
+       left one bit of a small sum and chose a quadrant 90 degrees off
+     - Moderate
+     - The sum is cut by ``max(0, msb(cmag) - 8)`` bits
+     - Model unit tests (the failing case is one of them); bench LLR checks
+   * - T7
+     - In a sustained stream the job queue never empties, so a combine whose
+       time could be measured might never occur, and the figure would be
+       empty
+     - Moderate
+     - The workload includes isolated combines, and the bench fails when it
+       measured none
+     - ``+test=workload``
+   * - T8
+     - The synchronizer inputs (request, acknowledge, ready status) also
+       cross between the clocks, and were not constrained
+     - Minor
+     - Each crossing has a maximum delay of one period of the faster clock
+       and no hold check
+     - Sign-off's crossings and constrained checks; ``make early`` in CI
+   * - T9
+     - A core reset right after the acknowledge crossed let a transfer end
+       OKAY where the specification said ERROR
+     - Minor
+     - Either response is allowed when the data phase overlaps the
+       assertion of ``rst_n``
+     - ``+test=resets``
+   * - T10
+     - A replica-table read in the cycle in which the same word was written
+       gave undefined data
+     - Minor
+     - Such a read is held back one cycle
+     - Not covered: the bench cannot place a read in exactly that cycle.
+       Listed as a weakness
+
+The same review settled six ambiguities in the specification: which
+``copies`` counts (the largest of the stored replicas), whether finished
+slots count as the packet's (they do not), how ``RESULT_TIMEOUT`` is
+compared (live), results inside the time-out window (taken or dropped), a
+store in the cycle of an issue (either order), and the replica-table word of
+a dropped burst (kept).
+
 Architecture changes
 --------------------
 

@@ -358,13 +358,14 @@ For each replica ``k`` other than the reference:
    zero in every segment) otherwise. ``CORR_GATE`` is a register.
 2. Quadrant. The front end resolves each replica's carrier phase only to a
    multiple of 90 degrees, so the channel estimates of two replicas can
-   disagree by such a step. The correlation finds the step:
+   disagree by such a step. The correlation finds the step. The sum is
+   first cut to 10 bits by ``e = max(0, msb(cmag) - 8)``:
 
    .. code-block:: none
 
+      c.I = C_ak.I >>> e,  c.Q = C_ak.Q >>> e             (10 bits each)
       t.I = g_a[0].I * g_k[0].I + g_a[0].Q * g_k[0].Q
       t.Q = g_a[0].I * g_k[0].Q - g_a[0].Q * g_k[0].I     (t = conj(g_a[0]) * g_k[0])
-      c.I = C_ak.I >>> 16,  c.Q = C_ak.Q >>> 16           (10 bits each)
       d.I = c.I * t.I - c.Q * t.Q
       d.Q = c.I * t.Q + c.Q * t.I                          (d = c * t)
 
@@ -412,7 +413,9 @@ estimates and its descriptor. Slot ``s`` lies in bank ``s / 4`` at bank words
 A slot is free, being written, or stored. A stored slot belongs to the
 packet named by its descriptor until it is freed. Its packet's other stored
 slots are its siblings. A stored slot is *pinned* while any open pending
-entry names it (see *Jobs*).
+entry names it, or while the job that is reading the banks names it (see
+*Jobs*). A job can pass before its last read, and its slot must not be
+written until that read is done.
 
 Choice of a slot for a new burst, once its descriptor has been taken:
 
@@ -427,7 +430,7 @@ Choice of a slot for a new burst, once its descriptor has been taken:
 4. Otherwise ``s_sym_ready`` stays low until one of the above can be had.
 
 A burst of a packet that already has three stored slots is taken and
-discarded, and ``MALFORMED`` counts it.
+discarded, and ``MALFORMED`` counts it. Finished slots do not count here.
 
 A slot is written from its descriptor beat to its last symbol beat, and it is
 never read in that time. It is stored when its last beat has been taken.
@@ -456,7 +459,8 @@ Queueing rules:
   been part of a failed combine, no single of P is open, and no combine of P
   is open.
 * P is given up when, after a failure, no job of P is open, none was queued
-  by the rule above, and P has at least ``copies`` stored slots. ``GIVEUPS``
+  by the rule above, and P has at least ``copies`` stored slots, where
+  ``copies`` is the largest value among the descriptors of P's stored slots. ``GIVEUPS``
   counts it, and its slots are finished.
 * After a failure that neither queues nor gives up, P's slots stay stored,
   unpinned, waiting for a further replica. They can be evicted.
@@ -473,15 +477,30 @@ Issue and tags:
 * A job issues when no other job is reading the banks. Among the queued jobs,
   the oldest (by queue order) issues. One job reads at a time, so two jobs
   never share a bank read port, the correlator or the lanes.
-* A new job takes the lowest-numbered entry that is not open. The first job
-  that an entry holds after a core reset has generation 0, and each later one
-  the next generation, modulo 8. The job's tag is ``{generation, entry}``.
+* A new job takes the first entry that is not open, searching upwards
+  (modulo 32) from the entry after the one taken last. After a core reset the
+  search starts at entry 0. The first job that an entry holds after a core
+  reset has generation 0, and each later one the next generation, modulo 8.
+  The job's tag is ``{generation, entry}``, so a tag comes back only after at
+  least 225 further jobs. A result later than that may be taken by a new
+  job.
 * A result is taken by the entry it names only when that entry is open, has
   issued and has the same generation. Any other result is dropped and
   counted in ``DROPPED``, and changes nothing else.
 * An issued entry with no result ``RESULT_TIMEOUT * 16`` cycles after its
-  last LLR beat was accepted is closed as failed (the time-out may fire up to
-  32 cycles late). ``TIMEOUTS`` counts it. A later result for it is dropped.
+  last LLR beat was accepted is closed as failed. The time-out may fire up to
+  32 cycles late, and a result in that window may be taken or dropped.
+  ``RESULT_TIMEOUT`` is compared while the entry waits, so writing zero stops
+  the time-out of entries that are already waiting. ``TIMEOUTS`` counts it. A
+  later result for it is dropped.
+
+Events that occur within four cycles of each other (results, time-outs, the
+store of a slot, the slot choice for a burst, an issue) may be handled in any
+order, one after another, each seeing the effects of those before it. Every
+outcome is then one that the rules give for some order of the events. For
+example, a failure that arrives with the last beat of a third replica either
+queues a pair that the third replica joins, or finds the third replica's
+single open and queues nothing until that single fails.
 
 Register file
 -------------
@@ -587,9 +606,10 @@ ignores writes. Writes to read-only registers are ignored. A transfer with
      - RO
      - undefined
      - Word ``i`` is replica-table word ``i`` (``i`` = offset bits ``[9:2]``).
-       Word ``s`` (0 to 11) holds bits ``[31:0]`` of the descriptor last
-       written into slot ``s``. Other words read as stored, undefined after
-       power-up
+       Word ``s`` (0 to 11) holds bits ``[31:0]`` of the last descriptor
+       taken for slot ``s``, written when the descriptor is taken, so a
+       dropped burst's descriptor stays until the slot is used again. Other
+       words read as stored, undefined after power-up
 
 Counters are 32 bits and wrap. A counter that counts and is cleared in the
 same cycle reads zero afterwards. Configuration registers are read by the
@@ -629,10 +649,11 @@ Outcome of a reset during a transfer:
      - Outcome
    * - ``rst_n`` asserts before the core has taken the request
      - The transfer ends with ERROR. The core never performs it
-   * - ``rst_n`` asserts after the core has performed the transfer and before
-       the fabric side has seen the acknowledge
-     - The transfer ends with ERROR. A write may have taken effect, and the
-       core reset then clears the register anyway
+   * - ``rst_n`` asserts while the core performs the transfer or after, before
+       the fabric side has ended it
+     - The transfer ends with OKAY or ERROR, either is allowed. A read that
+       ends OKAY returns the value from before the reset. A write may have
+       taken effect, and the core reset then clears the register anyway
    * - A transfer starts while the core is in reset, or within the first
        cycles after ``rst_n`` releases (up to 3 ``clk`` plus 3 ``hclk``
        cycles, while the core's ready status crosses)
@@ -642,7 +663,9 @@ Outcome of a reset during a transfer:
        already taken stays done; one it has not taken is never performed.
        The core does not take a request that it has seen held since before
        the slave was reset: after either reset it first waits for the request
-       to be low
+       to be low. After ``hresetn`` the slave in turn raises no request until
+       it has seen the acknowledge low, so an acknowledge left over from the
+       cut transfer never ends a new one
    * - A transfer in the first ``hclk`` cycle after ``hresetn`` releases
      - Taken as usual, since ``hresetn`` is used without a synchronizer in the
        fabric domain
@@ -684,5 +707,8 @@ Where requests meet
      - The running job keeps the value it took at issue
    * - ``CTRL`` clears the counters while a counter counts
      - The counter reads zero afterwards
-   * - Reads of ``REPLICA_TABLE`` while a descriptor is written
-     - The order is free: the read returns the old or the new word
+   * - A read of ``REPLICA_TABLE`` in the cycle in which the same word is
+       written
+     - The read is held back one cycle and returns the new word, because the
+       macro's read port gives undefined data during a write to the same
+       address

@@ -124,13 +124,19 @@ failed, gets a new combine. The full rules, with eviction and time-outs, are
 in the interface specification (Slots, Jobs).
 
 One job reads the banks at a time. The scheduler issues the oldest queued
-job as soon as the previous job has issued its last bank read, so the next
-job's reads follow without a gap while the previous job's last beats drain
-through the lanes. The correlator, the solver and the lanes therefore never
-serve two jobs at once, and nothing has to be reserved ahead. This costs
-throughput only where a single could have run beside a pair's correlation;
-the datapath still takes a burst's single in 130 cycles against the 137
-cycles of the burst itself.
+job once the previous job has issued its last bank read, so the previous
+job's last beats drain through the lanes while the next job starts. For
+those few cycles the lane pipeline holds reads of two jobs, so the tag, the
+last flag, the LLR shift and the weight buffer travel down the pipeline with
+each read, and the weights are double-buffered. The correlator and the
+solver serve one job at a time, and no resource has to be reserved ahead.
+
+A burst takes at least 145 cycles on the port (one descriptor beat, eight
+channel-estimate beats at half rate and 128 symbol beats), and a single
+takes about 130 cycles of bank reads. The block therefore keeps up with a
+full symbol stream while few packets need a combine. A busier mix backs up
+into the pending entries, then into pinned slots, and finally into
+``s_sym_ready``.
 
 The pending state that the pick needs (open, queued, age, slots) is held in
 flops, and the pick is a flat priority tree over the 32 entries.
@@ -159,7 +165,10 @@ other job queued or reading, to the cycle in which the combine's last LLR
 beat is accepted, with ``m_llr_ready`` held high. That adds the result
 matching and queueing cycles to the table above. The largest count over the
 two-replica, different-bank combines of the sustained workload is printed as
-``FIGURE combine_cycles``, and sign-off holds it to at most 299.
+``FIGURE combine_cycles``, and sign-off holds it to at most 299. The
+workload therefore includes isolated combines, whose deciding failure is
+sent once every earlier job has finished and no burst is in flight, and the
+bench fails when it has measured none.
 
 Same-bank pairs read their two replicas alternately and take about twice
 the read cycles. Singles need no correlation pass or solver step beyond the
@@ -190,7 +199,8 @@ Read path and latency
 
 The LLR beat is on the port seven cycles after its address, against the
 specification's limit of eight, which the decoder's input buffer is sized
-for. The lanes stop issuing reads when the skid FIFO could not take every
+for. The job table above counts eight from the last address to the last
+beat, because it includes the cycle in which the beat is accepted. The lanes stop issuing reads when the skid FIFO could not take every
 read in flight, so a low ``m_llr_ready`` never loses data.
 
 Clocks, resets and modes
@@ -221,9 +231,11 @@ estimate.
 The AHB-Lite slave runs on ``hclk`` and the register file on ``clk``. A
 transfer crosses by a request and acknowledge handshake through two-flop
 synchronizers, with address, data and direction held in registers until the
-other side has taken them. These held registers are the only paths between
-the clocks. Each gets a maximum delay of one period of the faster clock and
-no hold check.
+other side has taken them. The paths between the clocks are the held
+registers, which the other side reads only after a synchronized request or
+acknowledge, and the inputs of the synchronizers themselves (request,
+acknowledge and the core's ready status). Each gets a maximum delay of one
+period of the faster clock and no hold check.
 
 ``rst_n`` asserts asynchronously and is released through the core's reset
 synchronizer. ``hresetn`` is used directly in the fabric domain, because
