@@ -1,0 +1,218 @@
+"""Hand-worked cases of the interface specification (Arithmetic, Slots, Jobs) against the model."""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import rcd_model as rm  # noqa: E402
+from rcd_model import Block, ModelError  # noqa: E402
+
+
+def flat(symbol, chest):
+    return rm.Replica(np.tile(chest, (rm.SEGMENTS, 1)), np.tile(symbol, (rm.SYMBOLS, 1)))
+
+
+# Arithmetic
+
+def test_msb():
+    assert [rm.msb(x) for x in (0, 1, 2, 3, 4096, 4097, 2**24 - 1)] == [0, 0, 1, 1, 12, 12, 23]
+
+
+def test_scale_rounds_and_saturates():
+    y = np.array([3, -3, 127, 128, -128, -129, 40, -40, -32])
+    assert list(rm.scale(y[:2], 1)) == [2, -1]
+    assert list(rm.scale(y[2:6], 8)) == [0, 1, 0, -1]
+    assert list(rm.scale(y[6:], 0)) == [31, -31, -31]
+    assert rm.scale(np.array([(1 << 19) - 1]), 31)[0] == 0
+
+
+def test_chest_cut_and_weight_rotation():
+    replica = flat((0, 0), (32767, -32768))
+    g = rm.cut_chest(replica)[0]
+    assert list(g) == [255, -256]
+    u = (int(g[0]), -int(g[1]))
+    assert rm.rotate(*u, 0) == (255, 256)
+    assert rm.rotate(*u, 1) == (-256, 255)
+    assert rm.rotate(*u, 2) == (-255, -256)
+    assert rm.rotate(*u, 3) == (256, -255)
+    assert list(rm.cut_chest(flat((0, 0), (-1, 255)))[0]) == [-1, 1]
+
+
+def test_gate_threshold():
+    e_a, e_k = 1 << 20, 1 << 18
+    assert rm.gate((1 << 17, 0), e_a, e_k, 4)
+    assert not rm.gate((0, (1 << 17) - 1), e_a, e_k, 4)
+    assert rm.gate((0, -(1 << 16)), e_a, e_k, 6)
+    assert not rm.gate((0, -(1 << 16)), e_a, e_k, 5)
+
+
+def test_quadrant_cases():
+    # c = (3, 0) and t = conj(10) * 10j = 100j give d = 300j
+    assert rm.quadrant((3 << 16, 0), (10, 0), (0, 10)) == 1
+    assert rm.quadrant((3 << 16, 0), (10, 0), (10, 0)) == 0
+    assert rm.quadrant((3 << 16, 0), (10, 0), (-10, 0)) == 2
+    assert rm.quadrant((3 << 16, 0), (10, 0), (0, -10)) == 3
+    # C.I = -1 shifts to -1, not 0
+    assert rm.quadrant((-1, 0), (10, 0), (10, 0)) == 2
+    # equal magnitudes go to the in-phase decision
+    assert rm.quadrant((1 << 16, 1 << 16), (10, 0), (10, 0)) == 0
+
+
+def test_single_job_llr():
+    replica = flat((1, 0), (1280, 0))
+    llrs = rm.job_llrs([replica], 1, 4)
+    assert llrs[0].tolist() == [5, 0]
+    beats = rm.llr_beats(llrs)
+    assert beats[0] == 5 | 5 << 12 | 5 << 24 | 5 << 36
+
+
+def test_negative_llr_packing():
+    llrs = np.zeros((rm.SYMBOLS, 2), dtype=np.int64)
+    llrs[0] = (-1, -31)
+    llrs[3] = (31, -2)
+    beat = rm.llr_beats(llrs)[0]
+    assert beat & 0x3F == 0x3F
+    assert beat >> 6 & 0x3F == 0x21
+    assert beat >> 36 & 0x3F == 31
+    assert beat >> 42 & 0x3F == 0x3E
+
+
+def test_pair_with_consistent_estimates():
+    # k = j a and its estimate is j times a's, so m = 0 and both add 200 to y.I
+    a = flat((2, 0), (12800, 0))
+    k = flat((0, 2), (0, 12800))
+    assert rm.correlate(a, k) == (0, -2048)
+    assert rm.energy(a) == rm.energy(k) == 2048
+    weights = rm.job_weights([a, k], 4)
+    assert weights[1].used and weights[1].quadrant == 0
+    assert weights[1].weights[0].tolist() == [0, -100]
+    llrs = rm.job_llrs([a, k], 8, 4)
+    assert llrs[0].tolist() == [2, 0]
+
+
+def test_pair_with_quadrant_error():
+    # the estimate of k misses its 90 degree step, and the correlation finds m = 3
+    a = flat((2, 0), (12800, 0))
+    k = flat((0, 2), (12800, 0))
+    weights = rm.job_weights([a, k], 4)
+    assert weights[1].quadrant == 3
+    assert weights[1].weights[0].tolist() == [0, -100]
+    assert rm.job_llrs([a, k], 0, 4)[0].tolist() == [31, 0]
+    assert rm.job_llrs([a, k], 9, 4)[0].tolist() == [1, 0]
+
+
+def test_excluded_replica_has_no_weight():
+    a = flat((2, 0), (12800, 0))
+    rng = np.random.default_rng(1)
+    k = rm.Replica(np.tile((12800, 0), (rm.SEGMENTS, 1)), rng.choice([-100, 100], size=(rm.SYMBOLS, 2)))
+    weights = rm.job_weights([a, k], 0)
+    assert not weights[1].used
+    assert not weights[1].weights.any()
+    assert (rm.job_llrs([a, k], 8, 0) == rm.job_llrs([a], 8, 0)).all()
+
+
+def test_burst_words():
+    chest = np.zeros((rm.SEGMENTS, 2), dtype=np.int64)
+    chest[0] = (-2, 3)
+    chest[1] = (4, -5)
+    symbols = np.zeros((rm.SYMBOLS, 2), dtype=np.int64)
+    symbols[1] = (-1, 2)
+    words = rm.burst_words(rm.Replica(chest, symbols))
+    assert len(words) == 136
+    assert words[0] == 0xFFFE | 3 << 16 | 4 << 32 | 0xFFFB << 48
+    assert words[8] == (0xFF | 2 << 8) << 16
+    assert rm.descriptor(0x1234, 2, 3, 0xABC) == 0xABCE1234
+
+
+# Slots and jobs
+
+def stored(block, packet_id, data=0, copies=2):
+    block.descriptor(rm.descriptor(packet_id, copies=copies), data)
+    return block.store()
+
+
+def test_slot_choice_prefers_another_bank():
+    block = Block()
+    first = stored(block, 1)
+    second = stored(block, 1)
+    other = stored(block, 2)
+    assert first.slots[0].number == 0
+    assert second.slots[0].number == 4
+    assert other.slots[0].number == 1
+    assert first.tag == 0 and second.tag == 1 and other.tag == 2
+
+
+def test_pair_is_queued_by_the_last_failing_single():
+    block = Block()
+    a = stored(block, 1)
+    b = stored(block, 1)
+    block.seen(b)
+    assert block.result(a.tag, False) == (True, None)
+    taken, combine = block.result(b.tag, False)
+    assert taken and combine.combine and [slot.number for slot in combine.slots] == [0, 4]
+    assert combine.tag == 0 | 1 << 5
+    block.seen(combine)
+    block.result(combine.tag, False)
+    assert block.counters["GIVEUPS"] == 1
+    assert block.read("STATUS") == 0
+    assert block.counters["COMBINES"] == 1 and block.counters["JOBS"] == 3
+
+
+def test_results_that_are_dropped():
+    block = Block()
+    a = stored(block, 1, copies=1)
+    assert block.result(a.tag, True) == (False, None)
+    block.seen(a)
+    assert block.result(a.tag ^ 0x20, True) == (False, None)
+    assert block.result(a.tag, True) == (True, None)
+    assert block.result(a.tag, True) == (False, None)
+    assert block.counters["DROPPED"] == 3 and block.counters["PASSES"] == 1
+
+
+def test_full_store_evicts_the_oldest_waiting_slot_of_another_packet():
+    block = Block()
+    jobs = [stored(block, 100 + index, copies=3) for index in range(12)]
+    block.idle()
+    for job in jobs:
+        block.result(job.tag, False)
+    sibling = stored(block, 100, copies=3)
+    assert sibling.slots[0].number == 1
+    assert block.counters["EVICTED"] == 1
+
+
+def test_pass_cancels_only_when_the_job_cannot_have_issued():
+    block = Block()
+    a = stored(block, 1, copies=3)
+    block.seen(a)
+    stored(block, 1, copies=3)
+    with pytest.raises(ModelError):
+        block.result(a.tag, True)
+    block = Block()
+    a = stored(block, 1, copies=3)
+    block.idle()
+    block.frozen = True
+    stored(block, 2, copies=1)
+    b = stored(block, 1, copies=3)
+    block.result(a.tag, True)
+    assert b.cancelled
+    assert block.read("STATUS") == 1 << 1 | 1 << 16
+
+
+def test_third_replica_after_a_failed_pair_gets_a_combine():
+    block = Block()
+    a = stored(block, 1, copies=3)
+    b = stored(block, 1, copies=3)
+    block.idle()
+    block.result(a.tag, False)
+    _, pair = block.result(b.tag, False)
+    block.seen(pair)
+    third = stored(block, 1, copies=3)
+    assert len(pair.slots) == 2
+    block.result(pair.tag, False)
+    block.seen(third)
+    _, triple = block.result(third.tag, False)
+    assert [slot.number for slot in triple.slots] == [0, 4, 8]
