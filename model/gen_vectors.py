@@ -211,8 +211,13 @@ class Case:
 
     def table(self, slot):
         value = self.block.table[slot]
-        if value is not None:
+        other = self.block.table_other[slot]
+        if value is None:
+            return
+        if other is None:
             self.read_address(rm.TABLE_BASE + 4 * slot, value)
+        else:
+            self.read_either(rm.TABLE_BASE + 4 * slot, value, other)
 
     def check(self, names=None):
         """Registers at a point where the model knows them exactly."""

@@ -247,6 +247,8 @@ class Block:
 
     def __init__(self):
         self.table = [None] * 256
+        # a descriptor whose burst never completed may or may not be in the table
+        self.table_other = [None] * 256
         self.jobs = []
         self.reset()
 
@@ -258,6 +260,8 @@ class Block:
         self.config = dict(CONFIG_RESET)
         self.queue = []
         self.store_count = 0
+        if getattr(self, "writer", None) is not None and self.writer[0] == "write":
+            self.table_other[self.writer[3].number] = self.writer[1] & 0xFFFFFFFF
         self.writer = None
         self.frozen = False
         for job in self.jobs:
@@ -343,7 +347,6 @@ class Block:
         choice.data = data
         choice.finished = False
         choice.failed_combine = False
-        self.table[choice.number] = desc & 0xFFFFFFFF
         self.writer = ("write", desc, data, choice)
         return choice
 
@@ -360,6 +363,8 @@ class Block:
         if kind != "write":
             raise ModelError("burst stored while the writer has no slot")
         self.store_count += 1
+        self.table[slot.number] = desc & 0xFFFFFFFF
+        self.table_other[slot.number] = None
         slot.state = "stored"
         slot.age = self.store_count
         self.counters["BURSTS"] += 1
@@ -379,6 +384,7 @@ class Block:
         if kind == "write":
             slot.state = "free"
             slot.packet = None
+            self.table_other[slot.number] = desc & 0xFFFFFFFF
         self.retry_writer()
 
     # jobs

@@ -1,0 +1,54 @@
+# Testbench: vectors from the reference model, runs in Verilator and in four states
+
+BENCH_DIR     := build/bench
+BENCH_THREADS ?= 4
+BENCH_RTL     ?= rtl/files_sky130.f
+BENCH_TOP     := maelstrom_rcd_tb
+BENCH_PERIOD  := 13.333
+BENCH_TESTS   := singles pairs triples backpressure results evict malformed core_reset fabric_reset ahb workload
+BENCH_SOURCES := tb/rcd_tb_pkg.sv tb/maelstrom_rcd_tb.sv
+BENCH_MACROS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+BENCH_KIT_RAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+
+-include tools/bench.mk
+
+.PHONY: model-vectors model-test bench bench-build bench-poppy
+
+model-vectors:
+	python3 model/gen_vectors.py
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# Kit RAM models with their message on every access turned off
+$(BENCH_DIR)/ram/%.v: $(BENCH_KIT_RAM)/%.v
+	@mkdir -p $(@D)
+	sed -e 's/VERBOSE = 1/VERBOSE = 0/' $< > $@
+
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MACROS:%=$(BENCH_DIR)/ram/%.v)
+	@mkdir -p $(@D)
+	{ for f in $(BENCH_MACROS:%=$(BENCH_DIR)/ram/%.v); do echo $$f; done; \
+	  grep -v '^\s*$$' $(BENCH_RTL); for f in $(BENCH_SOURCES); do echo $$f; done; } > $@
+
+$(BENCH_DIR)/verilator/bench: $(BENCH_DIR)/files.f $(shell cat $(BENCH_RTL) 2>/dev/null)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f \
+	  --Mdir $(BENCH_DIR)/verilator -o bench > $(BENCH_DIR)/verilator.log 2>&1 \
+	  || { grep -m 20 '%Error' $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench-build: $(BENCH_DIR)/verilator/bench
+
+# One run per test, BENCH_THREADS at a time. A run passes when its last line
+# is BENCH PASS and nothing failed on the way.
+bench: $(BENCH_DIR)/verilator/bench
+	@mkdir -p $(BENCH_DIR)/logs
+	@printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_THREADS) -I{} sh -c \
+	  'timeout 120 $(BENCH_DIR)/verilator/bench +test={} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/{}.log 2>&1; echo $$? > $(BENCH_DIR)/logs/{}.rc'
+	@$(SHELL) tb/verdict.sh $(BENCH_DIR)/logs $(BENCH_TESTS)
+
+bench-poppy: $(BENCH_DIR)/files.f
+	@test -n '$(call FOUR_STATE_SIM,x,x,x,x)' || { echo 'FOUR_STATE_SIM is not defined (tools/bench.mk)'; exit 1; }
+	@mkdir -p $(BENCH_DIR)/four_state
+	@printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_THREADS) -I{} sh -c \
+	  '$(call FOUR_STATE_SIM,$(BENCH_DIR)/files.f,$(BENCH_TOP),1,+test={} +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/four_state/{}.log 2>&1; echo $$? > $(BENCH_DIR)/four_state/{}.rc'
+	@$(SHELL) tb/verdict.sh $(BENCH_DIR)/four_state $(BENCH_TESTS)

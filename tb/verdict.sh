@@ -1,0 +1,20 @@
+#!/bin/sh
+# Verdict of each bench run from its log: usage verdict.sh LOG_DIR TEST...
+dir=$1
+shift
+passed=0
+failed=0
+for test in "$@"; do
+  log=$dir/$test.log
+  rc=$(cat "$dir/$test.rc" 2>/dev/null || echo missing)
+  last=$(grep -v '^\s*$' "$log" 2>/dev/null | tail -n 1)
+  if [ "$rc" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS  %-14s %s\n' "$test" "$(grep -h '^FIGURE' "$log")"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-14s exit %s: %s\n' "$test" "$rc" "$(grep -m 1 'BENCH FAIL\|%Error\|Error' "$log" || echo "$last")"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
