@@ -87,7 +87,7 @@ if {$::rcd_mode eq "shift"} {
   set_input_delay {*}$core_clock -max $core_test_budget [get_ports rst_n]
   set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 } else {
-  set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+  set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
   # rst_n is asynchronous and only reaches the reset synchronizer, so it gets a bound of one core period and no removal check.
   set_max_delay -ignore_clock_latency $::rcd_clk_period -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,92 @@
+# Kit set-up, synthesis and the layout flow through placement. Each stage reruns when the content of its inputs
+# changes (scripts/stamp.py), never on dates alone.
+
+PYTHON ?= python3
+STAMP = $(PYTHON) scripts/stamp.py
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+STAMPS = build/stamps
+KIT_DIR = build/kit
+
+# the RTL's own file lists once every file they name exists, else the flow's stand-in under build/
+SOURCES = $(shell grep -v -e '^\s*\#' -e '^\s*//' -e '^\s*$$' $(1) 2>/dev/null)
+COMPLETE = $(if $(wildcard $(1)),$(if $(filter-out $(wildcard $(call SOURCES,$(1))),$(call SOURCES,$(1))),,$(1)))
+FILES_sky130hd ?= $(firstword $(call COMPLETE,rtl/files_sky130.f) $(FLOW_DIR)/stub/files_sky130.f)
+FILES_ihp-sg13g2 ?= $(firstword $(call COMPLETE,rtl/files_ihp.f) $(FLOW_DIR)/stub/files_ihp.f)
+KIT_SDC_sky130hd = constraints/kit_sky130hd.sdc
+KIT_SDC_ihp-sg13g2 = constraints/kit_ihp_sg13g2.sdc
+
+ORFS_RESULTS = $(CURDIR)/$(FLOW_DIR)/results/sky130hd/maelstrom_rcd/base
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) OPENROAD_EXE=$(LAYOUT_EXE)
+PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
+PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
+
+.PHONY: kit synth synth-ihp floorplan place check-floorplan check-floorplan-bad early eqcheck FORCE
+FORCE:
+.SECONDARY:
+
+# kit views, rewritten only where they change
+kit:
+	$(PYTHON) kit/prepare_kit.py --out $(KIT_DIR)
+
+# constraints for synthesis and the layout flow: kit names, the flow mode, the shared body
+$(FLOW_DIR)/sdc/flow_%.sdc: FORCE
+	@$(STAMP) --concat $@ $(KIT_SDC_$*) constraints/mode_flow.sdc constraints/maelstrom_rcd.sdc
+
+# synthesis
+$(STAMPS)/synth_%.sha: FORCE kit $(FLOW_DIR)/sdc/flow_%.sdc
+	@$(STAMP) $@ tools/synth.tcl $(FILES_$*) $(call SOURCES,$(FILES_$*)) $(FLOW_DIR)/sdc/flow_$*.sdc $(KIT_DIR)/$*/dont_use.txt \
+	  $(wildcard $(KIT_DIR)/$*/lef/*.lef $(KIT_DIR)/$*/lib/*.lib)
+
+$(SYNTH_DIR)/%/maelstrom_rcd.v: $(STAMPS)/synth_%.sha
+	mkdir -p $(SYNTH_DIR)/$*
+	$(call SYNTHESIZE,$*,$(FILES_$*),$(FLOW_DIR)/sdc/flow_$*.sdc)
+	$(PYTHON) scripts/count_cells.py $@ --report $(SYNTH_DIR)/$*/cell_count.txt
+
+synth: $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v
+synth-ihp: $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v
+
+# floorplan: netlist into the flow, die, macros, pins, taps, grid and the scan flops
+$(STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v
+	@$(STAMP) $@ $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v $(FLOW_DIR)/sdc/flow_sky130hd.sdc flow/config.mk \
+	  flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl flow/scan_swap.tcl \
+	  $(wildcard $(KIT_DIR)/sky130hd/lef/*.lef $(KIT_DIR)/sky130hd/lib/*.lib) --text "FLOW_HOME=$(FLOW_HOME)"
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_DIR)/sdc/flow_sky130hd.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# placement, with the scan chains stitched after global placement
+$(STAMPS)/place.sha: FORCE $(STAMPS)/floorplan.done
+	@$(STAMP) $@ $(ORFS_RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl flow/padding.tcl flow/export.tcl
+
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	$(ORFS) do-place
+	RCD_PLACED_DEF=$(CURDIR)/$(PLACED_DEF) RCD_PLACED_NETLIST=$(CURDIR)/$(PLACED_NETLIST) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/export.tcl RUN_LOG_NAME_STEM=3_export
+	cat $(FLOW_DIR)/reports/sky130hd/maelstrom_rcd/base/3_place_timing.txt
+	touch $@
+
+place: $(STAMPS)/place.done
+
+# the placed design against the floorplan and scan targets, and the same check seen to fail on a bad case
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --place-settings flow/place.mk \
+  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(KIT_DIR)/sky130hd/lef/*.lef) --
+check-floorplan: $(STAMPS)/place.done
+	$(CHECK_FLOORPLAN) $(PLACED_DEF)
+
+check-floorplan-bad:
+	@if $(CHECK_FLOORPLAN) tests/cases/bad_floorplan.def; then \
+	  echo "check-floorplan-bad: the bad case passed"; exit 1; \
+	else echo "check-floorplan-bad: the bad case was caught"; fi
+
+# constraints and taps before routing
+early: $(STAMPS)/place.done $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v
+	signoff run signoff/maelstrom_rcd.toml --early $(PLACED_DEF)
+	signoff run signoff/maelstrom_rcd_ihp.toml --early $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v

@@ -1,0 +1,7 @@
+# Port budgets count from the registers' mean clock arrival, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(RCD_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
