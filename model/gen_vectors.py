@@ -113,7 +113,8 @@ class Case:
         desc = rm.descriptor(packet_id, replica, copies, reserved)
         slot = self.block.descriptor(desc, data)
         self.send_mode = mode
-        self.op("SEND", SEND_MODE[mode], param, data, desc)
+        # a discarded burst is not written, so its beats need not follow the writer's pace
+        self.op("SEND", SEND_MODE[mode] | (8 if slot is None else 0), param, data, desc)
         return slot
 
     def store(self):

@@ -405,7 +405,6 @@ class Block:
         if job in self.queue:
             self.queue.remove(job)
         self.free_finished()
-        self.retry_writer()
 
     def seen(self, job):
         """The job's first beat was accepted, so it and every older job have issued."""
@@ -474,18 +473,22 @@ class Block:
         self.counters["PASSES" if passed else "FAILS"] += 1
         packet = job.packet
         self.close(job)
-        if packet.finished:
-            return True, None
-        if passed:
+        queued = None
+        if passed and not packet.finished:
             self.finish(packet)
-            return True, None
-        return True, self.failed(job)
+        elif not passed:
+            queued = self.failed(job)
+        # the writer sees the outcome of the whole result, never a step of it
+        self.retry_writer()
+        return True, queued
 
     def timeout(self, job):
         assert job.state == "issued"
         self.counters["TIMEOUTS"] += 1
         self.close(job)
-        return self.failed(job)
+        queued = self.failed(job)
+        self.retry_writer()
+        return queued
 
     # registers
 

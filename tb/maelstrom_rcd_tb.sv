@@ -94,6 +94,7 @@ module maelstrom_rcd_tb;
   // Failure
 
   string test_name;
+  bit verbose = $test$plusargs("verbose");
   int note = 0;
   int op_index = 0;
 
@@ -121,8 +122,10 @@ module maelstrom_rcd_tb;
   endfunction
 
   function automatic string job_text(int j);
+    string bank = "";
+    if (jobs[j][37]) bank = " in one bank";
     return $sformatf("job %0d (tag %02h, %0d replica(s)%s, packet %04h, slots %03h)", j, job_tag(j),
-                     jobs[j][39:38], jobs[j][37] ? " in one bank" : "", jobs[j][31:16], jobs[j][11:0]);
+                     jobs[j][39:38], bank, jobs[j][31:16], jobs[j][11:0]);
   endfunction
 
   longint seen_cycle [0:MAX_JOBS-1];
@@ -145,6 +148,7 @@ module maelstrom_rcd_tb;
   int          send_replica;
   logic [31:0] send_desc;
   int          send_mode;
+  bit          send_discard = 1'b0;
   int          send_final;
   int          send_beat = 0;
   int          junk_left = 0;
@@ -174,7 +178,7 @@ module maelstrom_rcd_tb;
           desc_taken = 1'b1;
           event_cycle = cycle;
         end
-        if (send_beat >= 2 && send_beat <= 8 && cycle - chest_cycle < 2)
+        if (send_beat >= 2 && send_beat <= 8 && cycle - chest_cycle < 2 && !send_discard)
           fail($sformatf("channel-estimate beat %0d taken in the cycle after the previous one", send_beat));
         if (send_beat >= 1 && send_beat <= 8) chest_cycle = cycle;
         if (send_beat == send_final) begin
@@ -266,6 +270,7 @@ module maelstrom_rcd_tb;
     expected = llr[job_llr(j) * JOB_BEATS + mon_beat];
     if (mon_beat == 0) begin
       seen_cycle[j] = cycle;
+      if (verbose) $display("cycle %0d: first beat of %s", cycle, job_text(j));
       if (m_llr_tag !== job_tag(j) || m_llr_data !== expected)
         fail($sformatf("expected %s, first beat has tag %02h data %012h (expected %012h); %s", job_text(j),
                        m_llr_tag, m_llr_data, expected, guess(m_llr_data, m_llr_tag)));
@@ -662,7 +667,8 @@ module maelstrom_rcd_tb;
       case (opcode)
         OP_SEND: begin
           while (cycle - result_cycle < EVENT_GAP) @(posedge clk);
-          send_mode = int'(word[55:52]);
+          send_mode = int'(word[54:52]);
+          send_discard = word[55];
           send_replica = int'(word[43:32]);
           send_desc = word[31:0];
           case (send_mode)
