@@ -422,7 +422,7 @@ Choice of a slot for a new burst, once its descriptor has been taken:
 1. A free slot in a bank that holds no stored slot of the same packet, the
    lowest-numbered such slot.
 2. Otherwise the lowest-numbered free slot.
-3. Otherwise the oldest stored slot that is neither pinned, nor finished
+3. Otherwise the oldest stored slot (the one stored first) that is neither pinned, nor finished
    (see below), nor of the burst's own packet. It is evicted: its contents
    are dropped, ``EVICTED`` counts it, and it is written with the new burst.
    Eviction names no job, because an unpinned slot has none, so the jobs of
@@ -431,6 +431,7 @@ Choice of a slot for a new burst, once its descriptor has been taken:
 
 A burst of a packet that already has three stored slots is taken and
 discarded, and ``MALFORMED`` counts it. Finished slots do not count here.
+The beats of a discarded burst may be taken one a cycle.
 
 A slot is written from its descriptor beat to its last symbol beat, and it is
 never read in that time. It is stored when its last beat has been taken.
@@ -507,8 +508,10 @@ Register file
 
 The register file is reached through the AHB-Lite port. Only 32-bit
 transfers are supported. An address that is not listed reads as zero and
-ignores writes. Writes to read-only registers are ignored. A transfer with
-``ahb_hsize`` other than ``3'b010`` ends with an ERROR response.
+ignores writes. Writes to read-only registers are ignored, and bits that a
+register does not use read as zero. A transfer with ``ahb_hsize`` other than
+``3'b010`` ends with an ERROR response. A write that ends with ERROR is not
+performed, except in the one reset case below that allows either outcome.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +552,8 @@ ignores writes. Writes to read-only registers are ignored. A transfer with
      - ``STATUS``
      - RO
      - 0
-     - Bits ``[11:0]``: slots stored or being written. Bits ``[21:16]``:
-       open pending entries
+     - Bit ``s`` (0 to 11) is set while slot ``s`` is stored or being
+       written. Bits ``[21:16]``: open pending entries
    * - ``0x020``
      - ``BURSTS``
      - RO
