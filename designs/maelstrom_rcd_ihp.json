@@ -1,0 +1,94 @@
+{
+  "top": "maelstrom_rcd",
+  "files": [
+    "rtl/ihp/rcd_sram_512x32.sv",
+    "rtl/ihp/rcd_sram_256x32.sv",
+    "rtl/ihp/rcd_clock_gate.sv",
+    "rtl/rcd_sync.sv",
+    "rtl/rcd_reset_sync.sv",
+    "rtl/rcd_symbol_store.sv",
+    "rtl/rcd_correlator.sv",
+    "rtl/rcd_solver.sv",
+    "rtl/rcd_lane.sv",
+    "rtl/rcd_combiner.sv",
+    "rtl/rcd_ingest.sv",
+    "rtl/rcd_pick_tree.sv",
+    "rtl/rcd_scheduler.sv",
+    "rtl/rcd_regfile.sv",
+    "rtl/rcd_ahb_slave.sv",
+    "rtl/maelstrom_rcd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "maelstrom_rcd_tb",
+    "files": [
+      "tb/rcd_tb_pkg.sv",
+      "tb/maelstrom_rcd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=singles",
+      "+test=pairs",
+      "+test=triples",
+      "+test=backpressure",
+      "+test=results",
+      "+test=evict",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rcd_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/kit_ihp_sg13g2.sdc",
+      "constraints/mode_func.sdc",
+      "constraints/maelstrom_rcd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_combine_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
