@@ -5,3 +5,4 @@
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include ci.mk

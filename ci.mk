@@ -1,0 +1,28 @@
+# The checks that run on every landing (.ci/run). Each step is a make target of its own, so a failing step
+# does not hide the others; the last line counts them.
+
+CI_OUT = build/ci
+CI_STEPS = model-test function place check-floorplan check-floorplan-bad early eqcheck
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function
+
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step CI_STEP=$$step; then \
+	    pass=$$((pass + 1)); echo "== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    fail=$$((fail + 1)); failed="$$failed $$step"; echo "== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# testbench, design description, lock and mutants, judged by the sign-off command
+function:
+	signoff run signoff/maelstrom_rcd.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function
+FUNCTION_CHECKS ?= lock,design,bench
