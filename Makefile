@@ -2,7 +2,5 @@
 
 .DEFAULT_GOAL := place
 
-include tools/tools.mk
 include flow/flow.mk
-include tb/bench.mk
-include ci.mk
+include tools/tools.mk
