@@ -23,7 +23,6 @@ DONT_USE = {
     ],
     "ihp-sg13g2": [
         "sg13g2_sighold",
-        "sg13g2_IOPad*",
         "sg13g2_lgcp_*",
         "sg13g2_slgcp_*",
         "sg13g2_dfrbp_2",
