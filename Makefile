@@ -4,3 +4,5 @@
 
 include flow/flow.mk
 include tools/tools.mk
+include tb/bench.mk
+include ci.mk
