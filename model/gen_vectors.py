@@ -26,6 +26,7 @@ OP = {
 SEND_MODE = {"normal": 0, "gaps": 1, "no_last": 2, "early_last": 3, "cut": 4}
 READY_MODE = {"high": 0, "low": 1, "random": 2}
 RESULT_PASS, RESULT_MEASURE, RESULT_PAIR_LIMIT, RESULT_AFTER_PAIR, RESULT_LATE, RESULT_EARLY = 1, 2, 4, 8, 16, 32
+CUT_READ = 16
 
 
 # Replica library
@@ -59,7 +60,32 @@ def make_library(seed=20260612):
             symbols = np.clip(np.round(symbols), -128, 127).astype(np.int64)
             chest = np.clip(np.round(chest), -32768, 32767).astype(np.int64)
             replicas.append(rm.Replica(chest, symbols))
+    replicas.extend(quadrant_pair(rng))
     return replicas
+
+
+def quadrant_pair(rng):
+    """Two replicas whose correlation sum the quadrant rule must cut by its own size: C_ak.I is just above
+    2^16 and C_ak.Q a small negative number, so a fixed cut by 16 bits would turn the decision by 90 degrees."""
+    reference = rng.choice([-8, 8], size=(rm.SYMBOLS, 2))
+    while True:
+        other = reference + rng.integers(-2, 3, size=(rm.SYMBOLS, 2))
+        a = rm.Replica(np.tile((1280, 0), (rm.SEGMENTS, 1)), reference)
+        k = rm.Replica(np.tile((1280, -128), (rm.SEGMENTS, 1)), other)
+        c_i, c_q = rm.correlate(a, k)
+        if 65536 <= c_i < 131072 and -2000 <= c_q <= -500:
+            return [a, k]
+
+
+def fixed_cut_quadrant(c_ak, g_a0, g_k0):
+    """The quadrant decision with the sum cut by a fixed 16 bits, as an earlier plan had it."""
+    t_i = int(g_a0[0]) * int(g_k0[0]) + int(g_a0[1]) * int(g_k0[1])
+    t_q = int(g_a0[0]) * int(g_k0[1]) - int(g_a0[1]) * int(g_k0[0])
+    c_i, c_q = c_ak[0] >> 16, c_ak[1] >> 16
+    d_i, d_q = c_i * t_i - c_q * t_q, c_i * t_q + c_q * t_i
+    if abs(d_i) >= abs(d_q):
+        return 0 if d_i >= 0 else 2
+    return 1 if d_q > 0 else 3
 
 
 def group_replica(group, index):
@@ -68,6 +94,10 @@ def group_replica(group, index):
 
 def stranger(index):
     return 3 * GROUPS + index
+
+
+def quadrant_replica(index):
+    return 3 * GROUPS + STRANGERS + index
 
 
 class LlrLibrary:
@@ -88,8 +118,9 @@ class LlrLibrary:
 # A case: the bench's script with the model following it
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, library):
         self.name = name
+        self.library = library
         self.block = Block()
         self.ops = []
         self.send_mode = None
@@ -143,8 +174,7 @@ class Case:
         self.op("WAIT_SEEN", job)
 
     def done(self, job):
-        self.block.seen(job)
-        job.done = True
+        self.block.reads_done(job)
         self.op("WAIT_DONE", job)
 
     def idle(self):
@@ -153,7 +183,10 @@ class Case:
 
     def result(self, job, passed, flags=0):
         """The decoder's answer to a job that has issued. Returns the job queued by it."""
-        self.block.seen(job)
+        if flags & RESULT_EARLY:
+            self.block.seen(job)
+        else:
+            self.block.reads_done(job)
         taken, queued = self.block.result(job.tag, passed)
         self.op("RESULT", job, (RESULT_PASS if passed else 0) | flags, queued)
         return queued
@@ -169,14 +202,18 @@ class Case:
         self.op("RAW_RESULT", data)
 
     def timeout(self, job):
-        self.block.seen(job)
-        wait = job.config["RESULT_TIMEOUT"] * 16 + 48
+        self.block.reads_done(job)
+        wait = self.block.config["RESULT_TIMEOUT"] * 16 + 48
         queued = self.block.timeout(job)
         self.op("TIMEOUT", job, wait)
         return queued
 
-    def core_reset(self, cycles, flags=0):
-        self.op("CORE_RESET", cycles, flags, len(self.block.jobs))
+    def core_reset(self, cycles, flags=0, delay=0, read=None):
+        if read is None:
+            self.op("CORE_RESET", cycles, flags, len(self.block.jobs), delay, 0, 0)
+        else:
+            self.op("CORE_RESET", cycles, flags | CUT_READ, len(self.block.jobs), delay, REGISTERS[read],
+                    self.block.read(read))
         self.block.reset()
         self.send_mode = None
         self.cut_pending = False
@@ -193,6 +230,12 @@ class Case:
             self.block.frozen = False
         self.ready = mode
         self.op("LLR_READY", READY_MODE[mode])
+
+    def hold_llr(self):
+        """Stop the LLR stream in the middle of a job. Later jobs may or may not issue meanwhile."""
+        self.block.frozen = False
+        self.ready = "low"
+        self.op("LLR_READY", READY_MODE["low"])
 
     # registers
 
@@ -212,13 +255,8 @@ class Case:
 
     def table(self, slot):
         value = self.block.table[slot]
-        other = self.block.table_other[slot]
-        if value is None:
-            return
-        if other is None:
+        if value is not None:
             self.read_address(rm.TABLE_BASE + 4 * slot, value)
-        else:
-            self.read_either(rm.TABLE_BASE + 4 * slot, value, other)
 
     def check(self, names=None):
         """Registers at a point where the model knows them exactly."""
@@ -262,6 +300,19 @@ def run_singles(case):
         case.idle()
     case.write("LLR_SHIFT", 0xFFFFFFE5)
     case.read("LLR_SHIFT")
+    case.write("LLR_SHIFT", 8)
+
+    case.note("LLR_SHIFT written while a job runs")
+    running = case.burst(group_replica(6, 0), 0x0280, copies=1)
+    case.seen(running)
+    case.hold_llr()
+    case.write("LLR_SHIFT", 4)
+    following = case.burst(group_replica(6, 0), 0x0281, copies=1)
+    case.llr_ready("high")
+    case.result(running, True)
+    case.result(following, True)
+    case.idle()
+    assert running.config["LLR_SHIFT"] == 8 and following.config["LLR_SHIFT"] == 4
     case.write("LLR_SHIFT", 8)
 
     case.note("a pass leaves a later replica of the same id a new packet")
@@ -321,6 +372,18 @@ def run_pairs(case):
         case.check()
     case.write("CORR_GATE", 4)
 
+    case.note("a quadrant decision that needs the sum cut by its own size")
+    a = case.burst(quadrant_replica(0), 0x1210, copies=2)
+    b = case.burst(quadrant_replica(1), 0x1210, replica=1, copies=2)
+    case.result(a, False)
+    combine = case.result(b, False)
+    replicas = [case.library[i] for i in combine.data]
+    c_ak = rm.correlate(*replicas)
+    g_a0, g_k0 = (rm.cut_chest(replica)[0] for replica in replicas)
+    assert rm.quadrant(c_ak, g_a0, g_k0) == 0 and fixed_cut_quadrant(c_ak, g_a0, g_k0) == 3
+    case.result(combine, True)
+    case.idle()
+
     case.note("a replica of another burst is excluded by the gate")
     a = case.burst(group_replica(5, 0), 0x1200, copies=2)
     b = case.burst(stranger(0), 0x1200, replica=1, copies=2)
@@ -368,6 +431,22 @@ def run_pairs(case):
     case.check()
     case.write("CTRL", 1)
     case.check()
+
+    case.note("copies is the largest among the stored replicas")
+    for group, packet_id, first, second in ((2, 0x1600, 2, 3), (3, 0x1601, 3, 2)):
+        a = case.burst(group_replica(group, 0), packet_id, replica=0, copies=first)
+        b = case.burst(group_replica(group, 1), packet_id, replica=1, copies=second)
+        case.result(a, False)
+        combine = case.result(b, False)
+        case.result(combine, False)
+        case.idle()
+        case.check(["STATUS", "GIVEUPS"])
+        third = case.burst(group_replica(group, 2), packet_id, replica=2, copies=1)
+        triple = case.result(third, False)
+        assert len(triple.slots) == 3
+        case.result(triple, False)
+        case.idle()
+        case.check()
 
 
 def run_triples(case):
@@ -555,6 +634,25 @@ def run_results(case):
     case.idle()
     case.check()
 
+    case.note("RESULT_TIMEOUT changed while an entry waits")
+    case.write("RESULT_TIMEOUT", 20)
+    job = case.burst(group_replica(2, 1), 0x4070, copies=1)
+    case.done(job)
+    case.write("RESULT_TIMEOUT", 0)
+    case.wait(800)
+    case.check(["TIMEOUTS", "STATUS"])
+    case.result(job, True)
+    job = case.burst(group_replica(3, 1), 0x4071, copies=1)
+    case.done(job)
+    case.wait(600)
+    case.write("RESULT_TIMEOUT", 2)
+    case.wait(100)
+    case.timeout(job)
+    case.check()
+    case.late_result(job, True)
+    case.write("RESULT_TIMEOUT", 256)
+    case.check()
+
 
 def fill_store(case, base_id, count, group_offset=0, start=0):
     """Singles that fail and leave their slots waiting for a sibling."""
@@ -649,15 +747,40 @@ def run_evict(case):
     case.idle()
     case.check()
 
+    case.note("a pass before the last beat keeps the slot until the job's reads are done")
+    jobs = [case.burst(group_replica(i % GROUPS, 1), 0x5800 + i, copies=1) for i in range(11)]
+    case.idle()
+    reader = case.burst(group_replica(4, 2), 0x580B, copies=1)
+    assert reader.slots[0].number == 11
+    assert case.send(stranger(1), 0x5900, copies=1, reserved=0x5A) == "blocked"
+    case.seen(reader)
+    case.hold_llr()
+    case.result(reader, True, RESULT_EARLY)
+    assert case.block.writer[0] == "wait"
+    case.wait(300)
+    case.check(["BURSTS", "EVICTED", "PASSES"])
+    case.llr_ready("high")
+    case.done(reader)
+    late = case.store()
+    assert late.slots[0].number == 11
+    for job in jobs:
+        case.result(job, True)
+    case.result(late, False)
+    case.idle()
+    case.check()
+    case.table(11)
+
 
 def run_malformed(case):
     case.note("malformed bursts")
     case.junk(5)
-    case.send(group_replica(0, 0), 0x6000, copies=1, mode="no_last")
+    case.send(group_replica(0, 0), 0x6000, copies=1, reserved=0x6A0, mode="no_last")
     case.store()
     case.check()
-    case.send(group_replica(0, 1), 0x6001, copies=1, mode="early_last", param=60)
+    case.table(0)
+    case.send(group_replica(0, 1), 0x6001, copies=1, reserved=0x6A1, mode="early_last", param=60)
     case.store()
+    case.table(0)
     case.junk(3)
     case.send(group_replica(0, 2), 0x6002, copies=1, mode="early_last", param=3)
     case.store()
@@ -718,6 +841,16 @@ def run_core_reset(case):
     case.idle()
     case.check()
 
+    case.note("reads cut by the core reset")
+    for delay in range(8):
+        case.write("LLR_SHIFT", 20 + delay)
+        case.core_reset(10, 0, delay, "LLR_SHIFT")
+        case.read("LLR_SHIFT")
+    job = case.burst(group_replica(4, 1), 0x7004, copies=1)
+    case.result(job, True)
+    case.idle()
+    case.check()
+
 
 def run_fabric_reset(case):
     case.note("fabric reset while the streams run")
@@ -743,6 +876,13 @@ def run_fabric_reset(case):
     case.result(job, False)
     case.idle()
     case.check()
+
+    case.note("hresetn for one hclk cycle during a read, then a read at once")
+    case.write("CORR_GATE", 11)
+    for delay in range(1, 10):
+        case.op("FABRIC_RESET", 0, 8 | 2, REGISTERS["CORR_GATE"], delay << 16 | 11)
+    case.read("CORR_GATE")
+    case.write("CORR_GATE", 4)
 
     case.note("write in the first hclk cycle after the fabric reset")
     case.op("FABRIC_RESET", 4, 4, 0, 0)
@@ -770,6 +910,9 @@ def run_ahb(case):
     for name, value in (("LLR_SHIFT", 0x13), ("CORR_GATE", 0xB), ("RESULT_TIMEOUT", 0xBEEF)):
         case.write(name, value)
         case.read(name)
+    for name in ("CORR_GATE", "RESULT_TIMEOUT"):
+        case.write(name, 0xFFFFFFFF)
+        case.read(name)
     case.write("LLR_SHIFT", 8)
     case.write("CORR_GATE", 4)
     case.write("RESULT_TIMEOUT", 256)
@@ -778,7 +921,12 @@ def run_ahb(case):
     for size in (0, 1, 3, 4):
         case.op("AHB_ERROR", size, 0, REGISTERS["ID"], 0)
         case.op("AHB_ERROR", size, 1, REGISTERS["LLR_SHIFT"], 0x1)
+    for size in (5, 6):
+        case.op("AHB_ERROR", size, 1, REGISTERS["CORR_GATE"], 0x1)
+        case.op("AHB_ERROR", size, 1, REGISTERS["RESULT_TIMEOUT"], 0x3)
     case.read("LLR_SHIFT")
+    case.read("CORR_GATE")
+    case.read("RESULT_TIMEOUT")
     for kind in range(4):
         case.op("AHB_NOT_TAKEN", kind, REGISTERS["CORR_GATE"], 0x7)
     case.read("CORR_GATE")
@@ -821,6 +969,7 @@ def run_workload(case, packets=36, seed=7):
             plan.append((2 * number + 3 * replica + rng.uniform(0, 1), number, group, replica, copies))
     plan.sort()
     sends = [(0x0A00 + number, group, replica, copies) for _, number, group, replica, copies in plan]
+    copies_of = {packet_id: copies for packet_id, _, _, copies in sends}
 
     combines_failed = 0
     time = 0
@@ -855,7 +1004,7 @@ def run_workload(case, packets=36, seed=7):
             combines_failed += 1
             passed = combines_failed % 4 != 0
         else:
-            passed = job.packet.copies == 1 and job.serial % 2 == 0
+            passed = copies_of[job.packet.packet_id] == 1 and job.serial % 2 == 0
         packet = job.packet
         if passed and not packet.finished:
             unseen = [other for other in case.block.unseen() if other.packet is packet]
@@ -990,9 +1139,11 @@ def encode(case, index_of):
         elif name in ("LLR_READY", "JUNK"):
             words.append(code | fields[0])
         elif name == "CORE_RESET":
-            cycles, flags, count = fields
+            cycles, flags, count, delay, address, value = fields
             after = len([serial for serial in range(count) if serial in index_of])
-            words.append(code | after << 40 | flags << 8 | cycles)
+            words.append(code | after << 40 | delay << 16 | flags << 8 | cycles)
+            if flags & CUT_READ:
+                words.append(address << 32 | value)
         elif name == "FABRIC_RESET":
             cycles, flags, address, value = fields
             words.append(code | flags << 52 | cycles << 44 | address << 32 | value)
@@ -1021,7 +1172,7 @@ def generate(out):
     library = LlrLibrary(replicas)
     summary = []
     for name, scenario in SCENARIOS:
-        case = Case(name)
+        case = Case(name, replicas)
         scenario(case)
         case.finish()
         visible = [job for job in case.block.jobs if not job.cancelled]

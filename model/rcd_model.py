@@ -82,10 +82,11 @@ def cut_chest(replica):
 
 
 def quadrant(c_ak, g_a0, g_k0):
+    cut = max(0, msb(max(abs(c_ak[0]), abs(c_ak[1]))) - 8)
+    c_i = c_ak[0] >> cut
+    c_q = c_ak[1] >> cut
     t_i = int(g_a0[0]) * int(g_k0[0]) + int(g_a0[1]) * int(g_k0[1])
     t_q = int(g_a0[0]) * int(g_k0[1]) - int(g_a0[1]) * int(g_k0[0])
-    c_i = c_ak[0] >> 16
-    c_q = c_ak[1] >> 16
     d_i = c_i * t_i - c_q * t_q
     d_q = c_i * t_q + c_q * t_i
     if abs(d_i) >= abs(d_q):
@@ -198,7 +199,6 @@ class ModelError(Exception):
 @dataclass(eq=False)
 class Packet:
     packet_id: int
-    copies: int
     finished: bool = False
 
 
@@ -208,6 +208,7 @@ class Slot:
     state: str = "free"  # free, writing, stored
     packet: Packet = None
     data: int = None  # index into the replica library
+    copies: int = 1
     age: int = 0
     finished: bool = False
     failed_combine: bool = False
@@ -224,7 +225,7 @@ class Job:
     state: str = "queued"  # queued, issued, closed
     cancelled: bool = False
     seen: bool = False
-    done: bool = False
+    done: bool = False  # last beat accepted, so its reads are over
     config: dict = None
     void: bool = False  # lost to a core reset before it issued
 
@@ -247,8 +248,6 @@ class Block:
 
     def __init__(self):
         self.table = [None] * 256
-        # a descriptor whose burst never completed may or may not be in the table
-        self.table_other = [None] * 256
         self.jobs = []
         self.reset()
 
@@ -260,8 +259,7 @@ class Block:
         self.config = dict(CONFIG_RESET)
         self.queue = []
         self.store_count = 0
-        if getattr(self, "writer", None) is not None and self.writer[0] == "write":
-            self.table_other[self.writer[3].number] = self.writer[1] & 0xFFFFFFFF
+        self.last_entry = ENTRIES - 1
         self.writer = None
         self.frozen = False
         for job in self.jobs:
@@ -282,11 +280,20 @@ class Block:
                 return slot.packet
         return None
 
+    def copies(self, packet):
+        return max((slot.copies for slot in self.live_slots(packet)), default=1)
+
     def open_jobs(self, packet=None):
         return [job for job in self.entries if job is not None and (packet is None or job.packet is packet)]
 
-    def pinned(self, slot):
-        return any(slot in job.slots for job in self.open_jobs())
+    def reading(self):
+        """Issued jobs that may still read the banks. The model knows that a job's reads are over only
+        once its last beat has been accepted."""
+        return [job for job in self.jobs if job.seen and not job.done and not job.void]
+
+    def pinned(self, slot, readers=True):
+        jobs = self.open_jobs() + (self.reading() if readers else [])
+        return any(slot in job.slots for job in jobs)
 
     def free_finished(self):
         for slot in self.slots:
@@ -311,21 +318,22 @@ class Block:
         """A descriptor is taken. Returns the slot, None when discarded, or 'blocked'."""
         assert self.writer is None
         packet_id = desc & 0xFFFF
-        copies = (desc >> 18) & 3 or 1
         packet = self.packet_for(packet_id)
         if packet is not None and len(self.live_slots(packet)) >= 3:
             self.writer = ("discard", desc, data, None)
             return None
         if packet is None:
-            packet = Packet(packet_id, copies)
+            packet = Packet(packet_id)
         self.writer = ("wait", desc, data, packet)
         return self.assign()
 
-    def assign(self):
-        kind, desc, data, packet = self.writer
+    def choose(self, packet, readers):
+        """The slot for a burst of the packet, and whether it is evicted. Without readers, jobs that
+        may still read the banks are taken as done, and their finished slots as free."""
         siblings = self.live_slots(packet)
         sibling_banks = {slot.number // 4 for slot in siblings}
-        free = [slot for slot in self.slots if slot.state == "free"]
+        free = [slot for slot in self.slots if slot.state == "free"
+                or not readers and slot.state == "stored" and slot.finished and not self.pinned(slot, False)]
         choice = None
         for slot in free:
             if slot.number // 4 not in sibling_banks:
@@ -333,20 +341,32 @@ class Block:
                 break
         if choice is None and free:
             choice = free[0]
-        if choice is None:
-            candidates = [slot for slot in self.slots
-                          if slot.state == "stored" and not slot.finished and not self.pinned(slot)
-                          and slot.packet is not packet]
-            if candidates:
-                choice = min(candidates, key=lambda slot: slot.age)
-                self.counters["EVICTED"] += 1
+        if choice is not None:
+            return choice, False
+        candidates = [slot for slot in self.slots
+                      if slot.state == "stored" and not slot.finished and not self.pinned(slot, readers)
+                      and slot.packet is not packet]
+        if candidates:
+            return min(candidates, key=lambda slot: slot.age), True
+        return None, False
+
+    def assign(self):
+        kind, desc, data, packet = self.writer
+        choice, evict = self.choose(packet, True)
+        # a job before its last beat may or may not be done reading, so the choice must not hang on it
+        if choice is not None and self.choose(packet, False) != (choice, evict):
+            raise ModelError("slot choice depends on whether a job has finished its reads")
         if choice is None:
             return "blocked"
+        if evict:
+            self.counters["EVICTED"] += 1
         choice.state = "writing"
         choice.packet = packet
         choice.data = data
+        choice.copies = (desc >> 18) & 3 or 1
         choice.finished = False
         choice.failed_combine = False
+        self.table[choice.number] = desc & 0xFFFFFFFF
         self.writer = ("write", desc, data, choice)
         return choice
 
@@ -363,8 +383,6 @@ class Block:
         if kind != "write":
             raise ModelError("burst stored while the writer has no slot")
         self.store_count += 1
-        self.table[slot.number] = desc & 0xFFFFFFFF
-        self.table_other[slot.number] = None
         slot.state = "stored"
         slot.age = self.store_count
         self.counters["BURSTS"] += 1
@@ -384,13 +402,14 @@ class Block:
         if kind == "write":
             slot.state = "free"
             slot.packet = None
-            self.table_other[slot.number] = desc & 0xFFFFFFFF
         self.retry_writer()
 
     # jobs
 
     def enqueue(self, packet, slots):
-        entry = next(index for index in range(ENTRIES) if self.entries[index] is None)
+        entry = next(index % ENTRIES for index in range(self.last_entry + 1, self.last_entry + 1 + ENTRIES)
+                     if self.entries[index % ENTRIES] is None)
+        self.last_entry = entry
         job = Job(len(self.jobs), entry, self.generation[entry], packet, list(slots),
                   [slot.data for slot in slots])
         self.generation[entry] = (self.generation[entry] + 1) % 8
@@ -420,12 +439,21 @@ class Block:
                     self.counters["COMBINES"] += 1
                 self.queue.remove(other)
 
+    def reads_done(self, job):
+        """The job's last beat was accepted."""
+        self.seen(job)
+        job.done = True
+        self.free_finished()
+        self.retry_writer()
+
     def idle(self):
         for job in list(self.queue):
             self.seen(job)
         for job in self.jobs:
             if job.seen:
                 job.done = True
+        self.free_finished()
+        self.retry_writer()
 
     def finish(self, packet):
         packet.finished = True
@@ -454,7 +482,7 @@ class Block:
         if 2 <= len(stored) <= 3 and any(not slot.failed_combine for slot in stored) and not open_jobs:
             stored.sort(key=lambda slot: slot.age)
             queued = self.enqueue(packet, stored)
-        elif not open_jobs and len(stored) >= packet.copies:
+        elif not open_jobs and len(stored) >= self.copies(packet):
             self.counters["GIVEUPS"] += 1
             packet.finished = True
             for slot in stored:
@@ -483,7 +511,7 @@ class Block:
         return True, queued
 
     def timeout(self, job):
-        assert job.state == "issued"
+        assert job.state == "issued" and job.done and self.config["RESULT_TIMEOUT"] != 0
         self.counters["TIMEOUTS"] += 1
         self.close(job)
         queued = self.failed(job)
@@ -494,7 +522,8 @@ class Block:
 
     def write(self, name, value):
         if name in CONFIG_MASK:
-            if self.unseen():
+            # the time-out is compared while an entry waits, the rest is taken at issue
+            if name != "RESULT_TIMEOUT" and self.unseen():
                 raise ModelError("configuration written while a job may be issuing")
             self.config[name] = value & CONFIG_MASK[name]
         elif name == "CTRL" and value & 1:
@@ -508,6 +537,10 @@ class Block:
         if name in self.config:
             return self.config[name]
         if name == "STATUS":
+            held = [slot for slot in self.slots
+                    if slot.state == "stored" and slot.finished and not self.pinned(slot, False)]
+            if held:
+                raise ModelError("STATUS read while a finished slot waits for a job's reads")
             mask = sum(1 << slot.number for slot in self.slots if slot.state != "free")
             return mask | len(self.open_jobs()) << 16
         return self.counters[name] & 0xFFFFFFFF

@@ -60,6 +60,10 @@ def test_quadrant_cases():
     assert rm.quadrant((-1, 0), (10, 0), (10, 0)) == 2
     # equal magnitudes go to the in-phase decision
     assert rm.quadrant((1 << 16, 1 << 16), (10, 0), (10, 0)) == 0
+    # a small C.Q must not outweigh a large C.I: cut by e = 8, c = (273, -4) and d = (27260, -3130)
+    assert rm.quadrant((70000, -1000), (10, 0), (10, -1)) == 0
+    # small sums are not cut at all
+    assert rm.quadrant((200, -300), (10, 0), (10, 0)) == 3
 
 
 def test_single_job_llr():
@@ -150,12 +154,12 @@ def test_pair_is_queued_by_the_last_failing_single():
     block = Block()
     a = stored(block, 1)
     b = stored(block, 1)
-    block.seen(b)
+    block.idle()
     assert block.result(a.tag, False) == (True, None)
     taken, combine = block.result(b.tag, False)
     assert taken and combine.combine and [slot.number for slot in combine.slots] == [0, 4]
-    assert combine.tag == 0 | 1 << 5
-    block.seen(combine)
+    assert combine.tag == 2
+    block.reads_done(combine)
     block.result(combine.tag, False)
     assert block.counters["GIVEUPS"] == 1
     assert block.read("STATUS") == 0
@@ -216,3 +220,91 @@ def test_third_replica_after_a_failed_pair_gets_a_combine():
     block.seen(third)
     _, triple = block.result(third.tag, False)
     assert [slot.number for slot in triple.slots] == [0, 4, 8]
+
+
+def test_entries_are_taken_round_robin():
+    block = Block()
+    first = stored(block, 1, copies=1)
+    block.idle()
+    block.result(first.tag, True)
+    second = stored(block, 2, copies=1)
+    assert second.tag == 1
+    jobs = [stored(block, 10 + index, copies=1) for index in range(2)]
+    block.idle()
+    for job in [second] + jobs:
+        block.result(job.tag, True)
+    tags = []
+    for index in range(30):
+        job = stored(block, 20 + index % 8, copies=1)
+        block.idle()
+        block.result(job.tag, True)
+        tags.append(job.tag)
+    # entry 3 onwards, wrapping to entry 0 with its second generation
+    assert tags[:29] == list(range(4, 32)) + [0 | 1 << 5]
+    block.reset()
+    assert stored(block, 1).tag == 0
+
+
+def test_a_reading_job_pins_its_slot_after_an_early_pass():
+    block = Block()
+    jobs = [stored(block, 100 + index, copies=1) for index in range(12)]
+    block.idle()
+    last = jobs[-1]
+    block.jobs[-1].done = False
+    assert block.descriptor(rm.descriptor(200), 5) == "blocked"
+    block.result(last.tag, True)
+    assert block.writer[0] == "wait"
+    with pytest.raises(ModelError):
+        block.read("STATUS")
+    block.reads_done(last)
+    assert block.writer[0] == "write" and block.writer[3].number == 11
+    assert block.store().slots[0].number == 11
+    assert block.counters["EVICTED"] == 0
+
+
+def test_copies_is_the_largest_of_the_stored_slots():
+    for first, second in ((2, 3), (3, 2)):
+        block = Block()
+        a = stored(block, 1, copies=first)
+        b = stored(block, 1, copies=second)
+        block.idle()
+        block.result(a.tag, False)
+        _, pair = block.result(b.tag, False)
+        block.idle()
+        block.result(pair.tag, False)
+        assert block.counters["GIVEUPS"] == 0
+        assert block.read("STATUS") == 1 << 0 | 1 << 4
+        third = stored(block, 1, copies=1)
+        block.idle()
+        _, triple = block.result(third.tag, False)
+        block.idle()
+        block.result(triple.tag, False)
+        assert block.counters["GIVEUPS"] == 1 and block.read("STATUS") == 0
+
+
+def test_time_out_is_compared_while_waiting():
+    block = Block()
+    stored(block, 1, copies=1)
+    block.write("RESULT_TIMEOUT", 0)
+    with pytest.raises(ModelError):
+        block.write("LLR_SHIFT", 3)
+
+
+def test_table_word_is_written_when_the_descriptor_is_taken():
+    block = Block()
+    desc = rm.descriptor(7, reserved=0x5A5)
+    assert block.descriptor(desc, 0).number == 0
+    block.malformed()
+    assert block.table[0] == desc
+    block.descriptor(rm.descriptor(9), 0)
+    block.store()
+    block.descriptor(rm.descriptor(10), 0)
+    block.store()
+    block.descriptor(rm.descriptor(10), 0)
+    block.store()
+    block.descriptor(rm.descriptor(10), 0)
+    block.store()
+    # the fourth replica of packet 10 is discarded and written nowhere
+    assert block.descriptor(rm.descriptor(10, replica=3), 0) is None
+    block.store()
+    assert block.table[:5] == [rm.descriptor(9), rm.descriptor(10), None, None, rm.descriptor(10)]
