@@ -532,16 +532,36 @@ module maelstrom_rcd_tb;
     repeat (6) @(posedge hclk);
   endtask
 
-  task automatic core_reset(input int cycles, input int flags, input int restart);
+  task automatic core_reset(input int cycles, input int flags, input int restart, input int delay,
+                            input logic [63:0] cut);
     logic [31:0] data;
     int resp;
     mon_restart = restart;
     if (flags & 1) begin
+      // the core may have taken the write, so OKAY is as good as ERROR
       fork
-        ahb_expect_error(REG_LLR_SHIFT, 1'b1, 3'b010, 32'h11, 1'b0, "cut by the core reset");
+        begin
+          ahb_access(REG_LLR_SHIFT, 1'b1, 3'b010, 32'h11, 1'b0, data, resp);
+          if (resp == 2) fail("write cut by the core reset got no response");
+        end
         begin
           wait (ahb_busy);
           @(posedge hclk);
+          #7.3 rst_n = 1'b0;
+        end
+      join
+    end else if (flags & 16) begin
+      fork
+        begin
+          ahb_access(cut[43:32], 1'b0, 3'b010, '0, 1'b0, data, resp);
+          if (resp == 2) fail($sformatf("read of %03h cut by the core reset got no response", cut[43:32]));
+          if (resp == 0 && data !== cut[31:0])
+            fail($sformatf("read of %03h cut by the core reset %0d hclk cycles in gave %08h with OKAY, expected %08h or ERROR",
+                           cut[43:32], delay, data, cut[31:0]));
+        end
+        begin
+          wait (ahb_busy);
+          repeat (delay) @(posedge hclk);
           #7.3 rst_n = 1'b0;
         end
       join
@@ -589,6 +609,21 @@ module maelstrom_rcd_tb;
           #6.1 hresetn = 1'b0;
         end
       join
+    end else if (flags & 8) begin
+      fork
+        begin
+          ahb_access(address, 1'b0, 3'b010, '0, 1'b0, data, resp);
+          if (resp == 1) fail("read cut by the fabric reset ended with ERROR");
+          if (resp == 0 && data !== {16'h0, value[15:0]})
+            fail($sformatf("read of %03h before the fabric reset gave %08h, expected %08h", address, data,
+                           value[15:0]));
+        end
+        begin
+          wait (ahb_busy);
+          repeat (value[23:16]) @(posedge hclk);
+          #6.1 hresetn = 1'b0;
+        end
+      join
     end else begin
       @(posedge hclk);
       #6.1 hresetn = 1'b0;
@@ -601,8 +636,8 @@ module maelstrom_rcd_tb;
       ahb_address(REG_ID, 1'b0, 3'b010);
       ahb_access(REG_ID, 1'b0, 3'b010, '0, 1'b1, data, resp);
       if (resp != 0 || data !== ID_VALUE)
-        fail($sformatf("read of ID in the first hclk cycle after the fabric reset gave %08h, %s", data,
-                       resp == 0 ? "OKAY" : "ERROR"));
+        fail($sformatf("read of ID in the first hclk cycle after the fabric reset gave %08h, %s (expected %08h)",
+                       data, resp == 0 ? "OKAY" : "ERROR", ID_VALUE));
     end else if (flags & 4) begin
       ahb_address(REG_CORR_GATE, 1'b1, 3'b010);
       ahb_access(REG_CORR_GATE, 1'b1, 3'b010, 32'h9, 1'b1, data, resp);
@@ -633,6 +668,7 @@ module maelstrom_rcd_tb;
     int follow;
     int flags;
     bit finished = 1'b0;
+    int timeout_units = 256;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "singles";
     foreach (ops[i]) ops[i] = '0;
@@ -700,6 +736,11 @@ module maelstrom_rcd_tb;
           if (flags & RES_EARLY) while (seen_cycle[j] < 0) @(posedge clk);
           else while (done_cycle[j] < 0) @(posedge clk);
           send_result({lfsr[20:14], (flags & RES_PASS) != 0, job_tag(j)}, taken);
+          // a result near the time-out may be taken or dropped, so the script must keep clear of it
+          if (!(flags & RES_LATE) && done_cycle[j] >= 0 && timeout_units != 0 &&
+              taken - done_cycle[j] > longint'(timeout_units) * 16 - 64)
+            fail($sformatf("script error: result for %s %0d cycles after its last beat, too near the time-out",
+                           job_text(j), taken - done_cycle[j]));
           if (follow != 16'hFFFF) begin
             measure_flags[follow] = flags;
             if (flags & RES_MEASURE) measure_start[follow] = taken;
@@ -725,7 +766,10 @@ module maelstrom_rcd_tb;
           while (done_cycle[j] < 0) @(posedge clk);
           while (cycle < done_cycle[j] + longint'(word[31:0])) @(posedge clk);
         end
-        OP_AHB_WRITE: ahb_write_check(word[43:32], word[31:0]);
+        OP_AHB_WRITE: begin
+          ahb_write_check(word[43:32], word[31:0]);
+          if (word[43:32] == REG_RESULT_TIMEOUT) timeout_units = int'(word[15:0]);
+        end
         OP_AHB_READ: ahb_read_check(word[43:32], word[31:0], word[31:0]);
         OP_AHB_READ_EITHER: begin
           op_index++;
@@ -735,7 +779,12 @@ module maelstrom_rcd_tb;
                                        $sformatf("with hsize %03b", word[47:45]));
         OP_AHB_NOT_TAKEN: ahb_not_taken(int'(word[47:44]), word[43:32], word[31:0]);
         OP_LLR_READY: ready_mode = int'(word[3:0]);
-        OP_CORE_RESET: core_reset(int'(word[7:0]), int'(word[15:8]), int'(word[55:40]));
+        OP_CORE_RESET: begin
+          flags = int'(word[15:8]);
+          if (flags & 16) op_index++;
+          core_reset(int'(word[7:0]), flags, int'(word[55:40]), int'(word[23:16]), ops[op_index]);
+          timeout_units = 256;
+        end
         OP_FABRIC_RESET: fabric_reset(int'(word[51:44]), int'(word[55:52]), word[43:32], word[31:0]);
         OP_NOTE: begin
           note = int'(word[15:0]);

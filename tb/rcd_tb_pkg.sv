@@ -45,10 +45,11 @@ package rcd_tb_pkg;
   localparam int READY_RANDOM = 2;
 
   // registers
-  localparam logic [11:0] REG_ID        = 12'h000;
-  localparam logic [11:0] REG_LLR_SHIFT = 12'h008;
-  localparam logic [11:0] REG_CORR_GATE = 12'h00C;
-  localparam logic [31:0] ID_VALUE      = 32'h5243_4431;
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_LLR_SHIFT      = 12'h008;
+  localparam logic [11:0] REG_CORR_GATE      = 12'h00C;
+  localparam logic [11:0] REG_RESULT_TIMEOUT = 12'h010;
+  localparam logic [31:0] ID_VALUE           = 32'h5243_4431;
 
   // sizes
   localparam int BURST_BEATS   = 137;
