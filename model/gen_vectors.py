@@ -842,7 +842,7 @@ def run_core_reset(case):
     case.check()
 
     case.note("reads cut by the core reset")
-    for delay in range(8):
+    for delay in range(10):
         case.write("LLR_SHIFT", 20 + delay)
         case.core_reset(10, 0, delay, "LLR_SHIFT")
         case.read("LLR_SHIFT")

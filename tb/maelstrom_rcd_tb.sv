@@ -554,6 +554,8 @@ module maelstrom_rcd_tb;
       fork
         begin
           ahb_access(cut[43:32], 1'b0, 3'b010, '0, 1'b0, data, resp);
+          $display("read of %03h cut by the core reset %0d hclk cycles in: %0s", cut[43:32], delay,
+                   resp == 0 ? "OKAY" : "ERROR");
           if (resp == 2) fail($sformatf("read of %03h cut by the core reset got no response", cut[43:32]));
           if (resp == 0 && data !== cut[31:0])
             fail($sformatf("read of %03h cut by the core reset %0d hclk cycles in gave %08h with OKAY, expected %08h or ERROR",
@@ -613,6 +615,8 @@ module maelstrom_rcd_tb;
       fork
         begin
           ahb_access(address, 1'b0, 3'b010, '0, 1'b0, data, resp);
+          $display("read of %03h with the fabric reset %0d hclk cycles in: %0s", address, value[23:16],
+                   resp == 0 ? "done before it" : "cut");
           if (resp == 1) fail("read cut by the fabric reset ended with ERROR");
           if (resp == 0 && data !== {16'h0, value[15:0]})
             fail($sformatf("read of %03h before the fabric reset gave %08h, expected %08h", address, data,
