@@ -22,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
 
-.PHONY: kit synth synth-ihp floorplan place check-floorplan check-floorplan-bad early eqcheck FORCE
+.PHONY: kit synth synth-ihp floorplan place check-floorplan check-floorplan-bad check-place-bad early eqcheck FORCE
 FORCE:
 .SECONDARY:
 
@@ -73,7 +73,27 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 	cat $(FLOW_DIR)/reports/sky130hd/maelstrom_rcd/base/3_place_timing.txt
 	touch $@
 
-place: $(STAMPS)/place.done
+# constraints of both modes, macros and supplies of the placed design
+PLACE_CHECK = RCD_CHECK_DB=$(ORFS_RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl
+PLACE_FAULTS = unconstrained_output unmatched_constraint macro_overlap macro_in_notch macro_off_grid open_supply_pin
+
+$(STAMPS)/place_checks.done: $(STAMPS)/place.done flow/checks.tcl flow/place_checks.tcl $(wildcard constraints/*.sdc)
+	RCD_CHECK_MODE=func $(PLACE_CHECK) RUN_LOG_NAME_STEM=3_checks_func
+	RCD_CHECK_MODE=shift $(PLACE_CHECK) RUN_LOG_NAME_STEM=3_checks_shift
+	touch $@
+
+place: $(STAMPS)/place_checks.done
+
+# the same checks, each seen to fail on a seeded fault
+check-place-bad: $(STAMPS)/place.done
+	@for fault in $(PLACE_FAULTS); do \
+	  log=$(FLOW_DIR)/check_fault_$$fault.log; \
+	  if RCD_CHECK_FAULT=$$fault RCD_CHECK_MODE=func $(PLACE_CHECK) RUN_LOG_NAME_STEM=3_fault_$$fault > $$log 2>&1; then \
+	    echo "check-place-bad: $$fault passed the checks"; exit 1; \
+	  elif grep -q '^FAIL: ' $$log; then echo "check-place-bad: $$fault was caught: $$(grep -m1 '^FAIL: ' $$log)"; \
+	  else echo "check-place-bad: $$fault stopped the checks before they judged it"; tail -5 $$log; exit 1; fi; \
+	done
+
 
 # the placed design against the floorplan and scan targets, and the same check seen to fail on a bad case
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --place-settings flow/place.mk \
