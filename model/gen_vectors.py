@@ -636,6 +636,12 @@ def run_results(case):
 
     case.note("RESULT_TIMEOUT changed while an entry waits")
     case.write("RESULT_TIMEOUT", 20)
+    job = case.burst(group_replica(1, 1), 0x406F, copies=1)
+    case.done(job)
+    case.wait(150)
+    case.check(["TIMEOUTS", "STATUS"])
+    case.timeout(job)
+    case.check(["TIMEOUTS", "STATUS"])
     job = case.burst(group_replica(2, 1), 0x4070, copies=1)
     case.done(job)
     case.write("RESULT_TIMEOUT", 0)
