@@ -104,12 +104,12 @@ module rcd_solver (
   logic [4:0]  msb_ci [2];
   logic [4:0]  msb_cq [2];
   logic [4:0]  msb_e [3];
-  logic [2:0]  used;
+  logic [1:0]  used;
   logic [27:0] mag_di [2];
   logic [27:0] mag_dq [2];
   logic [1:0]  d_sign;
   logic [1:0]  dq_positive;
-  logic [1:0]  quadrant [3];
+  logic [1:0]  quadrant [2];
 
   logic [3:0]  segment;
   logic [1:0]  fill_entry;
@@ -261,7 +261,11 @@ module rcd_solver (
       read_1.valid <= 1'b0;
       if (reading) begin
         chest_rd_en <= 1'b1;
-        chest_rd_addr <= {slot[read_next], read_segment};
+        case (read_next)
+          2'd0: chest_rd_addr <= {slot[0], read_segment};
+          2'd1: chest_rd_addr <= {slot[1], read_segment};
+          default: chest_rd_addr <= {slot[2], read_segment};
+        endcase
         read_1.valid <= 1'b1;
         read_1.replica <= read_next;
         read_1.last <= read_next == count - 2'd1 || count == 2'd0;
@@ -386,9 +390,8 @@ module rcd_solver (
     msb_e[0] <= msb25(corr_e0);
     msb_e[1] <= msb25(corr_e1);
     msb_e[2] <= msb25(corr_e2);
-    used[0] <= 1'b1;
     for (int k = 0; k < 2; k++) begin
-      used[k + 1] <= 7'(msb_ci[k] > msb_cq[k] ? msb_ci[k] : msb_cq[k]) * 7'd2 + 7'(gate) >= 7'(msb_e[0]) + 7'(msb_e[k + 1]);
+      used[k] <= 7'(msb_ci[k] > msb_cq[k] ? msb_ci[k] : msb_cq[k]) * 7'd2 + 7'(gate) >= 7'(msb_e[0]) + 7'(msb_e[k + 1]);
     end
   end
 
@@ -400,12 +403,11 @@ module rcd_solver (
       d_sign[k] <= d_i[k][28];
       dq_positive[k] <= !d_q[k][28] && d_q[k] != '0;
       if (mag_di[k] >= mag_dq[k]) begin
-        quadrant[k + 1] <= d_sign[k] ? 2'd2 : 2'd0;
+        quadrant[k] <= d_sign[k] ? 2'd2 : 2'd0;
       end else begin
-        quadrant[k + 1] <= dq_positive[k] ? 2'd1 : 2'd3;
+        quadrant[k] <= dq_positive[k] ? 2'd1 : 2'd3;
       end
     end
-    quadrant[0] <= 2'd0;
   end
 
   // Weight ring
@@ -414,13 +416,17 @@ module rcd_solver (
       if (state == FETCH) begin
         g0[read_3.replica] <= g_new;
       end else begin
-        ring[fill_entry][read_3.replica] <= rotate(g_new, quadrant[read_3.replica], used[read_3.replica] || !count[1]);
+        case (read_3.replica)
+          2'd0: ring[fill_entry][0] <= rotate(g_new, 2'd0, 1'b1);
+          2'd1: ring[fill_entry][1] <= rotate(g_new, quadrant[0], used[0]);
+          default: ring[fill_entry][2] <= rotate(g_new, quadrant[1], used[1]);
+        endcase
       end
     end
     if (state == WEIGHTS && segment == 4'd0 && !weight_valid[0]) begin
-      for (int r = 0; r < 3; r++) begin
-        ring[0][r] <= rotate(g0[r], quadrant[r], 2'(r) < count && (used[r] || !count[1]));
-      end
+      ring[0][0] <= rotate(g0[0], 2'd0, 1'b1);
+      ring[0][1] <= rotate(g0[1], quadrant[0], count[1] && used[0]);
+      ring[0][2] <= rotate(g0[2], quadrant[1], count == 2'd3 && used[1]);
     end
     if (reading && read_next == 2'd0 && state == WEIGHTS) begin
       for (int r = 0; r < 3; r++) begin

@@ -369,7 +369,11 @@ module rcd_symbol_store (
   always_ff @(posedge gclk) begin
     for (int r = 0; r < 3; r++) begin
       if (token_c.valid && token_c.load[r]) begin
-        replica_word[r] <= bank_capture[token_c.bank[2 * r +: 2]];
+        case (token_c.bank[2 * r +: 2])
+          2'd0: replica_word[r] <= bank_capture[0];
+          2'd1: replica_word[r] <= bank_capture[1];
+          default: replica_word[r] <= bank_capture[2];
+        endcase
       end
     end
   end
