@@ -125,7 +125,9 @@ module rcd_combiner #(
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  // The handshake registers run on the free clock, so that m_llr_ready
+  // from the pin meets only registers of the core's own clock tree.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
@@ -142,7 +144,7 @@ module rcd_combiner #(
   end
 
   // Output register
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_llr_valid <= 1'b0;
       m_llr_data <= '0;
@@ -166,7 +168,7 @@ module rcd_combiner #(
   end
 
   // Credits for reads in flight
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
