@@ -133,7 +133,8 @@ solver serve one job at a time, and no resource has to be reserved ahead.
 
 A burst takes at least 145 cycles on the port (one descriptor beat, eight
 channel-estimate beats at half rate and 128 symbol beats), and a single
-takes about 130 cycles of bank reads. The block therefore keeps up with a
+takes 141 cycles from issue to its last beat, of which 128 hold the bank
+read ports. The block therefore keeps up with a
 full symbol stream while few packets need a combine. A busier mix backs up
 into the pending entries, then into pinned slots, and finally into
 ``s_sym_ready``.
