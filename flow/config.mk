@@ -51,3 +51,6 @@ export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL = $(RCD_FLOW)/fastroute.tcl
 
 include $(RCD_FLOW)/place.mk
+include $(RCD_FLOW)/cts.mk
+include $(RCD_FLOW)/route.mk
+include $(RCD_FLOW)/final.mk

@@ -22,11 +22,11 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
 
-.PHONY: kit synth synth-ihp floorplan place check-floorplan check-floorplan-bad check-place-bad early eqcheck FORCE
+.PHONY: kit synth synth-ihp floorplan place cts grt route final check-floorplan check-floorplan-bad check-place-bad early eqcheck FORCE
 FORCE:
 .SECONDARY:
 
-# kit views, rewritten only where they change
+# kit, rewritten only where they change
 kit:
 	$(PYTHON) kit/prepare_kit.py --out $(KIT_DIR)
 
@@ -94,6 +94,65 @@ check-place-bad: $(STAMPS)/place.done
 	  else echo "check-place-bad: $$fault stopped the checks before they judged it"; tail -5 $$log; exit 1; fi; \
 	done
 
+# Later stages each restart from the database of the one before, and save a DEF with a timing summary.
+CTS_DEF = $(FLOW_DIR)/maelstrom_rcd_cts.def
+GRT_DEF = $(FLOW_DIR)/maelstrom_rcd_grt.def
+ROUTED_DEF = $(FLOW_DIR)/maelstrom_rcd_routed.def
+FINAL_DEF = $(FLOW_DIR)/maelstrom_rcd_final.def
+FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
+FLOW_REPORTS = $(FLOW_DIR)/reports/sky130hd/maelstrom_rcd/base
+FLOW_LOGS = $(FLOW_DIR)/logs/sky130hd/maelstrom_rcd/base
+SAVE_STAGE = RCD_STAGE=$(1) RCD_STAGE_DEF=$(CURDIR)/$(2) RCD_PARASITICS=$(3) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage.tcl RUN_LOG_NAME_STEM=$(1)_stage \
+  && cat $(FLOW_REPORTS)/$(1)_timing.txt
+
+# clock trees, then setup and hold repair on the built tree
+$(STAMPS)/cts.sha: FORCE $(STAMPS)/place_checks.done
+	@$(STAMP) $@ $(ORFS_RESULTS)/3_place.odb flow/cts.mk flow/padding.tcl flow/post_cts.tcl flow/memory_clocks.tcl \
+	  flow/stage.tcl $(RCD_ESTIMATE_TCL)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	$(call SAVE_STAGE,4_cts,$(CTS_DEF),placement)
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+# global route, repair on its wires, antenna diodes; overflow stops it
+$(STAMPS)/grt.sha: FORCE $(STAMPS)/cts.done
+	@$(STAMP) $@ $(ORFS_RESULTS)/4_cts.odb flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl \
+	  flow/post_global_route.tcl flow/padding.tcl
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	$(call SAVE_STAGE,5_1_grt,$(GRT_DEF),global_routing)
+	touch $@
+
+grt: $(STAMPS)/grt.done
+
+# detailed route and fill cells
+$(STAMPS)/route.sha: FORCE $(STAMPS)/grt.done
+	@$(STAMP) $@ $(ORFS_RESULTS)/5_1_grt.odb flow/route.mk
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call SAVE_STAGE,5_route,$(ROUTED_DEF),extracted)
+	touch $@
+
+route: $(STAMPS)/route.done
+
+# final database, DEF, netlist and GDS, with the pin shapes copied onto the drawing layers
+$(STAMPS)/final.sha: FORCE $(STAMPS)/route.done
+	@$(STAMP) $@ $(ORFS_RESULTS)/5_route.odb flow/final.mk flow/gds_pins.py
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(FINAL_GDS)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	touch $@
+
+final: $(STAMPS)/final.done
 
 # the placed design against the floorplan and scan targets, and the same check seen to fail on a bad case
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --place-settings flow/place.mk \
