@@ -24,3 +24,6 @@ eqcheck: $(STAMPS)/place.done
 	$(PYTHON) tools/without_ports.py $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp tools/eqcheck.yaml $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# Layout hooks that use the placer's own commands; the flow sources each one only if it is named here.
+export RCD_ESTIMATE_TCL = $(CURDIR)/tools/estimates.tcl
