@@ -22,11 +22,11 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
 
-.PHONY: kit synth synth-ihp floorplan place cts grt route final check-floorplan check-floorplan-bad check-place-bad early eqcheck FORCE
+.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad early eqcheck FORCE
 FORCE:
 .SECONDARY:
 
-# kit, rewritten only where they change
+# kit views, rewritten only where they change
 kit:
 	$(PYTHON) kit/prepare_kit.py --out $(KIT_DIR)
 
@@ -153,6 +153,36 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	touch $@
 
 final: $(STAMPS)/final.done
+
+# Sign-off corners, each read in a session of its own, with the kit's extraction rules (slow: max, fast: min)
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+MEMORY_LIBS = $(wildcard $(KIT_DIR)/sky130hd/lib/*.lib)
+MEMORY_LEFS = $(wildcard $(KIT_DIR)/sky130hd/lef/*.lef)
+RCX_RULES_ss_100C_1v60 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_RULES_ff_n40C_1v95 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+FUNC_SDC = constraints/kit_sky130hd.sdc constraints/mode_func.sdc constraints/maelstrom_rcd.sdc
+
+define newline
+
+
+endef
+
+# hand-off views under build/views
+VIEWS_DIR = build/views
+
+views: $(STAMPS)/final.done
+	mkdir -p $(VIEWS_DIR)
+	$(foreach corner,$(CORNERS),RCD_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(MEMORY_LIBS)" \
+	  RCD_DB=$(ORFS_RESULTS)/6_final.odb RCD_SDC="$(FUNC_SDC)" RCD_CORNER=$(corner) RCD_VIEWS=$(VIEWS_DIR) \
+	  RCD_RCX_RULES=$(RCX_RULES_$(corner)) $(if $(filter tt_%,$(corner)),RCD_ABSTRACT=1) \
+	  $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 || { tail -5 $(VIEWS_DIR)/$(corner).log; exit 1; }$(newline))
+	cp $(FINAL_GDS) $(VIEWS_DIR)/maelstrom_rcd.gds
+	cp $(ORFS_RESULTS)/6_final.v $(VIEWS_DIR)/maelstrom_rcd.v
+	$(foreach mode,func shift,$(STAMP) --concat $(VIEWS_DIR)/maelstrom_rcd_$(mode).sdc \
+	  constraints/kit_sky130hd.sdc constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
+	ls -l $(VIEWS_DIR)
 
 # the placed design against the floorplan and scan targets, and the same check seen to fail on a bad case
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --place-settings flow/place.mk \
