@@ -22,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
 
-.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad early eqcheck FORCE
+.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad check-clocks check-clocks-bad early eqcheck FORCE
 FORCE:
 .SECONDARY:
 
@@ -183,6 +183,28 @@ views: $(STAMPS)/final.done
 	$(foreach mode,func shift,$(STAMP) --concat $(VIEWS_DIR)/maelstrom_rcd_$(mode).sdc \
 	  constraints/kit_sky130hd.sdc constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
 	ls -l $(VIEWS_DIR)
+
+# clock arrivals at each corner, on the final layout once there is one, else on the tree
+CLOCK_STAGE = $(if $(wildcard $(STAMPS)/final.done),6_final,4_cts)
+CLOCK_DIR = $(FLOW_DIR)/clocks
+
+check-clocks: $(STAMPS)/cts.done
+	mkdir -p $(CLOCK_DIR)
+	$(foreach corner,$(CORNERS),RCD_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(MEMORY_LIBS)" \
+	  RCD_DB=$(ORFS_RESULTS)/$(CLOCK_STAGE).odb RCD_SDC="$(FUNC_SDC)" RCD_WIRE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  RCD_RCX_RULES=$(RCX_RULES_$(corner)) RCD_PARASITICS=$(if $(filter 6_final,$(CLOCK_STAGE)),extracted,placement) \
+	  RCD_CORNER=$(corner) RCD_OUT=$(CLOCK_DIR)/$(corner).tsv $(LAYOUT_RUN) scripts/clock_arrivals.tcl \
+	  > $(CLOCK_DIR)/$(corner).log 2>&1 || { tail -5 $(CLOCK_DIR)/$(corner).log; exit 1; }$(newline))
+	$(PYTHON) scripts/check_clocks.py $(addprefix $(CLOCK_DIR)/,$(addsuffix .tsv,$(CORNERS))) \
+	  --report $(CLOCK_DIR)/$(CLOCK_STAGE)_clocks.txt
+
+# the judge on arrivals with a sink off the mean, a late capture register and a missing corner
+check-clocks-bad:
+	@for case in scripts/cases/clocks_*.tsv; do \
+	  if $(PYTHON) scripts/check_clocks.py $$case > /dev/null; then \
+	    echo "check-clocks-bad: $$case passed"; exit 1; \
+	  else echo "check-clocks-bad: $$case was caught"; fi; \
+	done
 
 # the placed design against the floorplan and scan targets, and the same check seen to fail on a bad case
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --place-settings flow/place.mk \
