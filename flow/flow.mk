@@ -22,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
 
-.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad check-clocks check-clocks-bad early eqcheck FORCE
+.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad check-clocks check-clocks-bad picture early eqcheck FORCE
 FORCE:
 .SECONDARY:
 
@@ -205,6 +205,13 @@ check-clocks-bad:
 	    echo "check-clocks-bad: $$case passed"; exit 1; \
 	  else echo "check-clocks-bad: $$case was caught"; fi; \
 	done
+
+# a picture of the routed block once there is one, else of the placed design
+picture: $(STAMPS)/place.done
+	mkdir -p doc/figures
+	$(PYTHON_EXE) scripts/picture.py doc/figures/layout.png $(if $(wildcard $(STAMPS)/final.done), \
+	  --gds $(FINAL_GDS) --layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp, \
+	  --def $(PLACED_DEF) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MEMORY_LEFS))
 
 # the placed design against the floorplan and scan targets, and the same check seen to fail on a bad case
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --place-settings flow/place.mk \
