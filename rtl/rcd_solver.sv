@@ -70,6 +70,7 @@ module rcd_solver (
   logic [3:0]  slot [3];
   logic [3:0]  gate;
   logic        corr_seen;
+  logic [1:0]  corr_settle;
   logic        pair_only;
 
   logic        reading;
@@ -104,6 +105,9 @@ module rcd_solver (
   logic [4:0]  msb_ci [2];
   logic [4:0]  msb_cq [2];
   logic [4:0]  msb_e [3];
+  logic [4:0]  cut [2];
+  logic signed [9:0]  c_i [2];
+  logic signed [9:0]  c_q [2];
   logic [1:0]  used;
   logic [27:0] mag_di [2];
   logic [27:0] mag_dq [2];
@@ -175,13 +179,15 @@ module rcd_solver (
       count <= 2'd1;
       gate <= '0;
       corr_seen <= 1'b0;
+      corr_settle <= '0;
       segment <= '0;
       drain <= '0;
       for (int r = 0; r < 3; r++) begin
         slot[r] <= '0;
       end
     end else begin
-      if (corr_done) begin
+      corr_settle <= {corr_settle[0], corr_done};
+      if (corr_settle[1]) begin
         corr_seen <= 1'b1;
       end
       case (state)
@@ -196,7 +202,7 @@ module rcd_solver (
           end
         end
         WAIT_CORR: begin
-          if (corr_seen || corr_done) begin
+          if (corr_seen || corr_settle[1]) begin
             state <= DTERMS;
           end
         end
@@ -304,11 +310,7 @@ module rcd_solver (
         mul_y = 19'($signed(g0[mul_second ? 2 : 1][17:9]));
       end
     end else begin
-      if (mul_second) begin
-        mul_x = mul_which[0] ? $signed(corr_c2_q[25:16]) : $signed(corr_c2_i[25:16]);
-      end else begin
-        mul_x = mul_which[0] ? $signed(corr_c1_q[25:16]) : $signed(corr_c1_i[25:16]);
-      end
+      mul_x = mul_which[0] ? c_q[mul_second] : c_i[mul_second];
       if (mul_which == 2'd0 || mul_which == 2'd3) begin
         mul_y = t_i[mul_second];
       end else begin
@@ -393,6 +395,19 @@ module rcd_solver (
     for (int k = 0; k < 2; k++) begin
       used[k] <= 7'(msb_ci[k] > msb_cq[k] ? msb_ci[k] : msb_cq[k]) * 7'd2 + 7'(gate) >= 7'(msb_e[0]) + 7'(msb_e[k + 1]);
     end
+  end
+
+  // Correlation cut to 10 bits
+  // msb(max(|I|, |Q|)) is msb(|I| | |Q|). The cut and the cut sums settle
+  // two cycles after the magnitudes, and corr_settle holds d back until then.
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 2; k++) begin
+      cut[k] <= msb25(mag_i[k] | mag_q[k]) > 5'd8 ? msb25(mag_i[k] | mag_q[k]) - 5'd8 : 5'd0;
+    end
+    c_i[0] <= 10'($signed(corr_c1_i) >>> cut[0]);
+    c_q[0] <= 10'($signed(corr_c1_q) >>> cut[0]);
+    c_i[1] <= 10'($signed(corr_c2_i) >>> cut[1]);
+    c_q[1] <= 10'($signed(corr_c2_q) >>> cut[1]);
   end
 
   // Quadrant
