@@ -312,7 +312,12 @@ module rcd_symbol_store (
     end
   end
 
-  assign job_busy = active;
+  // The last read is still at the macros in the cycle after active falls.
+  // Busy covers that cycle too, because the scheduler unpins the job's slots
+  // when busy falls and a write in the read's cycle would spoil its data.
+  // The channel-estimate reads of a segment always end before its first
+  // bank read, so they need no term here.
+  assign job_busy = active | (|bank_rd_en);
 
   // Bank read addresses
   always_ff @(posedge gclk or negedge rst_n) begin
