@@ -4,12 +4,12 @@
 // beat as one bank word. A good last beat reports the slot as stored, and a
 // malformed burst reports its slot as dropped.
 //
-// The slot choice is made here. The scheduler gives the free, live (stored
-// and not finished) and evictable slots and the age order, and we keep each
-// slot's packet id to find the burst's own live slots. The choice is
-// registered, and alloc_valid offers it one cycle later, after checking that
-// an eviction target is still evictable, and the scheduler must take it in
-// that cycle before any other event of the same cycle.
+// The slot choice is made here, from the scheduler's free, live (stored and
+// not finished) and evictable slots and its age order, and from the packet id
+// that we keep for each slot. The choice is registered, and alloc_valid
+// offers it in the next cycle once an eviction target has been checked to be
+// still evictable. The scheduler must take it in that cycle, ahead of its
+// other events of the same cycle.
 
 module rcd_ingest (
   input  logic         clk,
