@@ -88,9 +88,13 @@ if {$::rcd_mode eq "shift"} {
   set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 } else {
   set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-  # rst_n is asynchronous and only reaches the reset synchronizer, so it gets a bound of one core period and no removal check.
+  # rst_n is asynchronous and only reaches the reset synchronizer, so it gets a bound of one core period.
   set_max_delay -ignore_clock_latency $::rcd_clk_period -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
+  if {$::rcd_mode eq "func"} {
+    # No removal check in func. The layout flow keeps it, so that hold repair also covers rst_n's removal in
+    # shift, where test mode takes the reset straight from the pin.
+    set_false_path -hold -from [get_ports rst_n]
+  }
 }
 
 # clock domain crossings
