@@ -138,7 +138,15 @@ foreach clock [lsort -unique $::scan_chain_domains] {
       set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $in_port connect $in_net
     }
-    set feed $in_net
+
+    # Each scan input gets a buffer of its own at the pin. Repair buffers only the inputs whose first flop
+    # lies far off, and a port that meets a flop directly fails the port buffer rule.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $in_net
+    set feed [odb::dbNet_create $block "scan_in_net_$chain"]
+    [$buffer findITerm X] connect $feed
+    $buffer setLocation [[$in_port getBBox] xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
     foreach name $names {
       set flop [dict get $by_name $name]
       set scan_data [$flop findITerm SCD]
