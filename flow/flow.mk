@@ -22,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
 
-.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad check-clocks check-clocks-bad picture early eqcheck FORCE
+.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad check-clocks check-clocks-bad picture paths early eqcheck FORCE
 FORCE:
 .SECONDARY:
 
@@ -93,6 +93,11 @@ check-place-bad: $(STAMPS)/place.done
 	  elif grep -q '^FAIL: ' $$log; then echo "check-place-bad: $$fault was caught: $$(grep -m1 '^FAIL: ' $$log)"; \
 	  else echo "check-place-bad: $$fault stopped the checks before they judged it"; tail -5 $$log; exit 1; fi; \
 	done
+
+# the worst setup paths of the placed design at the slow corner
+paths: $(STAMPS)/place.done
+	RCD_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=3_paths
+	grep -A3 'Startpoint\|^Endpoint\|slack' $(FLOW_REPORTS)/3_place_paths.txt | head -80
 
 # Later stages each restart from the database of the one before, and save a DEF with a timing summary.
 CTS_DEF = $(FLOW_DIR)/maelstrom_rcd_cts.def
