@@ -1,0 +1,577 @@
+// Retry scheduler: the slot records and the 32 pending entries of the job
+// rules. Slot choices and stores from the ingest act at their own edge, and a
+// store queues its single there. Results and time-outs are taken in their
+// cycle and only flag their entry; an event stage then closes one flagged
+// entry at a time and applies what it means for the packet, either a new
+// combine, a give-up or the finish after a pass. The oldest queued entry
+// issues whenever no job reads the banks.
+
+module rcd_scheduler (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         busy,
+
+  input  logic         res_valid,
+  input  logic [8:0]   res_data,
+
+  output logic [11:0]  slot_free,
+  output logic [11:0]  slot_live,
+  output logic [11:0]  slot_evictable,
+  output logic [143:0] slot_older,
+  input  logic         alloc_valid,
+  input  logic [3:0]   alloc_slot,
+  input  logic         alloc_evict,
+  input  logic         store_valid,
+  input  logic [3:0]   store_slot,
+  input  logic [11:0]  store_match,
+  input  logic [1:0]   store_copies,
+  input  logic         drop_valid,
+  input  logic [3:0]   drop_slot,
+
+  output logic         job_valid,
+  output logic [1:0]   job_count,
+  output logic [3:0]   job_slot0,
+  output logic [3:0]   job_slot1,
+  output logic [3:0]   job_slot2,
+  output logic [7:0]   job_tag,
+  input  logic         job_busy,
+  input  logic         llr_done,
+  input  logic [7:0]   llr_done_tag,
+  input  logic [15:0]  cfg_result_timeout,
+
+  output logic [11:0]  status_slots,
+  output logic [5:0]   status_open,
+  output logic         count_bursts,
+  output logic         count_evicted,
+  output logic         count_jobs,
+  output logic         count_combines,
+  output logic         count_passes,
+  output logic         count_fails,
+  output logic         count_dropped,
+  output logic         count_timeouts,
+  output logic         count_giveups
+);
+
+  localparam int SLOTS = 12;
+  localparam int ENTRIES = 32;
+  localparam int STAMP_BITS = 21;
+
+  // Elapsed time is held at this value, which is above the longest time-out
+  localparam logic [STAMP_BITS-1:0] ELAPSED_CAP = STAMP_BITS'(1) << (STAMP_BITS - 1);
+
+  // Slot records
+  logic [SLOTS-1:0] stored;
+  logic [SLOTS-1:0] writing;
+  logic [SLOTS-1:0] finished;
+  logic [SLOTS-1:0] failed;
+  logic [1:0]       copies [SLOTS];
+  logic [SLOTS-1:0] older [SLOTS];
+  logic [SLOTS-1:0] sibling [SLOTS];
+  logic [SLOTS-1:0] pinned;
+  logic [SLOTS-1:0] single_open;
+  logic [SLOTS-1:0] combine_open;
+
+  // Pending entries
+  logic [ENTRIES-1:0] open;
+  logic [ENTRIES-1:0] issued;
+  logic [ENTRIES-1:0] taken;
+  logic [ENTRIES-1:0] passed;
+  logic [ENTRIES-1:0] done;
+  logic [2:0]         generation [ENTRIES];
+  logic [1:0]         count [ENTRIES];
+  logic [3:0]         slot0 [ENTRIES];
+  logic [3:0]         slot1 [ENTRIES];
+  logic [3:0]         slot2 [ENTRIES];
+  logic [STAMP_BITS-1:0] stamp [ENTRIES];
+  logic [ENTRIES-1:0] queued_before [ENTRIES];
+  logic [ENTRIES-1:0] ahead [ENTRIES];
+  logic [SLOTS-1:0]   entry_slots [ENTRIES];
+  logic [ENTRIES-1:0] queued;
+
+  // Reading job
+  logic             reading;
+  logic [SLOTS-1:0] reading_slots;
+
+  // Result and time-out taking
+  logic [4:0]  res_entry;
+  logic        res_hit;
+  logic [4:0]  done_entry;
+  logic        done_hit;
+  logic [STAMP_BITS-1:0] now;
+  logic [4:0]  scan;
+  logic [STAMP_BITS-1:0] elapsed;
+  logic        timeout_due;
+  logic        elapsed_full;
+
+  // Event stage
+  logic        event_valid;
+  logic [4:0]  event_entry;
+  logic [4:0]  event_pick;
+  logic        event_fire;
+  logic [3:0]  event_head;
+  logic        event_pass;
+  logic        event_combine;
+  logic [SLOTS-1:0] event_slots;
+  logic [SLOTS-1:0] members;
+  logic [SLOTS-1:0] failed_next;
+  logic [1:0]  size;
+  logic [1:0]  wanted;
+  logic        fresh;
+  logic        others_open;
+  logic        queue_combine;
+  logic        give_up;
+  logic [SLOTS-1:0] finish_slots;
+  logic [ENTRIES-1:0] cancel;
+  logic [ENTRIES-1:0] close;
+  logic [1:0]  rank [SLOTS];
+  logic [3:0]  ranked [3];
+
+  // Queueing
+  logic [4:0]  last_entry;
+  logic [ENTRIES-1:0] vacant;
+  logic [ENTRIES-1:0] vacant_above;
+  logic [4:0]  new_entry;
+  logic        queue_new;
+  logic [1:0]  new_count;
+  logic [3:0]  new_slot [3];
+  logic        upgrade;
+  logic [4:0]  upgrade_entry;
+
+  // Issue
+  logic [ENTRIES*ENTRIES-1:0] before_flat;
+  logic        pick_found;
+  logic [4:0]  pick_entry;
+  logic        issue;
+
+  // Entry views
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_slots[e] = SLOTS'(1) << slot0[e];
+      if (count[e] != 2'd1) begin
+        entry_slots[e] = entry_slots[e] | SLOTS'(1) << slot1[e];
+      end
+      if (count[e] == 2'd3) begin
+        entry_slots[e] = entry_slots[e] | SLOTS'(1) << slot2[e];
+      end
+    end
+  end
+
+  assign queued = open & ~issued;
+
+  always_comb begin
+    pinned = reading ? reading_slots : '0;
+    single_open = '0;
+    combine_open = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (open[e]) begin
+        pinned = pinned | entry_slots[e];
+        if (count[e] == 2'd1) begin
+          single_open = single_open | entry_slots[e];
+        end else begin
+          combine_open = combine_open | entry_slots[e];
+        end
+      end
+    end
+  end
+
+  // Slot views for the ingest, all from registers
+  assign slot_free = ~stored & ~writing;
+  assign slot_live = stored & ~finished;
+  assign slot_evictable = stored & ~finished & ~pinned;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_older[SLOTS * i +: SLOTS] = older[i];
+    end
+  end
+
+  // Status
+  assign status_slots = stored | writing;
+
+  always_comb begin
+    status_open = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      status_open = status_open + 6'(open[e]);
+    end
+  end
+
+  // Results
+  // A result only flags its entry, which then stops matching, so a repeat
+  // of the same tag is dropped.
+  assign res_entry = res_data[4:0];
+  assign res_hit = res_valid && open[res_entry] && issued[res_entry] && !taken[res_entry] &&
+                   generation[res_entry] == res_data[7:5];
+
+  assign done_entry = llr_done_tag[4:0];
+  assign done_hit = llr_done && open[done_entry] && issued[done_entry] &&
+                    generation[done_entry] == llr_done_tag[7:5];
+
+  // Time-outs
+  // One entry is compared each cycle, so a time-out is seen at most 31
+  // cycles after it is due. The visit also pulls a stamp forward once it is
+  // older than the cap, so the time since the last beat never wraps while
+  // the time-out is off.
+  assign elapsed = now - stamp[scan];
+  assign elapsed_full = elapsed >= ELAPSED_CAP;
+  assign timeout_due = open[scan] && issued[scan] && !taken[scan] && done[scan] &&
+                       cfg_result_timeout != '0 && elapsed >= {1'b0, cfg_result_timeout, 4'd0} &&
+                       !(res_hit && res_entry == scan);
+
+  // Event pick, lowest flagged entry
+  always_comb begin
+    event_pick = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (taken[e]) begin
+        event_pick = 5'(e);
+      end
+    end
+  end
+
+  // Stores and slot choices change the packets, so the event waits for them.
+  assign event_fire = event_valid && !store_valid && !alloc_valid;
+
+  // Event consequences
+  assign event_head = slot0[event_entry];
+  assign event_pass = passed[event_entry];
+  assign event_combine = count[event_entry] != 2'd1;
+  assign event_slots = entry_slots[event_entry];
+  assign members = slot_live[event_head] ? slot_live & (sibling[event_head] | SLOTS'(1) << event_head) : '0;
+  assign failed_next = failed | (!event_pass && event_combine ? event_slots & members : '0);
+  assign fresh = |(members & ~failed_next);
+
+  always_comb begin
+    size = '0;
+    wanted = 2'd1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (members[s]) begin
+        size = size + 2'd1;
+        if (copies[s] > wanted) begin
+          wanted = copies[s];
+        end
+      end
+    end
+  end
+
+  // The closing entry's own single or combine does not count as open.
+  assign others_open = |(members & single_open & ~(event_combine ? '0 : event_slots)) ||
+                       |(members & combine_open & ~(event_combine ? event_slots : '0));
+  assign queue_combine = !event_pass && size >= 2'd2 && fresh && !others_open;
+  assign give_up = !event_pass && members != '0 && !queue_combine && !others_open && size >= wanted;
+  assign finish_slots = event_pass || give_up ? members : '0;
+
+  always_comb begin
+    for (int f = 0; f < ENTRIES; f++) begin
+      cancel[f] = event_fire && event_pass && queued[f] && |(entry_slots[f] & members);
+    end
+    close = cancel;
+    if (event_fire) begin
+      close[event_entry] = 1'b1;
+    end
+  end
+
+  // Combine slots, oldest first
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (members[j] && older[j][i]) begin
+          rank[i] = rank[i] + 2'd1;
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      ranked[k] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (members[i] && rank[i] == 2'(k)) begin
+          ranked[k] = 4'(i);
+        end
+      end
+    end
+  end
+
+  // Entry for a new job, the first vacant one above the last taken
+  assign vacant = ~open;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      vacant_above[e] = vacant[e] && 5'(e) > last_entry;
+    end
+    new_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (vacant[e]) begin
+        new_entry = 5'(e);
+      end
+    end
+    if (vacant_above != '0) begin
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (vacant_above[e]) begin
+          new_entry = 5'(e);
+        end
+      end
+    end
+  end
+
+  // A store queues its single, an event may queue a combine. They never
+  // meet, since the event waits for the store.
+  assign queue_new = (store_valid || event_fire && queue_combine) && vacant != '0;
+
+  always_comb begin
+    if (store_valid) begin
+      new_count = 2'd1;
+      new_slot[0] = store_slot;
+      new_slot[1] = store_slot;
+      new_slot[2] = store_slot;
+    end else begin
+      new_count = size;
+      new_slot[0] = ranked[0];
+      new_slot[1] = ranked[1];
+      new_slot[2] = size == 2'd3 ? ranked[2] : ranked[0];
+    end
+  end
+
+  // A stored replica joins its packet's queued pair.
+  always_comb begin
+    upgrade = 1'b0;
+    upgrade_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (store_valid && queued[e] && count[e] == 2'd2 && |(entry_slots[e] & store_match)) begin
+        upgrade = 1'b1;
+        upgrade_entry = 5'(e);
+      end
+    end
+  end
+
+  // Queue order
+  // Only queued_before[e][f] with e below f is kept, and the order of the
+  // other half is its complement.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (e < f) begin
+          ahead[e][f] = queued_before[e][f];
+        end else if (e > f) begin
+          ahead[e][f] = !queued_before[f][e];
+        end else begin
+          ahead[e][f] = 1'b0;
+        end
+        before_flat[ENTRIES * e + f] = ahead[e][f];
+      end
+    end
+  end
+
+  rcd_pick_tree #(
+    .N (ENTRIES)
+  ) u_pick (
+    .request (queued),
+    .older   (before_flat),
+    .found   (pick_found),
+    .grant   (),
+    .index   (pick_entry)
+  );
+
+  // The issue waits for stores and events, which may change queued entries.
+  assign issue = pick_found && !job_busy && !job_valid && !event_valid && !store_valid;
+
+  // Entry control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= '0;
+      issued <= '0;
+      taken <= '0;
+      passed <= '0;
+      done <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        generation[e] <= '0;
+      end
+      last_entry <= 5'(ENTRIES - 1);
+      event_valid <= 1'b0;
+      event_entry <= '0;
+      scan <= '0;
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+      scan <= scan + 5'd1;
+
+      if (res_hit) begin
+        taken[res_entry] <= 1'b1;
+        passed[res_entry] <= res_data[8];
+      end
+      if (timeout_due) begin
+        taken[scan] <= 1'b1;
+        passed[scan] <= 1'b0;
+      end
+      if (done_hit) begin
+        done[done_entry] <= 1'b1;
+      end
+
+      if (issue) begin
+        issued[pick_entry] <= 1'b1;
+      end
+
+      if (queue_new) begin
+        open[new_entry] <= 1'b1;
+        last_entry <= new_entry;
+      end
+
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (close[e]) begin
+          open[e] <= 1'b0;
+          issued[e] <= 1'b0;
+          taken[e] <= 1'b0;
+          done[e] <= 1'b0;
+          generation[e] <= generation[e] + 3'd1;
+        end
+      end
+
+      if (!event_valid) begin
+        event_valid <= taken != '0;
+        event_entry <= event_pick;
+      end else if (event_fire) begin
+        event_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Entry contents
+  always_ff @(posedge clk) begin
+    if (queue_new) begin
+      count[new_entry] <= new_count;
+      slot0[new_entry] <= new_slot[0];
+      slot1[new_entry] <= new_slot[1];
+      slot2[new_entry] <= new_slot[2];
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (5'(e) < new_entry) begin
+          queued_before[e][new_entry] <= 1'b1;
+        end else if (5'(e) > new_entry) begin
+          queued_before[new_entry][e] <= 1'b0;
+        end
+      end
+    end
+    if (upgrade) begin
+      count[upgrade_entry] <= 2'd3;
+      slot2[upgrade_entry] <= store_slot;
+    end
+    if (done[scan] && elapsed_full) begin
+      stamp[scan] <= now - ELAPSED_CAP;
+    end
+    if (done_hit) begin
+      stamp[done_entry] <= now;
+    end
+  end
+
+  // Slot records
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+      writing <= '0;
+      finished <= '0;
+      failed <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        older[s] <= '0;
+        sibling[s] <= '0;
+        copies[s] <= 2'd1;
+      end
+    end else begin
+      // A finished slot is freed once nothing names it.
+      for (int s = 0; s < SLOTS; s++) begin
+        if (stored[s] && finished[s] && !pinned[s]) begin
+          stored[s] <= 1'b0;
+          finished[s] <= 1'b0;
+        end
+        if (finish_slots[s] && event_fire) begin
+          finished[s] <= 1'b1;
+        end
+      end
+
+      if (event_fire) begin
+        failed <= failed_next;
+      end
+
+      if (drop_valid) begin
+        writing[drop_slot] <= 1'b0;
+      end
+
+      if (alloc_valid) begin
+        writing[alloc_slot] <= 1'b1;
+        if (alloc_evict) begin
+          stored[alloc_slot] <= 1'b0;
+        end
+      end
+
+      if (store_valid) begin
+        writing[store_slot] <= 1'b0;
+        stored[store_slot] <= 1'b1;
+        finished[store_slot] <= 1'b0;
+        failed[store_slot] <= 1'b0;
+        copies[store_slot] <= store_copies;
+        for (int s = 0; s < SLOTS; s++) begin
+          older[s][store_slot] <= 5'(s) != 5'(store_slot);
+          older[store_slot][s] <= 1'b0;
+          sibling[s][store_slot] <= store_match[s];
+          sibling[store_slot][s] <= store_match[s];
+        end
+      end
+    end
+  end
+
+  // Issue and the reading job
+  // The job's slots stay pinned from job_valid until job_busy falls, because
+  // a pass can close its entry before its last bank read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      reading <= 1'b0;
+      reading_slots <= '0;
+    end else begin
+      job_valid <= issue;
+      if (issue) begin
+        reading <= 1'b1;
+        reading_slots <= entry_slots[pick_entry];
+      end else if (!job_valid && !job_busy) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      job_count <= count[pick_entry];
+      job_slot0 <= slot0[pick_entry];
+      job_slot1 <= slot1[pick_entry];
+      job_slot2 <= slot2[pick_entry];
+      job_tag <= {generation[pick_entry], pick_entry};
+    end
+  end
+
+  // Counter events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_bursts <= 1'b0;
+      count_evicted <= 1'b0;
+      count_jobs <= 1'b0;
+      count_combines <= 1'b0;
+      count_passes <= 1'b0;
+      count_fails <= 1'b0;
+      count_dropped <= 1'b0;
+      count_timeouts <= 1'b0;
+      count_giveups <= 1'b0;
+    end else begin
+      count_bursts <= store_valid;
+      count_evicted <= alloc_valid && alloc_evict;
+      count_jobs <= issue;
+      count_combines <= issue && count[pick_entry] != 2'd1;
+      count_passes <= res_hit && res_data[8];
+      count_fails <= res_hit && !res_data[8];
+      count_dropped <= res_valid && !res_hit;
+      count_timeouts <= timeout_due;
+      count_giveups <= event_fire && give_up;
+    end
+  end
+
+  // The clock runs while any entry is open, a job reads, a finished slot
+  // waits to be freed or a counter pulse has to fall.
+  assign busy = open != '0 || reading || job_valid || event_valid || |(stored & finished) ||
+                count_bursts || count_evicted || count_jobs || count_combines || count_passes ||
+                count_fails || count_dropped || count_timeouts || count_giveups;
+
+endmodule
