@@ -17,6 +17,8 @@ module rcd_regfile (
   output logic        core_up,
   output logic [31:0] rdata,
 
+  input  logic        replica_wr_en,
+  input  logic [7:0]  replica_wr_addr,
   output logic        replica_rd_en,
   output logic [7:0]  replica_rd_addr,
   input  logic [31:0] replica_rd_data,
@@ -56,6 +58,7 @@ module rcd_regfile (
   logic        take;
   logic [9:0]  word;
   logic        table_read;
+  logic        table_clash;
   logic [1:0]  table_step;
   logic        clear;
   logic [31:0] read_value;
@@ -75,6 +78,10 @@ module rcd_regfile (
   assign table_read = ~req_write & (req_addr[11:10] == 2'b10);
   assign clear = take & req_write & (word == WORD_CTRL) & req_wdata[0];
 
+  // The macro's read port gives undefined data while the same word is
+  // written, so such a read is made again in the next cycle.
+  assign table_clash = replica_rd_en & replica_wr_en & (replica_wr_addr == replica_rd_addr);
+
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,8 +96,8 @@ module rcd_regfile (
         armed <= 1'b1;
       end
 
-      replica_rd_en <= take & table_read;
-      table_step <= {table_step[0], replica_rd_en};
+      replica_rd_en <= take & table_read | table_clash;
+      table_step <= {table_step[0], replica_rd_en & ~table_clash};
 
       if (take && !table_read) begin
         ack <= 1'b1;
