@@ -7,6 +7,7 @@ BENCH_TOP     := maelstrom_rcd_tb
 BENCH_PERIOD  := 13.333
 BENCH_TESTS   := singles pairs triples backpressure results evict malformed core_reset fabric_reset ahb workload
 BENCH_SOURCES := tb/rcd_tb_pkg.sv tb/maelstrom_rcd_tb.sv
+BENCH_CELLS   := tb/kit_cells.sv
 BENCH_MACROS  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 BENCH_KIT_RAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 
@@ -25,9 +26,9 @@ $(BENCH_DIR)/ram/%.v: $(BENCH_KIT_RAM)/%.v
 	@mkdir -p $(@D)
 	sed -e 's/VERBOSE = 1/VERBOSE = 0/' $< > $@
 
-$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MACROS:%=$(BENCH_DIR)/ram/%.v)
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CELLS) $(BENCH_MACROS:%=$(BENCH_DIR)/ram/%.v)
 	@mkdir -p $(@D)
-	{ for f in $(BENCH_MACROS:%=$(BENCH_DIR)/ram/%.v); do echo $$f; done; \
+	{ for f in $(BENCH_MACROS:%=$(BENCH_DIR)/ram/%.v) $(BENCH_CELLS); do echo $$f; done; \
 	  grep -v '^\s*$$' $(BENCH_RTL); for f in $(BENCH_SOURCES); do echo $$f; done; } > $@
 
 $(BENCH_DIR)/verilator/bench: $(BENCH_DIR)/files.f $(shell cat $(BENCH_RTL) 2>/dev/null)

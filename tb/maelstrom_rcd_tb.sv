@@ -9,8 +9,8 @@ module maelstrom_rcd_tb;
   real period_ns;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 13.333;
@@ -301,8 +301,9 @@ module maelstrom_rcd_tb;
   endtask
 
   int rst_edges = 0;
+  bit powered = 1'b0;
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (powered) begin
     if (!rst_n) begin
       rst_quiet = 0;
       rst_edges++;
@@ -364,7 +365,7 @@ module maelstrom_rcd_tb;
     #0.5;
   endtask
 
-  always @(posedge hclk) begin
+  always @(posedge hclk) if (powered) begin
     if (!hresetn) begin
       hresetn_quiet = 0;
     end else begin
@@ -693,7 +694,15 @@ module maelstrom_rcd_tb;
     end
     $display("test %s: %0d jobs expected, clk period %0.3f ns", test_name, job_count, period_ns);
 
+    // Power up with both resets high for a few cycles and then assert them.
+    // Started low, an asynchronous reset has no edge, so registers behind a
+    // gated clock that stays off in reset would keep their power-up value.
     ahb_idle();
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    powered = 1'b1;
     repeat (6) @(posedge clk);
     #(period_ns * 0.29) rst_n = 1'b1;
     @(posedge hclk);
