@@ -63,6 +63,8 @@ module rcd_ingest (
   state_t      state_next;
   logic        upper;
   logic        upper_next;
+  logic        ready_next;
+  logic [31:0] chest_high;
   logic [6:0]  count;
   logic [3:0]  slot;
   logic [63:0] beat;
@@ -91,8 +93,8 @@ module rcd_ingest (
   logic        choice_found;
   logic        choice_full;
 
-  // Every state but ALLOC and the second half of a channel-estimate beat
-  // takes whatever the pin registers hold, which is what sym_ready promises.
+  // Whatever the pin registers hold is taken in every cycle with sym_ready
+  // high, which is what sym_ready promises.
   assign take = sym_valid & sym_ready;
   assign sym_take = take;
 
@@ -128,7 +130,7 @@ module rcd_ingest (
         end else if (take && sym_last) begin
           drop = 1'b1;
           state_next = IDLE;
-        end else if (upper && count[2:0] == 3'd7) begin
+        end else if (take && count[2:0] == 3'd7) begin
           state_next = SYMBOL;
         end
       end
@@ -149,6 +151,19 @@ module rcd_ingest (
 
   assign upper_next = state == CHEST && take && !sym_first && !sym_last;
 
+  // The pin register takes a port beat whenever we take its previous one, so
+  // the port sees our ready pattern one beat early. Estimate beats are paced
+  // by strict alternation, which also holds across gaps in the stream, and
+  // the symbols follow the last estimate beat at once while its upper half
+  // is written from chest_high.
+  always_comb begin
+    case (state_next)
+      ALLOC: ready_next = 1'b0;
+      CHEST: ready_next = state != CHEST || !sym_ready;
+      default: ready_next = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -160,7 +175,7 @@ module rcd_ingest (
     end else begin
       state <= state_next;
       upper <= upper_next;
-      sym_ready <= state_next != ALLOC && !upper_next;
+      sym_ready <= ready_next;
       store_valid <= store;
       drop_valid <= drop;
       count_malformed <= drop | discard;
@@ -197,20 +212,23 @@ module rcd_ingest (
       replica_wr_en <= 1'b0;
     end else begin
       bank_wr_en <= (state == SYMBOL && take) ? 3'b001 << slot[3:2] : 3'b000;
-      chest_wr_en <= state == CHEST && (take || upper);
+      chest_wr_en <= state == CHEST && take || upper;
       replica_wr_en <= alloc_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     bank_wr_addr <= {slot[1:0], count};
-    chest_wr_addr <= {slot, count[2:0], upper};
+    chest_wr_addr <= upper ? {chest_wr_addr[7:1], 1'b1} : {slot, count[2:0], 1'b0};
+    if (state == CHEST && take) begin
+      chest_high <= sym_data[63:32];
+    end
   end
 
   // The descriptor stays in the beat register until the first estimate beat
   // is taken, which is after its table write.
   assign bank_wr_data = beat;
-  assign chest_wr_data = chest_wr_addr[0] ? beat[63:32] : beat[31:0];
+  assign chest_wr_data = chest_wr_addr[0] ? chest_high : beat[31:0];
   assign replica_wr_addr = {4'd0, slot};
   assign replica_wr_data = beat[31:0];
 
