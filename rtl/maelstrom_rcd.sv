@@ -145,17 +145,22 @@ module maelstrom_rcd #(
   logic regfile_busy;
   logic ahb_busy;
   logic alloc_request;
+  logic store_valid;
+  logic drop_valid;
+  logic llr_done;
 
   rcd_clock_gate u_ingest_gate (
     .clk         (clk),
-    .enable      (s_sym_valid | sym_valid | ingest_busy),
+    .enable      (sym_valid | ingest_busy),
     .test_enable (test_mode),
     .gated_clk   (ingest_clk)
   );
 
+  // The scheduler's clock also runs in reset, because its registers reset
+  // to values other than the ones they may start from.
   rcd_clock_gate u_scheduler_gate (
     .clk         (clk),
-    .enable      (scheduler_busy | res_valid | alloc_request),
+    .enable      (scheduler_busy | res_valid | alloc_request | store_valid | drop_valid | llr_done | ~core_rst_n),
     .test_enable (test_mode),
     .gated_clk   (scheduler_clk)
   );
@@ -191,11 +196,9 @@ module maelstrom_rcd #(
   logic [143:0] slot_older;
   logic [3:0]  alloc_slot;
   logic        alloc_evict;
-  logic        store_valid;
   logic [3:0]  store_slot;
   logic [11:0] store_match;
   logic [1:0]  store_copies;
-  logic        drop_valid;
   logic [3:0]  drop_slot;
   logic        count_malformed;
 
@@ -243,7 +246,6 @@ module maelstrom_rcd #(
   logic [3:0]  job_slot2;
   logic [7:0]  job_tag;
   logic        job_busy;
-  logic        llr_done;
   logic [7:0]  llr_done_tag;
   logic [15:0] cfg_result_timeout;
   logic [4:0]  cfg_llr_shift;
@@ -319,6 +321,8 @@ module maelstrom_rcd #(
     .ack                (core_ack),
     .core_up            (core_up),
     .rdata              (core_rdata),
+    .replica_wr_en      (replica_wr_en),
+    .replica_wr_addr    (replica_wr_addr),
     .replica_rd_en      (replica_rd_en),
     .replica_rd_addr    (replica_rd_addr),
     .replica_rd_data    (replica_rd_data),
@@ -364,6 +368,34 @@ module maelstrom_rcd #(
 
   // Symbol store and datapath
 
+  logic         chest_rd_en;
+  logic [7:0]   chest_rd_addr;
+  logic [17:0]  chest_rd_data;
+  logic         job_parity;
+  logic [3:0]   weight_valid;
+  logic [15:0]  weight_segment;
+  logic         llr_credit;
+  logic         beat_issue;
+  logic         weight_load;
+  logic [1:0]   weight_entry;
+  logic         weight_release;
+  logic         corr_valid;
+  logic         corr_first;
+  logic         corr_last;
+  logic         comb_valid;
+  logic         comb_last;
+  logic         comb_parity;
+  logic [191:0] word_data;
+  logic         corr_done;
+  logic [25:0]  corr_c1_i;
+  logic [25:0]  corr_c1_q;
+  logic [25:0]  corr_c2_i;
+  logic [25:0]  corr_c2_q;
+  logic [24:0]  corr_e0;
+  logic [24:0]  corr_e1;
+  logic [24:0]  corr_e2;
+  logic [59:0]  weights;
+
   rcd_symbol_store u_store (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -379,29 +411,104 @@ module maelstrom_rcd #(
     .replica_wr_data (replica_wr_data),
     .replica_rd_en   (replica_rd_en),
     .replica_rd_addr (replica_rd_addr),
-    .replica_rd_data (replica_rd_data)
+    .replica_rd_data (replica_rd_data),
+    .chest_rd_en     (chest_rd_en),
+    .chest_rd_addr   (chest_rd_addr),
+    .chest_rd_data   (chest_rd_data),
+    .job_valid       (job_valid),
+    .job_count       (job_count),
+    .job_slot0       (job_slot0),
+    .job_slot1       (job_slot1),
+    .job_slot2       (job_slot2),
+    .job_busy        (job_busy),
+    .job_parity      (job_parity),
+    .weight_valid    (weight_valid),
+    .weight_segment  (weight_segment),
+    .llr_credit      (llr_credit),
+    .beat_issue      (beat_issue),
+    .weight_load     (weight_load),
+    .weight_entry    (weight_entry),
+    .weight_release  (weight_release),
+    .corr_valid      (corr_valid),
+    .corr_first      (corr_first),
+    .corr_last       (corr_last),
+    .comb_valid      (comb_valid),
+    .comb_last       (comb_last),
+    .comb_parity     (comb_parity),
+    .word_data       (word_data)
   );
 
   rcd_correlator u_correlator (
-    .clk   (clk),
-    .rst_n (core_rst_n)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .corr_valid (corr_valid),
+    .corr_first (corr_first),
+    .corr_last  (corr_last),
+    .word_data  (word_data),
+    .corr_done  (corr_done),
+    .corr_c1_i  (corr_c1_i),
+    .corr_c1_q  (corr_c1_q),
+    .corr_c2_i  (corr_c2_i),
+    .corr_c2_q  (corr_c2_q),
+    .corr_e0    (corr_e0),
+    .corr_e1    (corr_e1),
+    .corr_e2    (corr_e2)
   );
 
   rcd_solver u_solver (
-    .clk   (clk),
-    .rst_n (core_rst_n)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .job_valid      (job_valid),
+    .job_count      (job_count),
+    .job_slot0      (job_slot0),
+    .job_slot1      (job_slot1),
+    .job_slot2      (job_slot2),
+    .cfg_corr_gate  (cfg_corr_gate),
+    .corr_done      (corr_done),
+    .corr_c1_i      (corr_c1_i),
+    .corr_c1_q      (corr_c1_q),
+    .corr_c2_i      (corr_c2_i),
+    .corr_c2_q      (corr_c2_q),
+    .corr_e0        (corr_e0),
+    .corr_e1        (corr_e1),
+    .corr_e2        (corr_e2),
+    .chest_rd_en    (chest_rd_en),
+    .chest_rd_addr  (chest_rd_addr),
+    .chest_rd_data  (chest_rd_data),
+    .weight_load    (weight_load),
+    .weight_entry   (weight_entry),
+    .weight_release (weight_release),
+    .weight_valid   (weight_valid),
+    .weight_segment (weight_segment),
+    .weights        (weights)
   );
 
   rcd_combiner #(
     .LANES (LANES)
   ) u_combiner (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .m_llr_valid (m_llr_valid),
-    .m_llr_ready (m_llr_ready),
-    .m_llr_data  (m_llr_data),
-    .m_llr_last  (m_llr_last),
-    .m_llr_tag   (m_llr_tag)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .job_valid     (job_valid),
+    .job_tag       (job_tag),
+    .cfg_llr_shift (cfg_llr_shift),
+    .job_parity    (job_parity),
+    .beat_issue    (beat_issue),
+    .llr_credit    (llr_credit),
+    .comb_valid    (comb_valid),
+    .comb_last     (comb_last),
+    .comb_parity   (comb_parity),
+    .word_data     (word_data),
+    .weights       (weights),
+    .m_llr_valid   (m_llr_valid),
+    .m_llr_ready   (m_llr_ready),
+    .m_llr_data    (m_llr_data),
+    .m_llr_last    (m_llr_last),
+    .m_llr_tag     (m_llr_tag),
+    .llr_done      (llr_done),
+    .llr_done_tag  (llr_done_tag)
   );
 
 endmodule
