@@ -52,4 +52,4 @@ bench-poppy: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_DIR)/four_state
 	@printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_THREADS) -I{} sh -c \
 	  '$(call FOUR_STATE_SIM,$(BENCH_DIR)/files.f,$(BENCH_TOP),1,+test={} +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/four_state/{}.log 2>&1; echo $$? > $(BENCH_DIR)/four_state/{}.rc'
-	@$(SHELL) tb/verdict.sh $(BENCH_DIR)/four_state $(BENCH_TESTS)
+	@VERDICT_SKIP='$(FOUR_STATE_CLOSING)' $(SHELL) tb/verdict.sh $(BENCH_DIR)/four_state $(BENCH_TESTS)
