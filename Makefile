@@ -6,3 +6,4 @@ include flow/flow.mk
 include tools/tools.mk
 include tb/bench.mk
 include ci.mk
+include formal/formal.mk
