@@ -56,9 +56,6 @@ module rcd_scheduler (
   localparam int ENTRIES = 32;
   localparam int STAMP_BITS = 21;
 
-  // Elapsed time is held at this value, which is above the longest time-out
-  localparam logic [STAMP_BITS-1:0] ELAPSED_CAP = STAMP_BITS'(1) << (STAMP_BITS - 1);
-
   // Slot records
   logic [SLOTS-1:0] stored;
   logic [SLOTS-1:0] writing;
@@ -72,21 +69,24 @@ module rcd_scheduler (
   logic [SLOTS-1:0] combine_open;
 
   // Pending entries
+  // An entry holds its job as a slot mask. A job's slots all belong to one
+  // packet and were stored in a fixed order, so the age order gives the
+  // slots oldest first when the job issues.
   logic [ENTRIES-1:0] open;
   logic [ENTRIES-1:0] issued;
   logic [ENTRIES-1:0] taken;
   logic [ENTRIES-1:0] passed;
   logic [ENTRIES-1:0] done;
+  logic [ENTRIES-1:0] expired;
+  logic [ENTRIES-1:0] combine;
   logic [2:0]         generation [ENTRIES];
-  logic [1:0]         count [ENTRIES];
-  logic [3:0]         slot0 [ENTRIES];
-  logic [3:0]         slot1 [ENTRIES];
-  logic [3:0]         slot2 [ENTRIES];
+  logic [SLOTS-1:0]   entry_slots [ENTRIES];
   logic [STAMP_BITS-1:0] stamp [ENTRIES];
   logic [ENTRIES-1:0] queued_before [ENTRIES];
   logic [ENTRIES-1:0] ahead [ENTRIES];
-  logic [SLOTS-1:0]   entry_slots [ENTRIES];
   logic [ENTRIES-1:0] queued;
+  logic [ENTRIES-1:0] packet_hit;
+  logic [SLOTS-1:0]   packet_slots;
 
   // Reading job
   logic             reading;
@@ -101,17 +101,16 @@ module rcd_scheduler (
   logic [4:0]  scan;
   logic [STAMP_BITS-1:0] elapsed;
   logic        timeout_due;
-  logic        elapsed_full;
 
   // Event stage
   logic        event_valid;
   logic [4:0]  event_entry;
   logic [4:0]  event_pick;
   logic        event_fire;
-  logic [3:0]  event_head;
   logic        event_pass;
   logic        event_combine;
   logic [SLOTS-1:0] event_slots;
+  logic [SLOTS-1:0] event_siblings;
   logic [SLOTS-1:0] members;
   logic [SLOTS-1:0] failed_next;
   logic [1:0]  size;
@@ -123,8 +122,6 @@ module rcd_scheduler (
   logic [SLOTS-1:0] finish_slots;
   logic [ENTRIES-1:0] cancel;
   logic [ENTRIES-1:0] close;
-  logic [1:0]  rank [SLOTS];
-  logic [3:0]  ranked [3];
 
   // Queueing
   logic [4:0]  last_entry;
@@ -132,30 +129,22 @@ module rcd_scheduler (
   logic [ENTRIES-1:0] vacant_above;
   logic [4:0]  new_entry;
   logic        queue_new;
-  logic [1:0]  new_count;
-  logic [3:0]  new_slot [3];
-  logic        upgrade;
-  logic [4:0]  upgrade_entry;
+  logic [ENTRIES-1:0] upgrade;
 
   // Issue
   logic [ENTRIES*ENTRIES-1:0] before_flat;
   logic        pick_found;
+  logic [ENTRIES-1:0] pick_grant;
   logic [4:0]  pick_entry;
+  logic [SLOTS-1:0] pick_slots;
+  logic        pick_combine;
+  logic [2:0]  pick_generation;
+  logic [1:0]  pick_count;
+  logic [1:0]  rank [SLOTS];
+  logic [3:0]  ranked [3];
   logic        issue;
 
-  // Entry views
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_slots[e] = SLOTS'(1) << slot0[e];
-      if (count[e] != 2'd1) begin
-        entry_slots[e] = entry_slots[e] | SLOTS'(1) << slot1[e];
-      end
-      if (count[e] == 2'd3) begin
-        entry_slots[e] = entry_slots[e] | SLOTS'(1) << slot2[e];
-      end
-    end
-  end
-
+  // Slot masks of the open entries
   assign queued = open & ~issued;
 
   always_comb begin
@@ -165,10 +154,10 @@ module rcd_scheduler (
     for (int e = 0; e < ENTRIES; e++) begin
       if (open[e]) begin
         pinned = pinned | entry_slots[e];
-        if (count[e] == 2'd1) begin
-          single_open = single_open | entry_slots[e];
-        end else begin
+        if (combine[e]) begin
           combine_open = combine_open | entry_slots[e];
+        end else begin
+          single_open = single_open | entry_slots[e];
         end
       end
     end
@@ -208,13 +197,13 @@ module rcd_scheduler (
 
   // Time-outs
   // One entry is compared each cycle, so a time-out is seen at most 31
-  // cycles after it is due. The visit also pulls a stamp forward once it is
-  // older than the cap, so the time since the last beat never wraps while
-  // the time-out is off.
+  // cycles after it is due. An entry that has waited half the stamp range
+  // is marked expired, so the stamp never wraps while the time-out is off.
+  assign scan = now[4:0];
   assign elapsed = now - stamp[scan];
-  assign elapsed_full = elapsed >= ELAPSED_CAP;
   assign timeout_due = open[scan] && issued[scan] && !taken[scan] && done[scan] &&
-                       cfg_result_timeout != '0 && elapsed >= {1'b0, cfg_result_timeout, 4'd0} &&
+                       cfg_result_timeout != '0 &&
+                       (expired[scan] || elapsed >= {1'b0, cfg_result_timeout, 4'd0}) &&
                        !(res_hit && res_entry == scan);
 
   // Event pick, lowest flagged entry
@@ -231,12 +220,23 @@ module rcd_scheduler (
   assign event_fire = event_valid && !store_valid && !alloc_valid;
 
   // Event consequences
-  assign event_head = slot0[event_entry];
+  // A job's slots are either all live or all finished, and any of them
+  // names the packet.
   assign event_pass = passed[event_entry];
-  assign event_combine = count[event_entry] != 2'd1;
+  assign event_combine = combine[event_entry];
   assign event_slots = entry_slots[event_entry];
-  assign members = slot_live[event_head] ? slot_live & (sibling[event_head] | SLOTS'(1) << event_head) : '0;
-  assign failed_next = failed | (!event_pass && event_combine ? event_slots & members : '0);
+
+  always_comb begin
+    event_siblings = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (event_slots[s]) begin
+        event_siblings = event_siblings | sibling[s];
+      end
+    end
+  end
+
+  assign members = |(event_slots & slot_live) ? slot_live & (event_slots | event_siblings) : '0;
+  assign failed_next = failed | (!event_pass && event_combine ? members & event_slots : '0);
   assign fresh = |(members & ~failed_next);
 
   always_comb begin
@@ -259,33 +259,26 @@ module rcd_scheduler (
   assign give_up = !event_pass && members != '0 && !queue_combine && !others_open && size >= wanted;
   assign finish_slots = event_pass || give_up ? members : '0;
 
+  // Entries of a packet
+  // A pass cancels the packet's queued jobs, and a store joins its packet's
+  // queued pair. The two never meet, since the event waits for the store.
+  assign packet_slots = store_valid ? store_match : members;
+
   always_comb begin
-    for (int f = 0; f < ENTRIES; f++) begin
-      cancel[f] = event_fire && event_pass && queued[f] && |(entry_slots[f] & members);
-    end
-    close = cancel;
-    if (event_fire) begin
-      close[event_entry] = 1'b1;
+    for (int e = 0; e < ENTRIES; e++) begin
+      packet_hit[e] = queued[e] && |(entry_slots[e] & packet_slots);
     end
   end
 
-  // Combine slots, oldest first
+  // A queued combine of the packet has exactly two slots here, because the
+  // writer discards a burst of a packet that already has three.
+  assign upgrade = store_valid ? packet_hit & combine : '0;
+  assign cancel = event_fire && event_pass ? packet_hit : '0;
+
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        if (members[j] && older[j][i]) begin
-          rank[i] = rank[i] + 2'd1;
-        end
-      end
-    end
-    for (int k = 0; k < 3; k++) begin
-      ranked[k] = '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (members[i] && rank[i] == 2'(k)) begin
-          ranked[k] = 4'(i);
-        end
-      end
+    close = cancel;
+    if (event_fire) begin
+      close[event_entry] = 1'b1;
     end
   end
 
@@ -311,35 +304,7 @@ module rcd_scheduler (
     end
   end
 
-  // A store queues its single, an event may queue a combine. They never
-  // meet, since the event waits for the store.
   assign queue_new = (store_valid || event_fire && queue_combine) && vacant != '0;
-
-  always_comb begin
-    if (store_valid) begin
-      new_count = 2'd1;
-      new_slot[0] = store_slot;
-      new_slot[1] = store_slot;
-      new_slot[2] = store_slot;
-    end else begin
-      new_count = size;
-      new_slot[0] = ranked[0];
-      new_slot[1] = ranked[1];
-      new_slot[2] = size == 2'd3 ? ranked[2] : ranked[0];
-    end
-  end
-
-  // A stored replica joins its packet's queued pair.
-  always_comb begin
-    upgrade = 1'b0;
-    upgrade_entry = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (store_valid && queued[e] && count[e] == 2'd2 && |(entry_slots[e] & store_match)) begin
-        upgrade = 1'b1;
-        upgrade_entry = 5'(e);
-      end
-    end
-  end
 
   // Queue order
   // Only queued_before[e][f] with e below f is kept, and the order of the
@@ -359,15 +324,53 @@ module rcd_scheduler (
     end
   end
 
+  // Issue
   rcd_pick_tree #(
     .N (ENTRIES)
   ) u_pick (
     .request (queued),
     .older   (before_flat),
     .found   (pick_found),
-    .grant   (),
+    .grant   (pick_grant),
     .index   (pick_entry)
   );
+
+  always_comb begin
+    pick_slots = '0;
+    pick_combine = 1'b0;
+    pick_generation = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pick_grant[e]) begin
+        pick_slots = pick_slots | entry_slots[e];
+        pick_combine = pick_combine | combine[e];
+        pick_generation = pick_generation | generation[e];
+      end
+    end
+  end
+
+  // Job slots, oldest first
+  always_comb begin
+    pick_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (pick_slots[j] && older[j][i]) begin
+          rank[i] = rank[i] + 2'd1;
+        end
+      end
+      if (pick_slots[i]) begin
+        pick_count = pick_count + 2'd1;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      ranked[k] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (pick_slots[i] && rank[i] == 2'(k)) begin
+          ranked[k] = 4'(i);
+        end
+      end
+    end
+  end
 
   // The issue waits for stores and events, which may change queued entries.
   assign issue = pick_found && !job_busy && !job_valid && !event_valid && !store_valid;
@@ -380,17 +383,16 @@ module rcd_scheduler (
       taken <= '0;
       passed <= '0;
       done <= '0;
+      expired <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         generation[e] <= '0;
       end
       last_entry <= 5'(ENTRIES - 1);
       event_valid <= 1'b0;
       event_entry <= '0;
-      scan <= '0;
       now <= '0;
     end else begin
       now <= now + 1'b1;
-      scan <= scan + 5'd1;
 
       if (res_hit) begin
         taken[res_entry] <= 1'b1;
@@ -400,8 +402,12 @@ module rcd_scheduler (
         taken[scan] <= 1'b1;
         passed[scan] <= 1'b0;
       end
+      if (done[scan] && elapsed[STAMP_BITS-1]) begin
+        expired[scan] <= 1'b1;
+      end
       if (done_hit) begin
         done[done_entry] <= 1'b1;
+        expired[done_entry] <= 1'b0;
       end
 
       if (issue) begin
@@ -435,10 +441,8 @@ module rcd_scheduler (
   // Entry contents
   always_ff @(posedge clk) begin
     if (queue_new) begin
-      count[new_entry] <= new_count;
-      slot0[new_entry] <= new_slot[0];
-      slot1[new_entry] <= new_slot[1];
-      slot2[new_entry] <= new_slot[2];
+      entry_slots[new_entry] <= store_valid ? SLOTS'(1) << store_slot : members;
+      combine[new_entry] <= !store_valid;
       for (int e = 0; e < ENTRIES; e++) begin
         if (5'(e) < new_entry) begin
           queued_before[e][new_entry] <= 1'b1;
@@ -447,12 +451,10 @@ module rcd_scheduler (
         end
       end
     end
-    if (upgrade) begin
-      count[upgrade_entry] <= 2'd3;
-      slot2[upgrade_entry] <= store_slot;
-    end
-    if (done[scan] && elapsed_full) begin
-      stamp[scan] <= now - ELAPSED_CAP;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (upgrade[e]) begin
+        entry_slots[e] <= entry_slots[e] | SLOTS'(1) << store_slot;
+      end
     end
     if (done_hit) begin
       stamp[done_entry] <= now;
@@ -466,11 +468,6 @@ module rcd_scheduler (
       writing <= '0;
       finished <= '0;
       failed <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        older[s] <= '0;
-        sibling[s] <= '0;
-        copies[s] <= 2'd1;
-      end
     end else begin
       // A finished slot is freed once nothing names it.
       for (int s = 0; s < SLOTS; s++) begin
@@ -503,13 +500,19 @@ module rcd_scheduler (
         stored[store_slot] <= 1'b1;
         finished[store_slot] <= 1'b0;
         failed[store_slot] <= 1'b0;
-        copies[store_slot] <= store_copies;
-        for (int s = 0; s < SLOTS; s++) begin
-          older[s][store_slot] <= 5'(s) != 5'(store_slot);
-          older[store_slot][s] <= 1'b0;
-          sibling[s][store_slot] <= store_match[s];
-          sibling[store_slot][s] <= store_match[s];
-        end
+      end
+    end
+  end
+
+  // Age order and packets of the stored slots
+  always_ff @(posedge clk) begin
+    if (store_valid) begin
+      copies[store_slot] <= store_copies;
+      for (int s = 0; s < SLOTS; s++) begin
+        older[s][store_slot] <= 5'(s) != 5'(store_slot);
+        older[store_slot][s] <= 1'b0;
+        sibling[s][store_slot] <= store_match[s];
+        sibling[store_slot][s] <= store_match[s];
       end
     end
   end
@@ -526,20 +529,21 @@ module rcd_scheduler (
       job_valid <= issue;
       if (issue) begin
         reading <= 1'b1;
-        reading_slots <= entry_slots[pick_entry];
+        reading_slots <= pick_slots;
       end else if (!job_valid && !job_busy) begin
         reading <= 1'b0;
       end
     end
   end
 
+  // Slots that a job does not use repeat its oldest one.
   always_ff @(posedge clk) begin
     if (issue) begin
-      job_count <= count[pick_entry];
-      job_slot0 <= slot0[pick_entry];
-      job_slot1 <= slot1[pick_entry];
-      job_slot2 <= slot2[pick_entry];
-      job_tag <= {generation[pick_entry], pick_entry};
+      job_count <= pick_count;
+      job_slot0 <= ranked[0];
+      job_slot1 <= pick_count >= 2'd2 ? ranked[1] : ranked[0];
+      job_slot2 <= pick_count == 2'd3 ? ranked[2] : ranked[0];
+      job_tag <= {pick_generation, pick_entry};
     end
   end
 
@@ -559,7 +563,7 @@ module rcd_scheduler (
       count_bursts <= store_valid;
       count_evicted <= alloc_valid && alloc_evict;
       count_jobs <= issue;
-      count_combines <= issue && count[pick_entry] != 2'd1;
+      count_combines <= issue && pick_combine;
       count_passes <= res_hit && res_data[8];
       count_fails <= res_hit && !res_data[8];
       count_dropped <= res_valid && !res_hit;
