@@ -61,15 +61,12 @@ module maelstrom_rcd #(
   logic [63:0] sym_data;
   logic        sym_first;
   logic        sym_last;
-  logic        sym_take;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sym_valid <= 1'b0;
     end else if (s_sym_ready) begin
       sym_valid <= s_sym_valid;
-    end else if (sym_take) begin
-      sym_valid <= 1'b0;
     end
   end
 
@@ -210,7 +207,6 @@ module maelstrom_rcd #(
     .sym_first       (sym_first),
     .sym_last        (sym_last),
     .sym_ready       (s_sym_ready),
-    .sym_take        (sym_take),
     .busy            (ingest_busy),
     .bank_wr_en      (bank_wr_en),
     .bank_wr_addr    (bank_wr_addr),

@@ -20,7 +20,6 @@ module rcd_ingest (
   input  logic         sym_first,
   input  logic         sym_last,
   output logic         sym_ready,
-  output logic         sym_take,
   output logic         busy,
 
   output logic [2:0]   bank_wr_en,
@@ -96,7 +95,6 @@ module rcd_ingest (
   // Whatever the pin registers hold is taken in every cycle with sym_ready
   // high, which is what sym_ready promises.
   assign take = sym_valid & sym_ready;
-  assign sym_take = take;
 
   assign busy = (state != IDLE) | ~sym_ready | store_valid | drop_valid | count_malformed;
 
