@@ -68,8 +68,10 @@ First review
      - Moderate
      - The cell count at four lanes is reported before the count is settled.
        The combine time of the specification is stated at four lanes
-     - First synthesis at four lanes (``runs/``); ``combine_cycles`` measured
-       by the bench at the chosen count
+     - First synthesis at four lanes: 40,082 logic cells. Three lanes would
+       come nearer 37,000 but need about 330 cycles, against the
+       specification's limit of 299 that sign-off holds, so ``LANES`` stays
+       at four (``runs/001-first-synthesis.rst``); ``combine_cycles`` is 287
    * - R7
      - Idle read cycles differed between the kits: the sky130 model drives X
        after every rising edge, the IHP model holds its last word

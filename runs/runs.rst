@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that decided something. Slack is at ss_100C_1v60 for setup
+and the worse of ss_100C_1v60 and ff_n40C_1v95 for hold, from the flow's
+own timing unless the row says sign-off. Area is standard cells, taps and
+macros over the L's core area. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS ns
+     - TNS ns
+     - Hold WNS ns
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - 001
+     - RTL ``b060bc3``
+     - Synthesis
+     - 0.03 (synthesis estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``001-first-synthesis.rst``
