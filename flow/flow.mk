@@ -190,10 +190,11 @@ views: $(STAMPS)/final.done
 	ls -l $(VIEWS_DIR)
 
 # clock arrivals at each corner, on the final layout once there is one, else on the tree
-CLOCK_STAGE = $(if $(wildcard $(STAMPS)/final.done),6_final,4_cts)
+CLOCK_STAMP = $(if $(wildcard $(STAMPS)/final.done),final,cts)
+CLOCK_STAGE = $(if $(filter final,$(CLOCK_STAMP)),6_final,4_cts)
 CLOCK_DIR = $(FLOW_DIR)/clocks
 
-check-clocks: $(STAMPS)/cts.done
+check-clocks: $(STAMPS)/$(CLOCK_STAMP).done
 	mkdir -p $(CLOCK_DIR)
 	$(foreach corner,$(CORNERS),RCD_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(MEMORY_LIBS)" \
 	  RCD_DB=$(ORFS_RESULTS)/$(CLOCK_STAGE).odb RCD_SDC="$(FUNC_SDC)" RCD_WIRE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
@@ -212,7 +213,7 @@ check-clocks-bad:
 	done
 
 # a picture of the routed block once there is one, else of the placed design
-picture: $(STAMPS)/place.done
+picture: $(STAMPS)/$(if $(wildcard $(STAMPS)/final.done),final,place).done
 	mkdir -p doc/figures
 	$(PYTHON_EXE) scripts/picture.py doc/figures/layout.png $(if $(wildcard $(STAMPS)/final.done), \
 	  --gds $(FINAL_GDS) --layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp, \
