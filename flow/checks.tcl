@@ -1,5 +1,4 @@
-# Checks of a loaded layout that stop the flow: constraints, macro placement and supply pins.
-# Each proc returns a list of faults; check_layout prints them and fails on any.
+# Constraint, macro and supply checks of a loaded layout, each returning its faults
 
 # Queries that match nothing are collected, so that a constraint naming a missing object is caught.
 proc strict_queries {} {

@@ -1,8 +1,4 @@
-# Memory clock pins brought level with the registers that capture their read data.
-# The tree builder clocks the memories early, while the read data holds for well under a nanosecond after the
-# rising edge (design review row S3). Each memory clock pin that leads the mean of its capture registers gets clock
-# buffers in front of it, one at a time, until it trails them by 0.1 ns or the count runs out. We aim behind the
-# registers because the routed extraction shows the memories up to 0.2 ns earlier than the estimate here.
+# Memory read clocks brought level with their capture registers
 set ::memory_clock_allowance -0.1
 set ::memory_clock_buffer sky130_fd_sc_hd__clkbuf_2
 set ::memory_clock_most_buffers 4
@@ -22,6 +18,10 @@ proc capture_clock_pins {outputs} {
   return [lsort -unique $found]
 }
 
+# The tree builder clocks the memories early, while the read data holds for well under a nanosecond after the
+# rising edge (design review row S3). Each read clock pin that leads the mean of its capture registers gets clock
+# buffers in front of it, one at a time, until it trails them by 0.1 ns or the count runs out. We aim behind the
+# registers because the routed extraction shows the memories up to 0.2 ns earlier than the estimate here.
 set ::memory_clock_scene [lindex [lmap scene [sta::scenes] { $scene name }] 0]
 set inserted 0
 foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *] {

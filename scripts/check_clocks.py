@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Judge the clock arrivals that clock_arrivals.tcl wrote for each corner: a built tree, skew and insertion
-delay with the memories' clock pins counted, and the lag of each memory's capture registers behind its read clock."""
+"""Judge the clock arrivals of each corner: tree, skew, insertion delay and the memories' capture lag."""
 import argparse
 import sys
 from collections import defaultdict

@@ -1,5 +1,4 @@
-# Clock arrivals at every register and memory clock pin, and at the registers that capture each memory's read
-# data, for one corner; scripts/check_clocks.py judges them.
+# Clock arrivals at one corner, for scripts/check_clocks.py
 foreach lib $::env(RCD_LIBS) { read_liberty $lib }
 read_db $::env(RCD_DB)
 set ::clock_tree_built 1

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the block as a PNG about 800 pixels wide: from its GDS with the kit's layer colours once it is routed,
-else from the placed DEF as outline, macros, cells and pins."""
+"""Draw the block as a PNG about 800 pixels wide, from its GDS or its placed DEF."""
 import argparse
 import re
 from pathlib import Path

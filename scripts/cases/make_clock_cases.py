@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bad arrival sets for make check-clocks-bad: eight memories, eight core and four fabric registers at
-three corners, each set with one fault."""
+"""Write the bad arrival sets of make check-clocks-bad, one fault each."""
 from pathlib import Path
 
 CORNERS = {"ss_100C_1v60": 1.0, "tt_025C_1v80": 0.6, "ff_n40C_1v95": 0.45}
