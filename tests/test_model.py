@@ -50,6 +50,14 @@ def test_gate_threshold():
     assert not rm.gate((0, -(1 << 16)), e_a, e_k, 5)
 
 
+def test_gate_threshold_for_faint_replicas():
+    # msb(E_a) = 10 and msb(E_k) = 12, far below the 17 bits of a loud replica
+    e_a, e_k = (1 << 11) - 1, 1 << 12
+    assert rm.gate((1 << 10, 5), e_a, e_k, 2)
+    assert not rm.gate((1 << 10, 5), e_a, e_k, 1)
+    assert not rm.gate((5, (1 << 10) - 1), e_a, e_k, 3)
+
+
 def test_quadrant_cases():
     # c = (3, 0) and t = conj(10) * 10j = 100j give d = 300j
     assert rm.quadrant((3 << 16, 0), (10, 0), (0, 10)) == 1
