@@ -866,6 +866,47 @@ def run_evict(case):
     case.check()
     case.table(11)
 
+    # Fillers are single-copy packets that stay open, so they pin their slots until they pass.
+    case.note("combines and evictions with the oldest replica in the higher-numbered slot")
+    for number, (older_slot, newer_slot, partner) in enumerate(
+            ((11, 3, group_replica(1, 1)), (3, 11, group_replica(1, 1)),
+             (11, 3, stranger(0)), (3, 11, stranger(1)), (7, 2, group_replica(1, 1)))):
+        case.core_reset(20)
+        packet = 0x5A00 + 0x10 * number
+        fillers = {}
+        for slot in range(older_slot):
+            fillers[slot] = case.burst(group_replica(slot % GROUPS, 2), packet + 1 + slot, copies=1)
+        first = case.burst(group_replica(1, 0), packet, copies=3)
+        assert first.slots[0].number == older_slot
+        for slot in range(older_slot + 1, rm.SLOTS):
+            if slot != newer_slot:
+                fillers[slot] = case.burst(group_replica(slot % GROUPS, 2), packet + 1 + slot, copies=1)
+        if newer_slot in fillers:
+            case.result(fillers.pop(newer_slot), True)
+        second = case.burst(partner, packet, replica=1, copies=3)
+        assert second.slots[0].number == newer_slot
+        case.result(first, False)
+        combine = case.result(second, False)
+        assert [slot.number for slot in combine.slots] == [older_slot, newer_slot]
+        case.result(combine, False)
+        case.idle()
+
+        newcomer = case.burst(group_replica(9, 0), packet + 0xF, copies=1, reserved=number)
+        assert newcomer.slots[0].number == older_slot
+        case.check(["STATUS", "EVICTED"])
+        case.table(older_slot)
+        case.result(newcomer, True)
+        case.idle()
+        third = case.burst(group_replica(1, 2), packet, replica=2, copies=3)
+        assert third.slots[0].number == older_slot
+        combine = case.result(third, False)
+        assert [slot.number for slot in combine.slots] == [newer_slot, older_slot]
+        case.result(combine, True)
+        for job in fillers.values():
+            case.result(job, True)
+        case.idle()
+        case.check()
+
 
 def run_malformed(case):
     case.note("malformed bursts")
