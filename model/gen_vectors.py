@@ -608,6 +608,31 @@ def run_triples(case):
     case.idle()
     case.check()
 
+    # Two packets have queued pairs at once, and only the one whose replica arrives may grow. The rounds
+    # run the entries past 32, so upgrades also land in reused entries.
+    case.note("upgrades beside another packet's queued pair, in reused entries")
+    for number in range(4):
+        first, second = 0x2200 + 2 * number, 0x2201 + 2 * number
+        group_x, group_y = (number + 6) % GROUPS, (number + 8) % GROUPS
+        x0, x1 = pair(case, group_x, first, copies=3)
+        y0, y1 = pair(case, group_y, second, copies=3)
+        case.result(x0, False)
+        case.result(y0, False)
+        case.llr_ready("low")
+        hold = case.burst(group_replica(number, 1), 0x2300 + number, copies=1)
+        pairs = {first: case.result(x1, False), second: case.result(y1, False)}
+        grown = first if number % 2 == 0 else second
+        group = group_x if grown == first else group_y
+        third = case.burst(group_replica(group, 2), grown, replica=2, copies=3)
+        assert [len(pairs[packet].slots) for packet in (first, second)] == ([3, 2] if grown == first else [2, 3])
+        case.llr_ready("high")
+        case.result(hold, number == 3)
+        case.result(third, False)
+        case.result(pairs[first], False)
+        case.result(pairs[second], number % 2 == 1)
+        case.idle()
+    case.check()
+
 
 def run_backpressure(case):
     case.llr_ready("random")
