@@ -2,10 +2,11 @@
 # does not hide the others; the last line counts them.
 
 CI_OUT = build/ci
-CI_STEPS = model-test function place check-floorplan check-floorplan-bad early eqcheck
+CI_STEPS = model-test function function-ihp place check-place-bad check-floorplan check-floorplan-bad \
+  check-clocks-bad early eqcheck
 CI_JOBS ?= 8
 
-.PHONY: ci ci-function
+.PHONY: ci function function-ihp
 
 ci:
 	@pass=0; fail=0; failed=""; \
@@ -25,4 +26,8 @@ ci:
 # testbench, design description, lock and mutants, judged by the sign-off command
 function:
 	signoff run signoff/maelstrom_rcd.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage
+
+# the IHP reference level: its bench on the same RTL with the IHP wrappers, and its size
+function-ihp:
+	signoff run signoff/maelstrom_rcd_ihp.toml --only lock,design,bench,size -j $(CI_JOBS) --out $(CI_OUT)/function_ihp

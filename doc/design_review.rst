@@ -136,8 +136,10 @@ Second review
        is not characterized; its model holds for 1 ns). The clock tree
        balances the macros' clock pins with their capture registers. An own
        script measures the lag at every corner after the clock tree
-     - Not built yet: the check runs after clock tree synthesis and stands
-       as ``sram_capture_lag`` in the pending list until then
+     - ``make check-clocks`` on the final layout at every corner (worst lag
+       0.278 ns at ss_100C_1v60, ``u_store.u_bank2_lo``); it failed on the
+       first routed trial at 0.61 ns, which led to the clock buffers in front
+       of the memories' read clock pins
    * - S4
      - A third replica that arrived after the pair issued was never combined:
        the pair failed, the third failed alone, and no rule queued a new job
