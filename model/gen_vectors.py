@@ -16,6 +16,7 @@ GROUPS = 10
 STRANGERS = 2
 QUIET_GROUPS = (4, 0, 5)
 QUIET_SHIFT = 4
+ENTRY_SWEEP = (14, 19, 24, 29)
 
 # Opcodes of the bench's script
 OP = {
@@ -931,6 +932,38 @@ def run_evict(case):
             case.result(job, True)
         case.idle()
         case.check()
+
+    # Another packet's combine is held open in each of the listed entries in turn while a single fails,
+    # and that failure must still queue its own pair. Cycling fillers moves the combine to the entry.
+    case.note("a failure queues a pair while another packet's combine is open in any entry")
+    for target in ENTRY_SWEEP:
+        case.core_reset(20)
+        packet = 0x5C00 + 0x20 * target
+        fillers = [case.burst(group_replica(slot % GROUPS, 2), packet + 0x10 + slot, copies=1) for slot in range(9)]
+        first = case.burst(group_replica(2, 0), packet, copies=3)
+        second = case.burst(group_replica(2, 1), packet, replica=1, copies=3)
+        assert first.slots[0].number == 9
+        case.result(first, False)
+        index = 0
+        while case.block.last_entry != (target - 3) % rm.ENTRIES:
+            case.result(fillers[index], True)
+            fillers[index] = case.burst(group_replica(index % GROUPS, 1), packet + 0x10 + index, copies=1)
+            index = (index + 1) % len(fillers)
+        case.result(fillers.pop(index), True)
+        a = case.burst(group_replica(3, 0), packet + 1, copies=2)
+        b = case.burst(group_replica(3, 1), packet + 1, replica=1, copies=2)
+        case.result(a, False)
+        combine = case.result(b, False)
+        assert combine.entry == target
+        case.seen(combine)
+        pair_job = case.result(second, False)
+        assert pair_job is not None and 9 in [slot.number for slot in pair_job.slots]
+        case.result(combine, True)
+        case.result(pair_job, True)
+        for job in fillers:
+            case.result(job, True)
+        case.idle()
+    case.check()
 
 
 def run_malformed(case):
