@@ -1079,6 +1079,20 @@ def run_fabric_reset(case):
     case.read("CORR_GATE")
     case.write("CORR_GATE", 4)
 
+    # The table word is a bare packet id, because the bench compares only the low 16 bits of a cut read.
+    case.note("hresetn for one hclk cycle during a REPLICA_TABLE read, then reads soon after")
+    job = case.burst(group_replica(4, 2), 0x8A5C, copies=0)
+    case.result(job, False)
+    case.idle()
+    slot = job.slots[0].number
+    assert case.block.table[slot] == 0x8A5C
+    for delay in range(1, 11):
+        case.op("FABRIC_RESET", 0, 8 | 2, rm.TABLE_BASE + 4 * slot, delay << 16 | 0x8A5C)
+    for gap in range(9):
+        case.op("FABRIC_RESET", 0, 8, rm.TABLE_BASE + 4 * slot, (3 + gap % 3) << 16 | 0x8A5C)
+        case.wait(gap)
+        case.read("ID")
+
     case.note("write in the first hclk cycle after the fabric reset")
     case.op("FABRIC_RESET", 4, 4, 0, 0)
     case.block.write("CORR_GATE", 9)
