@@ -17,6 +17,7 @@ STRANGERS = 2
 QUIET_GROUPS = (4, 0, 5)
 QUIET_SHIFT = 4
 ENTRY_SWEEP = (14, 19, 24, 29)
+QUEUE_WINDOWS = (11, 27)
 
 # Opcodes of the bench's script
 OP = {
@@ -773,6 +774,25 @@ def run_results(case):
     case.check()
     case.late_result(job, True)
     case.write("RESULT_TIMEOUT", 256)
+    case.check()
+
+    # Eleven singles wait behind a held job, so the pick must order every pair of them by age. The
+    # second window wraps past entry 31, where age and entry number disagree.
+    case.note("eleven queued jobs issue oldest first")
+    for number, first_entry in enumerate(QUEUE_WINDOWS):
+        while (case.block.last_entry + 2) % rm.ENTRIES != first_entry:
+            job = case.burst(group_replica(number, 1), 0x4100 + number, copies=1)
+            case.result(job, True)
+        case.idle()
+        case.llr_ready("low")
+        hold = case.burst(group_replica(number, 2), 0x4110 + number, copies=1)
+        queued = [case.burst(group_replica(index % GROUPS, index % 3), 0x4120 + 16 * number + index, copies=1)
+                  for index in range(rm.SLOTS - 1)]
+        assert [job.entry for job in queued] == [(first_entry + index) % rm.ENTRIES for index in range(rm.SLOTS - 1)]
+        case.llr_ready("high")
+        for job in [hold] + queued:
+            case.result(job, job.serial % 2 == 0)
+        case.idle()
     case.check()
 
 
