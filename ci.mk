@@ -29,5 +29,5 @@ function:
 FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 # the IHP reference level: its bench on the same RTL with the IHP wrappers, and its size
-function-ihp:
+function-ihp: synth-ihp
 	signoff run signoff/maelstrom_rcd_ihp.toml --only lock,design,bench,size -j $(CI_JOBS) --out $(CI_OUT)/function_ihp

@@ -41,16 +41,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains after global placement"
 
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only 32-bit word transfers are supported, and NONSEQ and SEQ are treated alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register is wider than 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_res_data[9]", "s_res_data[10]", "s_res_data[11]", "s_res_data[12]", "s_res_data[13]", "s_res_data[14]", "s_res_data[15]"]
+reason = "bits 15 to 9 of a decoder result are reserved and ignored"
+
 # Crossings between clk and hclk go through the AHB request and acknowledge handshake.
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb_req", "core_ack", "core_up"]
-reason = "request, acknowledge and update toggles of the AHB handshake, each through a two-flop synchronizer of the receiving clock"
+from = ["u_ahb.req", "u_regfile.ack", "u_regfile.core_up"]
+reason = "request and acknowledge levels of the AHB handshake and the core's ready status, each through a two-flop synchronizer of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ahb_req_addr", "ahb_req_write", "ahb_req_wdata", "core_rdata"]
-reason = "address, direction and data are held until the other side's synchronized handshake takes them"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata", "u_regfile.rdata"]
+reason = "address, direction and write data are held while the request is high, and the read data while the acknowledge is high; each side reads them only after its synchronized request or acknowledge"
 
 # rst_n is released through the core's reset synchronizer in functional mode only.
 [[crossing]]

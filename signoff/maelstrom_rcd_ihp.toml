@@ -21,13 +21,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb_req", "core_ack", "core_up"]
-reason = "request, acknowledge and update toggles of the AHB handshake, each through a two-flop synchronizer of the receiving clock"
+from = ["u_ahb.req", "u_regfile.ack", "u_regfile.core_up"]
+reason = "request and acknowledge levels of the AHB handshake and the core's ready status, each through a two-flop synchronizer of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ahb_req_addr", "ahb_req_write", "ahb_req_wdata", "core_rdata"]
-reason = "address, direction and data are held until the other side's synchronized handshake takes them"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata", "u_regfile.rdata"]
+reason = "address, direction and write data are held while the request is high, and the read data while the acknowledge is high; each side reads them only after its synchronized request or acknowledge"
 
 [[crossing]]
 scheme = "reset"
