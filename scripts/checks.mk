@@ -1,0 +1,26 @@
+# Checks of our own beside sign-off: scan shift, four-state reset, the two kits' netlists, read-to-LLR latency.
+# Each has a -bad target that passes only when its check fails on the bad input with its own FAIL line.
+
+include tools/checks_tools.mk
+
+PYTHON ?= python3
+CHECKS_DIR = build/checks
+CHECK_THREADS ?= 4
+CHECK_FINAL_NETLIST = build/flow/results/sky130hd/maelstrom_rcd/base/6_final.v
+
+CHECK_RESET_X = $(PYTHON) scripts/check_reset_x.py --simulator '$(CHECK_FOUR_STATE_SIM)'
+
+# $(1): the check's command, $(2): its log
+EXPECT_FAIL = mkdir -p $(CHECKS_DIR); \
+  if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the bad input passed"; exit 1; \
+  elif grep -q ': FAIL, ' $(2); then echo "$@: caught, $$(grep -m1 ': FAIL, ' $(2))"; \
+  else tail -5 $(2); echo "$@: the check stopped before it judged the bad input"; exit 1; fi
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad compare-kits compare-kits-bad \
+  check-latency check-latency-bad
+
+check-reset-x:
+	$(CHECK_RESET_X) --out $(CHECKS_DIR)/reset_x
+
+check-reset-x-bad:
+	@$(call EXPECT_FAIL,$(CHECK_RESET_X) --patch tests/cases/reset_x_no_llr_last_reset.patch --out $(CHECKS_DIR)/reset_x_bad,$(CHECKS_DIR)/reset_x_bad.log)
