@@ -9,6 +9,7 @@ CHECK_THREADS ?= 4
 CHECK_FINAL_NETLIST = build/flow/results/sky130hd/maelstrom_rcd/base/6_final.v
 
 CHECK_RESET_X = $(PYTHON) scripts/check_reset_x.py --simulator '$(CHECK_FOUR_STATE_SIM)'
+CHECK_LATENCY = $(PYTHON) scripts/check_latency.py --threads $(CHECK_THREADS)
 
 # $(1): the check's command, $(2): its log
 EXPECT_FAIL = mkdir -p $(CHECKS_DIR); \
@@ -24,3 +25,9 @@ check-reset-x:
 
 check-reset-x-bad:
 	@$(call EXPECT_FAIL,$(CHECK_RESET_X) --patch tests/cases/reset_x_no_llr_last_reset.patch --out $(CHECKS_DIR)/reset_x_bad,$(CHECKS_DIR)/reset_x_bad.log)
+
+check-latency:
+	$(CHECK_LATENCY) --out $(CHECKS_DIR)/latency
+
+check-latency-bad:
+	@$(call EXPECT_FAIL,$(CHECK_LATENCY) --patch tests/cases/latency_extra_stage.patch --out $(CHECKS_DIR)/latency_bad,$(CHECKS_DIR)/latency_bad.log)
