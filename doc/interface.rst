@@ -249,7 +249,11 @@ quadrature part ``Q`` in the high byte, both signed 8-bit.
 Flow control on the symbol stream:
 
 * ``s_sym_ready`` is low while the core is in reset and for the first cycle
-  after the reset synchronizer releases it.
+  after the reset synchronizer releases it. The synchronizer releases the
+  core on the second rising edge of ``clk`` after ``rst_n`` rises, so
+  ``s_sym_ready`` and ``s_res_ready`` are low until the third rising edge of
+  ``clk`` after ``rst_n`` rises, and high from it (``s_sym_ready`` while the
+  writer is idle).
 * The descriptor beat is taken when the writer is idle. The writer then needs
   a slot (see *Slots*). While none can be had, ``s_sym_ready`` stays low.
 * The writer takes one channel-estimate beat every second cycle, so
