@@ -132,6 +132,9 @@ module maelstrom_rcd_tb;
   longint done_cycle [0:MAX_JOBS-1];
   longint measure_start [0:MAX_JOBS-1];
   int measure_flags [0:MAX_JOBS-1];
+  bit answer_due [0:MAX_JOBS-1];
+  bit answered [0:MAX_JOBS-1];
+  int timeout_units = 256;
 
   // Pseudo-random decisions, the same on every simulator
 
@@ -521,6 +524,18 @@ module maelstrom_rcd_tb;
     result_cycle = taken;
   endtask
 
+  // Script results against the time-out
+  // Checked in every cycle, not only when the result is sent, because a
+  // time-out that fires first changes the later jobs and the run would fail
+  // on a wrong beat far from the cause.
+  always @(posedge clk) if (powered && rst_n && timeout_units != 0) begin
+    for (int j = 0; j < job_count; j++)
+      if (answer_due[j] && !answered[j] && done_cycle[j] >= 0 &&
+          cycle - done_cycle[j] > longint'(timeout_units) * 16 - 64)
+        fail($sformatf("script error: no result for %s %0d cycles after its last beat, too near the time-out",
+                       job_text(j), cycle - done_cycle[j]));
+  end
+
   // Resets
 
   task automatic wait_core_ready();
@@ -673,7 +688,6 @@ module maelstrom_rcd_tb;
     int follow;
     int flags;
     bit finished = 1'b0;
-    int timeout_units = 256;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "singles";
     foreach (ops[i]) ops[i] = '0;
@@ -692,6 +706,8 @@ module maelstrom_rcd_tb;
       measure_start[i] = -1;
       measure_flags[i] = 0;
     end
+    foreach (ops[i])
+      if (ops[i][63:56] == OP_RESULT && !(ops[i][15:0] & RES_LATE)) answer_due[int'(ops[i][55:40])] = 1'b1;
     $display("test %s: %0d jobs expected, clk period %0.3f ns", test_name, job_count, period_ns);
 
     // Power up with both resets high for a few cycles and then assert them.
@@ -748,6 +764,7 @@ module maelstrom_rcd_tb;
           flags = int'(word[15:0]);
           if (flags & RES_EARLY) while (seen_cycle[j] < 0) @(posedge clk);
           else while (done_cycle[j] < 0) @(posedge clk);
+          answered[j] = 1'b1;
           send_result({lfsr[20:14], (flags & RES_PASS) != 0, job_tag(j)}, taken);
           // a result near the time-out may be taken or dropped, so the script must keep clear of it
           if (!(flags & RES_LATE) && done_cycle[j] >= 0 && timeout_units != 0 &&
