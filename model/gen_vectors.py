@@ -16,7 +16,8 @@ GROUPS = 10
 STRANGERS = 2
 QUIET_GROUPS = (4, 0, 5)
 QUIET_SHIFT = 4
-ENTRY_SWEEP = (14, 19, 24, 29)
+ENTRY_SWEEP = (2, 7, 14, 19, 24, 29, 31)
+SWEEP_TIMEOUT = 1024
 QUEUE_WINDOWS = (11, 27)
 
 # Opcodes of the bench's script
@@ -955,9 +956,12 @@ def run_evict(case):
 
     # Another packet's combine is held open in each of the listed entries in turn while a single fails,
     # and that failure must still queue its own pair. Cycling fillers moves the combine to the entry.
+    # The second replica's single waits through the whole cycling, up to 26 fillers of about 200 cycles
+    # for an entry past the wrap, which is longer than the reset time-out, so the time-out is raised.
     case.note("a failure queues a pair while another packet's combine is open in any entry")
     for target in ENTRY_SWEEP:
         case.core_reset(20)
+        case.write("RESULT_TIMEOUT", SWEEP_TIMEOUT)
         packet = 0x5C00 + 0x20 * target
         fillers = [case.burst(group_replica(slot % GROUPS, 2), packet + 0x10 + slot, copies=1) for slot in range(9)]
         first = case.burst(group_replica(2, 0), packet, copies=3)
