@@ -536,6 +536,31 @@ module maelstrom_rcd_tb;
                        job_text(j), cycle - done_cycle[j]));
   end
 
+  // Stream ready at the reset release
+  // Sampled at the falling edge after each of the first three clk edges that
+  // follow the rise of rst_n. A rise within 0.5 ns of a clk edge is not
+  // checked, since the edge the count starts from is then unclear.
+  realtime clk_rise = 0;
+  always @(posedge clk) clk_rise = $realtime;
+
+  int release_edges = -1;
+
+  always @(posedge rst_n) if (powered) begin
+    if ($realtime - clk_rise > 0.5 && $realtime - clk_rise < period_ns - 0.5) release_edges = 0;
+    else release_edges = -1;
+  end
+
+  always @(negedge rst_n) release_edges = -1;
+
+  always @(posedge clk) if (release_edges >= 0) release_edges++;
+
+  always @(negedge clk) if (rst_n && release_edges > 0) begin
+    if (s_sym_ready !== (release_edges >= 3) || s_res_ready !== (release_edges >= 3))
+      fail($sformatf("after rising clk edge %0d from the release of rst_n, s_sym_ready is %b and s_res_ready is %b, expected %b",
+                     release_edges, s_sym_ready, s_res_ready, release_edges >= 3));
+    if (release_edges >= 3) release_edges = -1;
+  end
+
   // Resets
 
   task automatic wait_core_ready();
