@@ -26,7 +26,7 @@ ci:
 # testbench, design description, lock and mutants, judged by the sign-off command
 function:
 	signoff run signoff/maelstrom_rcd.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function
-FUNCTION_CHECKS ?= lock,design,bench,coverage
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the IHP reference level: its bench on the same RTL with the IHP wrappers, and its size
 function-ihp: synth-ihp
