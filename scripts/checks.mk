@@ -7,7 +7,9 @@ PYTHON ?= python3
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
 CHECK_FINAL_NETLIST = build/flow/results/sky130hd/maelstrom_rcd/base/6_final.v
+CHECK_SCAN_REPORT = build/flow/reports/sky130hd/maelstrom_rcd/base/scan_chains.txt
 
+CHECK_SCAN = $(PYTHON) scripts/check_scan.py --chains $(CHECK_SCAN_REPORT) --threads $(CHECK_THREADS)
 CHECK_RESET_X = $(PYTHON) scripts/check_reset_x.py --simulator '$(CHECK_FOUR_STATE_SIM)'
 CHECK_LATENCY = $(PYTHON) scripts/check_latency.py --threads $(CHECK_THREADS)
 
@@ -19,6 +21,14 @@ EXPECT_FAIL = mkdir -p $(CHECKS_DIR); \
 
 .PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad compare-kits compare-kits-bad \
   check-latency check-latency-bad
+
+check-scan:
+	$(CHECK_SCAN) --netlist $(CHECK_FINAL_NETLIST) --out $(CHECKS_DIR)/scan
+
+check-scan-bad:
+	mkdir -p $(CHECKS_DIR)/scan_bad
+	$(PYTHON) tests/cases/scan_cut_link.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/scan_bad/netlist.v
+	@$(call EXPECT_FAIL,$(CHECK_SCAN) --netlist $(CHECKS_DIR)/scan_bad/netlist.v --out $(CHECKS_DIR)/scan_bad,$(CHECKS_DIR)/scan_bad.log)
 
 check-reset-x:
 	$(CHECK_RESET_X) --out $(CHECKS_DIR)/reset_x
