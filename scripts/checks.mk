@@ -8,9 +8,11 @@ CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
 CHECK_FINAL_NETLIST = build/flow/results/sky130hd/maelstrom_rcd/base/6_final.v
 CHECK_SCAN_REPORT = build/flow/reports/sky130hd/maelstrom_rcd/base/scan_chains.txt
+CHECK_IHP_NETLIST = build/synth/ihp-sg13g2/maelstrom_rcd.v
 
 CHECK_SCAN = $(PYTHON) scripts/check_scan.py --chains $(CHECK_SCAN_REPORT) --threads $(CHECK_THREADS)
 CHECK_RESET_X = $(PYTHON) scripts/check_reset_x.py --simulator '$(CHECK_FOUR_STATE_SIM)'
+COMPARE_KITS = $(PYTHON) scripts/compare_kits.py --threads $(CHECK_THREADS)
 CHECK_LATENCY = $(PYTHON) scripts/check_latency.py --threads $(CHECK_THREADS)
 
 # $(1): the check's command, $(2): its log
@@ -35,6 +37,14 @@ check-reset-x:
 
 check-reset-x-bad:
 	@$(call EXPECT_FAIL,$(CHECK_RESET_X) --patch tests/cases/reset_x_no_llr_last_reset.patch --out $(CHECKS_DIR)/reset_x_bad,$(CHECKS_DIR)/reset_x_bad.log)
+
+compare-kits:
+	$(COMPARE_KITS) --sky130 $(CHECK_FINAL_NETLIST) --ihp $(CHECK_IHP_NETLIST) --out $(CHECKS_DIR)/kits
+
+compare-kits-bad:
+	mkdir -p $(CHECKS_DIR)/kits_bad
+	$(PYTHON) tests/cases/llr_bit_inverted.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/kits_bad/netlist.v
+	@$(call EXPECT_FAIL,$(COMPARE_KITS) --sky130 $(CHECKS_DIR)/kits_bad/netlist.v --ihp $(CHECK_IHP_NETLIST) --out $(CHECKS_DIR)/kits_bad,$(CHECKS_DIR)/kits_bad.log)
 
 check-latency:
 	$(CHECK_LATENCY) --out $(CHECKS_DIR)/latency

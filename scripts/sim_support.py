@@ -8,7 +8,6 @@ from pathlib import Path
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 SKY130_CELLS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SKY130_RAMS = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog"
-IHP_CELLS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 IHP_RAMS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 SKY130_MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]

@@ -344,6 +344,15 @@ module maelstrom_rcd_tb;
     prev_tag = m_llr_tag;
   end
 
+  // LLR port trace
+  // Printed on the falling edge, so a netlist's zero-delay flops never race the sample.
+  bit trace_llr = $test$plusargs("trace_llr");
+
+  always @(negedge clk) begin
+    if (trace_llr && powered && rst_n)
+      $display("LLR %0d %b %b %012h %b %02h", cycle, m_llr_valid, m_llr_ready, m_llr_data, m_llr_last, m_llr_tag);
+  end
+
   // AHB-Lite master
 
   bit ahb_busy = 1'b0;
