@@ -117,7 +117,7 @@ module rcd_solver (
 
   logic [3:0]  segment;
   logic [1:0]  fill_entry;
-  logic [19:0] ring [4][3];
+  logic [2:0][19:0] ring [4];
   logic [3:0]  ring_segment [4];
 
   rcd_clock_gate u_clock_gate (
