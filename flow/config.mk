@@ -27,9 +27,9 @@ export DONT_USE_CELLS += $(shell cat $(RCD_KIT)/dont_use.txt 2>/dev/null)
 
 # floorplan: an L-shaped die, the northeast third cut out for the decoder's interleaver memory
 export RCD_DIE_W = 3220
-export RCD_DIE_H = 2000
+export RCD_DIE_H = 2090
 export RCD_NOTCH_X = 2147
-export RCD_NOTCH_Y = 1333
+export RCD_NOTCH_Y = 1393
 export RCD_CORE_MARGIN = 10
 export RCD_WRITE_CHANNEL = 45
 export RCD_SIDE_CHANNEL = 40
