@@ -288,6 +288,32 @@ for the decoder's interleaver memory. Utilization is standard cells, taps
 and macros over the L's core area, and starts at 45% with the first
 scan-inserted netlist.
 
+.. list-table:: Outline, fixed at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die polygon (um)
+     - (0, 0), (3220, 0), (3220, 1393), (2147, 1393), (2147, 2090), (0, 2090)
+   * - Box
+     - 3220 x 2090 um
+   * - Notch
+     - 1073 x 697 um at the northeast
+   * - Die area
+     - 5,981,919 um\ :sup:`2`
+   * - Core
+     - 10 um inside the die, 5,876,119 um\ :sup:`2`
+   * - Cells, taps and macros at the floorplan
+     - 2,642,600 um\ :sup:`2` (0.501 mm\ :sup:`2` of cells, 0.053 of taps,
+       2.089 of macros)
+   * - Starting utilization
+     - 45.0%
+
+The first outline, a box of 3220 by 2000 um, gave 47.0% with the frozen
+netlist, because the RTL came out at about 40,000 cells against the 37,000
+planned. The width is set by the south macro row, so the height grew to
+2090 um, and the notch kept a third of each side.
+
 The macros alone take 2.09 mm\ :sup:`2` (six of 683.1 x 416.5 um and two of
 479.8 x 397.5 um). With about 0.45 mm\ :sup:`2` of cells and 0.05 mm\
 :sup:`2` of taps, 45% gives an L of about 5.7 mm\ :sup:`2`. The width comes
@@ -335,3 +361,12 @@ interface specification. The self-checking testbench in ``tb/`` is written
 from the specification, not from the RTL, and checks every LLR beat against
 vectors that the model generates. The slot and job protocol is model-checked
 in Murphi (``formal/``) before the scheduler's RTL.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that packs the solver's weight ring (the
+last change that a report called for), with ``LANES`` = 4 and 40,082 logic
+cells in the first synthesis, and the outline above. From here on an RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and each such change is recorded in ``runs/``.
