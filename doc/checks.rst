@@ -1,0 +1,127 @@
+Maelstrom-RCD checks beside sign-off
+====================================
+
+Four properties of the block are not judged by sign-off and need a
+simulation of their own: the scan chains, the outputs after reset, the
+agreement of the two kits' netlists and the read-to-LLR latency. We run them
+as four short scripts in ``scripts/``, each with a make target from
+``scripts/checks.mk`` and a ``-bad`` target that passes only when the check
+fails on a bad input kept in ``tests/cases/``. Every script ends with one
+``PASS`` or ``FAIL`` line that gives its figure, and a check that cannot run
+(a missing netlist, a patch that no longer applies, a simulation that stops
+early) fails with ``FAIL (not judged)``. The build folder is
+``build/checks/``. The four-state simulator for the reset check is named in
+``tools/``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 25 25
+
+   * - Target
+     - What it runs
+     - Bad input it fails on
+     - Last result
+   * - ``check-scan``
+     - The final sky130 netlist with the kit's cell and memory models in
+       Verilator, ``test_mode`` and ``scan_en`` high, both clocks at 40 ns.
+       A pseudo-random pattern of twice the chain's length plus 16 bits goes
+       into every ``scan_in[i]``, and ``scan_out[i]`` must return it after
+       exactly the chain's length. The lengths come from the flow's scan
+       chain report.
+     - ``scan_cut_link.py``: the netlist with the scan data pin of the
+       middle scan flop (3,779 of 7,558) tied low. Chain 2 then never
+       returns its pattern.
+     - PASS at 86cb99c, chains 0 to 5 of 1,070 flops, chain 6 of 1,067,
+       chain 7 (``hclk``) of 71, each out after exactly its length
+   * - ``check-reset-x``
+     - The RTL in four states, both resets asserted and released with the
+       clocks running and every input held at a known value, then 200
+       ``clk`` cycles. ``s_sym_ready``, ``s_res_ready``, ``m_llr_valid``,
+       ``m_llr_last``, ``ahb_hreadyout``, ``ahb_hresp`` and ``scan_out`` are
+       sampled at every ``clk`` and ``hclk`` edge after the release.
+     - ``reset_x_no_llr_last_reset.patch``: ``m_llr_last`` loses its
+       reset. It stays unknown at all 331 edges.
+     - PASS at f581db2, no unknown value at any of 331 edges
+   * - ``compare-kits``
+     - The bench's ``workload`` run in Verilator on the IHP netlist and on
+       the final sky130 netlist (``scan_en`` and ``test_mode`` low), with
+       ``+trace_llr``. The script compares ``m_llr_valid``, ``m_llr_ready``,
+       ``m_llr_data``, ``m_llr_last`` and ``m_llr_tag`` in every cycle from
+       the end of reset.
+     - ``llr_bit_inverted.py``: the sky130 netlist wrapped so that
+       ``m_llr_data[5]`` leaves inverted.
+     - PASS at d4a1f15, equal in all 22,788 cycles, 13,696 beats, and the
+       bench passes on both
+   * - ``check-latency``
+     - The bench's ``workload`` run on the RTL in Verilator, inside a probe
+       that records every bank read at the six bank macros' read ports and
+       every LLR beat taken with ``m_llr_ready`` high. It fails above 8
+       cycles.
+     - ``latency_extra_stage.patch``: one more register stage in front of
+       the LLR port. The count becomes 9.
+     - PASS at 6f1412d, 8 cycles over 13,696 beats
+
+Each result names the commit that added its check. The RTL was the same in
+all of them (its last change is 3102bb2), and the netlist checks ran on the
+final layout and IHP netlist that the build folder held at that time.
+
+Notes on the checks
+-------------------
+
+The scan check shifts every chain at once, because each chain stays in one
+clock domain. A chain whose pattern comes out early, late or not at all
+fails, and the script prints the shift count it did show. The lengths are taken
+from the report and never from the netlist under test, so a lost or extra
+flop shows as a wrong delay.
+
+The reset check uses the bench's functional model of the kit's clock gate
+(``tb/kit_cells.sv``) and the kit's memory models. It covers the idle block
+only, since every input is held.
+
+Verilator cannot take IHP's Verilog cell models, whose flops sample copies
+of their pins that only the timing checks drive. The kits comparison
+therefore writes IHP's cells from the kit's typical liberty with synthesis,
+and the clock gate, whose latch the liberty gives as a state table, from a
+short stand-in that latches the enable while the clock is low. The memories
+are the kits' own models. Both runs are two-state and start every flop that
+has no reset at zero, so that the same start state is compared.
+
+The latency is counted from the cycle a bank read address is on a macro's
+read port to the cycle its LLR beat is taken, both included, as in the job
+table of *Maelstrom-RCD design plan* (Jobs and throughput). A beat is matched to its word's last read. When
+two or three replicas share a bank they are read in successive cycles and
+the earlier reads wait in the alignment registers, so the count from a
+word's first read is one more (9 in the workload). We take the last read as
+the address of the beat, and the check prints both figures. If the
+specification's limit is meant from the first read, the combines of replicas
+in one bank are one cycle over it.
+
+Run times
+---------
+
+.. list-table:: Last runs on 4 threads, on a shared machine
+   :header-rows: 1
+
+   * - Target
+     - Design
+     - Bad input
+   * - ``check-scan``
+     - 6 min
+     - 5 min
+   * - ``check-reset-x``
+     - under 1 s
+     - under 1 s
+   * - ``compare-kits``
+     - 10 min
+     - 11 min
+   * - ``check-latency``
+     - 25 s
+     - 25 s
+
+Nearly all of it is the Verilator build of a netlist, which took 4 to 11
+minutes a netlist while other jobs loaded the machine, above the few minutes
+we aim for. The runs themselves take 2 to 25 seconds, and a build is
+reused while its sources and options are unchanged.
