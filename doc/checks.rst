@@ -64,9 +64,11 @@ Checks
        the LLR port. The count becomes 9.
      - PASS at 6f1412d, 8 cycles over 13,696 beats
 
-Each result names the commit that added its check. The RTL was the same in
-all of them (its last change is 3102bb2), and the netlist checks ran on the
-final layout and IHP netlist that the build folder held at that time.
+Each result names the commit that added its check, where the RTL's last
+change was 3102bb2. The netlist checks ran on the final layout and IHP
+netlist that the build folder held at that time. The two RTL checks pass
+again, and fail again on their bad inputs, with the solver change of
+fe6665e. The netlist checks have not run on a layout of that RTL yet.
 
 Notes on the checks
 -------------------
