@@ -7,3 +7,4 @@ include tools/tools.mk
 include tb/bench.mk
 include ci.mk
 include formal/formal.mk
+include scripts/checks.mk
