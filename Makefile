@@ -8,3 +8,4 @@ include tb/bench.mk
 include ci.mk
 include formal/formal.mk
 include scripts/checks.mk
+include signoff.mk

@@ -1,0 +1,29 @@
+# Sign-off of every level from a clean checkout: the layout to GDS with its views, the IHP reference netlist,
+# the sign-off command on both levels, and the project's own checks. It runs outside CI; each failure is
+# the next piece of work, and each open item stands in signoff/pending.
+
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = check-floorplan check-clocks check-scan check-reset-x compare-kits check-latency
+
+.PHONY: signoff signoff-layout signoff-sky130 signoff-ihp signoff-own
+
+signoff-layout: final views synth-ihp
+
+signoff-sky130: signoff-layout
+	signoff run signoff/maelstrom_rcd.toml -j $(SIGNOFF_JOBS)
+
+signoff-ihp: signoff-layout
+	signoff run signoff/maelstrom_rcd_ihp.toml --only lock,design,bench,size -j $(SIGNOFF_JOBS) --out build/signoff/maelstrom_rcd_ihp
+	signoff run signoff/maelstrom_rcd_ihp.toml --early $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v
+
+signoff-own: signoff-layout
+	@fail=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
+	  else echo "own check $$check: FAIL"; fail=$$((fail + 1)); fi; \
+	done; test $$fail -eq 0
+
+# every part runs, and the target fails if any part failed
+signoff:
+	@fail=0; for part in signoff-sky130 signoff-ihp signoff-own; do \
+	  $(MAKE) --no-print-directory $$part || fail=$$((fail + 1)); \
+	done; echo "make signoff: $$fail of 3 parts failed"; test $$fail -eq 0
