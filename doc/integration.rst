@@ -1,0 +1,188 @@
+Maelstrom-RCD integration notes
+===============================
+
+The block is delivered as a hard macro for sky130hd. The hub demodulator
+places four copies, one per return-link carrier group, each with a turbo
+decoder and its interleaver memory in the block's notch. These notes give
+what the chip team needs to place, feed, time and test the macro. The ports
+and their behaviour are in *Maelstrom-RCD interface specification*, and the
+reasons behind the floorplan and budgets in *Maelstrom-RCD design plan*.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/views/`` from the
+final layout. None of them is committed, so they always match the commit
+they were built from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - The block with the SRAM macros' layouts merged, pin shapes on the
+       pin datatypes
+   * - LEF
+     - Abstract with the L outline, pins on met1 to met4 and the met5
+       supply straps
+   * - Liberty
+     - One timing view for each of ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, each written in a session with only that corner loaded
+   * - Netlist
+     - The final netlist with scan flops, chains and the clock trees
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - The ``func`` and ``shift`` constraints
+
+The SRAM macros have typical views only. Every timing and power figure that
+passes through them is an estimate, taken with a 10% derate at every
+corner.
+
+Outline and pins
+----------------
+
+The die is an L with its notch at the northeast. The die polygon is (0, 0),
+(3220, 0), (3220, 1393), (2147, 1393), (2147, 2090), (0, 2090) in um, and the
+core lies 10 um inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - ``s_sym_*``
+     - West
+   * - ``m_llr_*``
+     - Notch, south inner edge (y = 1393 um), from the inner corner eastwards
+   * - ``s_res_*``
+     - Notch, west inner edge (x = 2147 um)
+   * - ``ahb_*``, ``hresetn``, ``clk``, ``rst_n``, ``hclk``, ``scan_*``,
+       ``test_mode``
+     - South, in the slot between banks 0 and 1
+
+Pins on the notch's two inner edges stand 1 um inside the die. The router
+takes the notch for an obstruction, and pins flush with its edge gave short
+markers in a trial. A top-level wire reaches them from the notch side as
+usual.
+
+Every data port is registered next to its pin inside the block, so the
+port budgets below hold only the pin's wire and one register.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 75 MHz and ``hclk`` at 50 MHz, asynchronous to each other.
+Both run at 25 MHz in scan shift. The block's own clock trees give these
+insertion delays on the final layout, with the kit's extraction rules (run
+004):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min / mean / max (ns)
+     - ``hclk`` min / mean / max (ns)
+   * - ss_100C_1v60
+     - 1.648 / 2.021 / 2.176
+     - 0.745 / 0.754 / 0.800
+   * - tt_025C_1v80
+     - 0.923 / 1.146 / 1.199
+     - 0.401 / 0.407 / 0.440
+   * - ff_n40C_1v95
+     - 0.629 / 0.793 / 0.825
+     - 0.267 / 0.272 / 0.296
+
+The ``clk`` figures count the SRAM macros' clock pins. Port budgets count
+from the mean arrival at the registers, so the top balances its own
+registers on these ports against the mean.
+
+``rst_n`` asserts asynchronously and is released inside the block through a
+two-flop synchronizer. The turbo decoder must be reset together with
+``rst_n``, because a result of a job from before a core reset would
+otherwise meet a reused tag. ``hresetn`` is the AHB-Lite reset and is timed
+as an AHB input.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``s_sym_*``
+     - 5.3 ns of 13.333 ns, in and out
+     - 40% of 40 ns
+   * - ``m_llr_*``, ``s_res_*``
+     - 6.0 ns of 13.333 ns, in and out
+     - 40% of 40 ns
+   * - ``ahb_*``, ``hresetn``
+     - 9.0 ns of 20 ns, in and out
+     - 40% of 40 ns
+   * - ``scan_*``, ``test_mode``
+     - 40% of the clock's period
+     - 40% of 40 ns
+
+Every input is assumed driven by a ``sky130_fd_sc_hd__buf_2`` and every
+output loaded by 10 fF.
+
+Power
+-----
+
+The supplies are ``VPWR`` and ``VGND``. The SRAM macros' ``vccd1`` and
+``vssd1`` are joined to them inside the block. The block's met5 straps run
+east to west and end on the west edge, the east edge and the notch's west
+edge, where the hub's grid must join them. The static drop inside the block,
+fed at those ends, is given in the run table; the specification's limit of
+3% per rail is shared between the block and the hub's grid, so the hub's
+grid may drop at most the difference at the straps' ends.
+
+The block routes signals on li1 and met1 to met4. Met5 carries the supply
+straps only.
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no chain mixes
+clock domains. In scan shift ``test_mode`` and ``scan_en`` are high.
+``test_mode`` opens every clock gate and takes the resets straight from
+their ports. The chain lengths are in the flow's scan report
+(``build/flow/reports/.../scan_chains.txt``) and are checked by
+``make check-scan``.
+
+IHP reference
+-------------
+
+The IHP SG13G2 netlist is synthesized from the same RTL with only the kit
+wrappers changed. Its macros and clock cells map to sky130 as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - IHP SG13G2
+     - sky130hd
+   * - ``rcd_sram_512x32`` (``u_bank{0,1,2}_lo``, ``_hi``)
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, write on port A, read on port B,
+       ``A_DLY`` and ``B_DLY`` tied high
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, write on port 0, read on port 1
+   * - ``rcd_sram_256x32`` (``u_chest_ram``, ``u_replica_ram``)
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - ``rcd_clock_gate`` (one per unit, eight in all)
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_4``
+   * - ``rcd_sync``, ``rcd_reset_sync``
+     - Plain flip-flops of the kit, from the same RTL
+     - Plain flip-flops of the kit, from the same RTL
+
+Both kits give a one-cycle read at the wrapper boundary. The sky130 macros
+drive read data after the falling edge, so the capture registers sit at the
+macros' read edges and their clocks are held within 0.5 ns behind the
+macros' read clocks (``make check-clocks``). ``make compare-kits`` runs the
+sustained workload on the IHP netlist and on the routed sky130 netlist and
+compares their LLR ports in every bit and every cycle.
