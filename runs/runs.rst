@@ -29,3 +29,23 @@ macros over the L's core area. A dash means the stage was not reached.
      - \-
      - \-
      - ``001-first-synthesis.rst``
+   * - 002
+     - RTL ``3102bb2``, first outline
+     - Final layout, GDS
+     - +0.995 (flow)
+     - 0
+     - +0.006 (flow)
+     - 0
+     - 0
+     - 48.7%
+     - ``002-first-layout.rst``
+   * - 003
+     - Layout of run 002
+     - Whole sign-off
+     - +0.610 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 0
+     - 0
+     - 48.7%
+     - ``003-first-signoff.rst``
