@@ -9,21 +9,40 @@ LAYOUT_RUN = $(LAYOUT_EXE) -exit
 # folder, so it runs in the build folder's real path with its inputs one folder below. The scan outputs leave
 # both designs, and scan_en is held low.
 EQUIV_DIR = $(realpath build)/eqcheck
+EQUIV_BAD_DIR = $(realpath build)/eqcheck_bad
 EQUIV_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   build/kit/sky130hd/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib build/kit/sky130hd/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: eqcheck
+# The reference names its flip-flop cells _N_, so they are renamed after their registers to pair by name with
+# the netlist, whose registers synthesis keeps by name.
+define EQUIV_INPUTS
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(word 1,$(EQUIV_LIBS)) $(1)/in/cells.lib
+cp $(word 2,$(EQUIV_LIBS)) $(1)/in/sram_512x32.lib
+cp $(word 3,$(EQUIV_LIBS)) $(1)/in/sram_256x32.lib
+cp -r $(SYNTH_DIR)/sky130hd/stages $(1)/in/stages
+gatesyn ref --top maelstrom_rcd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  -o $(1)/in/ref_cells.v --findings $(1)/in/findings.txt -f $(FILES_sky130hd)
+$(PYTHON) tools/name_registers.py $(1)/in/ref_cells.v $(1)/in/ref.v
+mv $(1)/in/ref_cells.v.boxes $(1)/in/ref.v.boxes && rm $(1)/in/ref_cells.v
+$(PYTHON) tools/without_ports.py $(PLACED_NETLIST) $(1)/in/net.v scan_out
+cp tools/eqcheck.yaml $(1)/job.yaml
+endef
+
+.PHONY: eqcheck eqcheck-bad
 eqcheck: $(STAMPS)/place.done
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(word 1,$(EQUIV_LIBS)) $(EQUIV_DIR)/in/cells.lib
-	cp $(word 2,$(EQUIV_LIBS)) $(EQUIV_DIR)/in/sram_512x32.lib
-	cp $(word 3,$(EQUIV_LIBS)) $(EQUIV_DIR)/in/sram_256x32.lib
-	cp -r $(SYNTH_DIR)/sky130hd/stages $(EQUIV_DIR)/in/stages
-	gatesyn ref --top maelstrom_rcd $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt -f $(FILES_sky130hd)
-	$(PYTHON) tools/without_ports.py $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-	cp tools/eqcheck.yaml $(EQUIV_DIR)/job.yaml
+	$(call EQUIV_INPUTS,$(EQUIV_DIR))
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# The same job on a copy of the netlist whose output buffer of m_llr_valid is an inverter. Only exit 1, a
+# difference found, passes; a pass or no answer fails the target.
+eqcheck-bad: $(STAMPS)/place.done
+	$(call EQUIV_INPUTS,$(EQUIV_BAD_DIR))
+	$(PYTHON) tools/change_gate.py $(EQUIV_BAD_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net_bad.v m_llr_valid sky130_fd_sc_hd__inv_1 Y
+	mv $(EQUIV_BAD_DIR)/in/net_bad.v $(EQUIV_BAD_DIR)/in/net.v
+	cd $(EQUIV_BAD_DIR) || exit 1; eqcheck --config job.yaml; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "eqcheck-bad: the changed gate was found"; \
+	  else echo "eqcheck-bad: the checker ended with exit $$status, not with a difference"; exit 1; fi
 
 # Layout hooks that use the placer's own commands; the flow sources each one only if it is named here.
 export RCD_ESTIMATE_TCL = $(CURDIR)/tools/estimates.tcl
