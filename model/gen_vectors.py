@@ -19,6 +19,7 @@ QUIET_SHIFT = 4
 ENTRY_SWEEP = (2, 7, 14, 19, 24, 29, 31)
 SWEEP_TIMEOUT = 1024
 QUEUE_WINDOWS = (11, 27)
+REUSE_TIMEOUT = 16
 
 # Opcodes of the bench's script
 OP = {
@@ -794,6 +795,43 @@ def run_results(case):
         for job in [hold] + queued:
             case.result(job, job.serial % 2 == 0)
         case.idle()
+    case.check()
+    reuse_after_early_result(case)
+
+
+def reuse_after_early_result(case):
+    # The first job's entry closes about 100 cycles before its last beat. The next job in that entry is
+    # held for longer than its time-out after its first beat, so a time-out that counted from the old
+    # job's last beat, or from the new job's issue, closes the entry before the STATUS read.
+    case.note("an LLR end after its entry closed, then the entry's next job times out")
+    early = case.burst(group_replica(4, 1), 0x4200, copies=1)
+    case.seen(early)
+    case.hold_llr()
+    case.result(early, True, RESULT_EARLY)
+    case.wait(100)
+    case.llr_ready("high")
+    case.done(early)
+    number = 0
+    while (case.block.last_entry + 1) % rm.ENTRIES != early.entry:
+        number += 1
+        job = case.burst(group_replica(number % GROUPS, 2), 0x4200 + number, copies=1)
+        case.result(job, True)
+    case.idle()
+    case.write("RESULT_TIMEOUT", REUSE_TIMEOUT)
+    reuse = case.burst(group_replica(5, 1), 0x4240, copies=1)
+    assert reuse.entry == early.entry and reuse.generation == (early.generation + 1) % 8
+    case.seen(reuse)
+    case.hold_llr()
+    case.wait(REUSE_TIMEOUT * 16 + 144)
+    case.check(["TIMEOUTS", "STATUS"])
+    case.llr_ready("high")
+    case.done(reuse)
+    case.wait(REUSE_TIMEOUT * 16 - 136)
+    case.check(["TIMEOUTS", "STATUS"])
+    case.timeout(reuse)
+    case.check()
+    case.late_result(reuse, True)
+    case.write("RESULT_TIMEOUT", 256)
     case.check()
 
 

@@ -253,6 +253,29 @@ def test_entries_are_taken_round_robin():
     assert stored(block, 1).tag == 0
 
 
+def test_late_llr_end_leaves_the_next_job_of_the_entry_waiting():
+    block = Block()
+    early = stored(block, 1, copies=1)
+    block.seen(early)
+    assert block.result(early.tag, True) == (True, None)
+    block.reads_done(early)
+    for index in range(rm.ENTRIES - 1):
+        job = stored(block, 2 + index % 8, copies=1)
+        block.idle()
+        block.result(job.tag, True)
+    reuse = stored(block, 20, copies=1)
+    assert reuse.entry == early.entry and reuse.tag == early.tag | 1 << 5
+    block.seen(reuse)
+    assert not reuse.done
+    # no time-out before the job's own last beat
+    with pytest.raises(AssertionError):
+        block.timeout(reuse)
+    block.reads_done(reuse)
+    block.timeout(reuse)
+    assert block.counters["TIMEOUTS"] == 1 and block.counters["GIVEUPS"] == 1
+    assert block.result(reuse.tag, True) == (False, None)
+
+
 def test_a_reading_job_pins_its_slot_after_an_early_pass():
     block = Block()
     jobs = [stored(block, 100 + index, copies=1) for index in range(12)]
