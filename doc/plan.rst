@@ -370,3 +370,24 @@ last change that a report called for), with ``LANES`` = 4 and 40,082 logic
 cells in the first synthesis, and the outline above. From here on an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and each such change is recorded in ``runs/``.
+
+Sign-off levels
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kit
+     - Judged by
+   * - ``maelstrom_rcd``
+     - sky130hd
+     - A whole sign-off run, flat, from RTL to GDS
+   * - ``maelstrom_rcd_ihp``
+     - ihp-sg13g2
+     - The design, bench and size checks, and the early sign-off of its
+       synthesized netlist
+
+The block is flat: it has no hardened partition, so there is no hierarchy
+to time flat across, and the sign-off run's own timing is the block's whole
+timing. The IHP netlist is not laid out.
