@@ -29,20 +29,20 @@ $(PYTHON) tools/without_ports.py $(PLACED_NETLIST) $(1)/in/net.v scan_out
 cp tools/eqcheck.yaml $(1)/job.yaml
 endef
 
-.PHONY: eqcheck eqcheck-bad
-eqcheck: $(STAMPS)/place.done
+.PHONY: equivalence equivalence-bad
+equivalence: $(STAMPS)/place.done
 	$(call EQUIV_INPUTS,$(EQUIV_DIR))
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
 # The same job on a copy of the netlist whose output buffer of m_llr_valid is an inverter. Only exit 1, a
 # difference found, passes; a pass or no answer fails the target.
-eqcheck-bad: $(STAMPS)/place.done
+equivalence-bad: $(STAMPS)/place.done
 	$(call EQUIV_INPUTS,$(EQUIV_BAD_DIR))
 	$(PYTHON) tools/change_gate.py $(EQUIV_BAD_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net_bad.v m_llr_valid sky130_fd_sc_hd__inv_1 Y
 	mv $(EQUIV_BAD_DIR)/in/net_bad.v $(EQUIV_BAD_DIR)/in/net.v
 	cd $(EQUIV_BAD_DIR) || exit 1; eqcheck --config job.yaml; status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "eqcheck-bad: the changed gate was found"; \
-	  else echo "eqcheck-bad: the checker ended with exit $$status, not with a difference"; exit 1; fi
+	  if [ $$status -eq 1 ]; then echo "equivalence-bad: the changed gate was found"; \
+	  else echo "equivalence-bad: the checker ended with exit $$status, not with a difference"; exit 1; fi
 
 # Layout hooks that use the placer's own commands; the flow sources each one only if it is named here.
 export RCD_ESTIMATE_TCL = $(CURDIR)/tools/estimates.tcl
