@@ -22,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 PLACED_DEF = $(FLOW_DIR)/maelstrom_rcd_placed.def
 PLACED_NETLIST = $(FLOW_DIR)/maelstrom_rcd_placed.v
 
-.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad check-clocks check-clocks-bad picture paths early eqcheck FORCE
+.PHONY: kit synth synth-ihp floorplan place cts grt route final views check-floorplan check-floorplan-bad check-place-bad check-clocks check-clocks-bad picture paths early equivalence FORCE
 FORCE:
 .SECONDARY:
 

@@ -268,7 +268,7 @@ class Block:
                 if not job.seen:
                     job.void = True
 
-    # helpers
+    # shared steps
 
     def live_slots(self, packet):
         return [slot for slot in self.slots

@@ -13,7 +13,7 @@ BENCH_KIT_RAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 
 -include tools/bench.mk
 
-.PHONY: model-vectors model-test bench bench-build bench-poppy
+.PHONY: model-vectors model-test bench bench-build bench-four-state
 
 model-vectors:
 	python3 model/gen_vectors.py
@@ -47,7 +47,7 @@ bench: $(BENCH_DIR)/verilator/bench
 	  'timeout 120 $(BENCH_DIR)/verilator/bench +test={} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/{}.log 2>&1; echo $$? > $(BENCH_DIR)/logs/{}.rc'
 	@$(SHELL) tb/verdict.sh $(BENCH_DIR)/logs $(BENCH_TESTS)
 
-bench-poppy: $(BENCH_DIR)/files.f
+bench-four-state: $(BENCH_DIR)/files.f
 	@test -n '$(call FOUR_STATE_SIM,x,x,x,x)' || { echo 'FOUR_STATE_SIM is not defined (tools/bench.mk)'; exit 1; }
 	@mkdir -p $(BENCH_DIR)/four_state
 	@printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_THREADS) -I{} sh -c \
