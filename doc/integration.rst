@@ -74,29 +74,29 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 75 MHz and ``hclk`` at 50 MHz, asynchronous to each other.
-Both run at 25 MHz in scan shift. The block's own clock trees give these
-insertion delays on the final layout, with the kit's extraction rules (run
-004):
+Both run at 25 MHz in scan shift. The mean clock arrival at the block's
+registers, from the clock pins, on the final layout (sign-off, run 004):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` min / mean / max (ns)
-     - ``hclk`` min / mean / max (ns)
+     - ``clk`` (ns)
+     - ``hclk`` (ns)
    * - ss_100C_1v60
-     - 1.648 / 2.021 / 2.176
-     - 0.745 / 0.754 / 0.800
+     - 3.408
+     - 0.994
    * - tt_025C_1v80
-     - 0.923 / 1.146 / 1.199
-     - 0.401 / 0.407 / 0.440
+     - 1.911
+     - 0.530
    * - ff_n40C_1v95
-     - 0.629 / 0.793 / 0.825
-     - 0.267 / 0.272 / 0.296
+     - 1.289
+     - 0.353
 
-The ``clk`` figures count the SRAM macros' clock pins. Port budgets count
-from the mean arrival at the registers, so the top balances its own
-registers on these ports against the mean.
+Port budgets count from these mean arrivals, so the top balances its own
+registers on these ports against them. Inside the block every ``clk`` sink,
+the SRAM macros' clock pins included, lies within 0.5 ns of its tree's mean
+at every corner (``make check-clocks``).
 
 ``rst_n`` asserts asynchronously and is released inside the block through a
 two-flop synchronizer. The turbo decoder must be reset together with
@@ -135,10 +135,12 @@ Power
 The supplies are ``VPWR`` and ``VGND``. The SRAM macros' ``vccd1`` and
 ``vssd1`` are joined to them inside the block. The block's met5 straps run
 east to west and end on the west edge, the east edge and the notch's west
-edge, where the hub's grid must join them. The static drop inside the block,
-fed at those ends, is given in the run table; the specification's limit of
-3% per rail is shared between the block and the hub's grid, so the hub's
-grid may drop at most the difference at the straps' ends.
+edge, where the hub's grid must join them. Fed at those ends, the block's
+own static drop on the sustained workload is 0.34% of the supply (6.2 mV,
+sign-off run 004, an estimate because the SRAM power is the specification's
+6 mW per macro). The specification's limit of 3% per rail is shared between
+the block and the hub's grid, so the hub's grid may drop at most 2.6% at
+the straps' ends.
 
 The block routes signals on li1 and met1 to met4. Met5 carries the supply
 straps only.

@@ -49,3 +49,13 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 48.7%
      - ``003-first-signoff.rst``
+   * - 004
+     - RTL ``fe6665e``, fixed outline, layout of ``b92b6f6``
+     - Whole sign-off, SIGNOFF PASS
+     - +0.834 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 45.0% (floorplan), 46.1% (placed)
+     - ``004-fixed-outline-signoff.rst``
