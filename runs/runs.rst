@@ -59,3 +59,13 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 45.0% (floorplan), 46.1% (placed)
      - ``004-fixed-outline-signoff.rst``
+   * - 005
+     - Clean checkout of ``7d77d3a``
+     - ``make signoff``, SIGNOFF PASS, own checks pass
+     - +0.834 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - 0
+     - 0
+     - 45.0% (floorplan), 46.1% (placed)
+     - ``005-clean-make-signoff.rst``

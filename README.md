@@ -11,19 +11,18 @@ from the same RTL.
 
 ![Routed block](doc/figures/layout.png)
 
-*The routed block (run 004, layout of commit `b92b6f6`): banks 0 and 1
+*The routed block (run 004, layout of commit `b92b6f6`, rebuilt identically in run 005): banks 0 and 1
 along the south edge, bank 2 and the replica table in the upper arm, the
 channel-estimate RAM at the west, and the notch for the decoder's
 interleaver memory at the northeast.*
 
-**Status.** The sky130hd level `maelstrom_rcd` gave SIGNOFF PASS in a whole
-sign-off run (run 004, 29 checks passed) on the layout of commit `b92b6f6`,
-and the project's own checks passed on the same layout. The IHP level
-`maelstrom_rcd_ihp` is judged, as planned, by its design, bench and size
-checks and its early sign-off, which pass (SIGNOFF PARTIAL is the best verdict
-such a run can give). No item is pending. Run 004 was made from a scratch
-work tree of that commit, stage by stage, and not by one `make signoff` from
-a clean checkout.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+`7d77d3a` (run 005) gave SIGNOFF PASS for the sky130hd level `maelstrom_rcd`
+(30 checks passed), and the project's own checks passed on the same layout.
+The IHP level `maelstrom_rcd_ihp` is judged, as planned, by its design,
+bench and size checks and its early sign-off, which all pass (SIGNOFF
+PARTIAL is the best verdict such a run gives). No item is pending. Run 004
+had given the same figures on the same layout.
 
 ## Targets and results
 
