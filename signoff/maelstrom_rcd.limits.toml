@@ -96,3 +96,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_combine_cycles"
 max = 299
+
+# The outline fixed at RTL freeze: the L of 45% starting utilization, 3220 by 2090 um with a notch of 1073 by 697 um.
+# The figure counts the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 6730000
