@@ -1,8 +1,6 @@
 // Maelstrom-RCD replica soft-combining decoder, top level
 
-module maelstrom_rcd #(
-  parameter int LANES = 4
-) (
+module maelstrom_rcd (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hclk,
@@ -481,9 +479,7 @@ module maelstrom_rcd #(
     .weights        (weights)
   );
 
-  rcd_combiner #(
-    .LANES (LANES)
-  ) u_combiner (
+  rcd_combiner u_combiner (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),

@@ -5,9 +5,7 @@
 // combine read only while the output register and FIFO can take every beat
 // in flight, so the pipeline itself never stalls.
 
-module rcd_combiner #(
-  parameter int LANES = 4
-) (
+module rcd_combiner (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -35,6 +33,10 @@ module rcd_combiner #(
   output logic         llr_done,
   output logic [7:0]   llr_done_tag
 );
+
+  // The read word and the LLR beat are laid out for exactly four lanes, one
+  // symbol position each, so the count is fixed here rather than a parameter.
+  localparam int LANES = 4;
 
   localparam int DEPTH = 8;
 

@@ -89,6 +89,7 @@ module rcd_ingest (
   logic        pick_found;
 
   logic        choice_valid;
+  logic [15:0] evictable_index;
   logic        choice_found;
   logic        choice_full;
 
@@ -304,10 +305,14 @@ module rcd_ingest (
     end
   end
 
+  // The slot number has four bits for twelve slots: widen the mask so that
+  // no index can pass its end.
+  assign evictable_index = {{(16 - SLOTS){1'b0}}, slot_evictable};
+
   // A descriptor that also carries last is a malformed burst of one beat.
   // It goes the way of a discarded burst, which counts it.
   assign discard = state == ALLOC && choice_valid && (choice_full || lone);
   assign alloc_valid = state == ALLOC && choice_valid && !choice_full && !lone && choice_found &&
-                       (!alloc_evict || slot_evictable[alloc_slot]);
+                       (!alloc_evict || evictable_index[alloc_slot]);
 
 endmodule
