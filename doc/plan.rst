@@ -53,7 +53,7 @@ Data flow
      - Turns the sums and the channel estimates into one complex weight per
        replica and segment
    * - Combiner lanes
-     - ``rcd_combiner``, ``rcd_lane`` x ``LANES``
+     - ``rcd_combiner``, ``rcd_lane`` x 4
      - Each lane weights up to three replicas of one symbol, sums them and
        scales the sum to two 6-bit LLRs. The combiner packs four symbols a
        beat behind an 8-entry skid FIFO
@@ -174,6 +174,76 @@ bench fails when it has measured none.
 Same-bank pairs read their two replicas alternately and take about twice
 the read cycles. Singles need no correlation pass or solver step beyond the
 first segment's weights.
+
+Size and lane count
+-------------------
+
+The plan started from about 37,000 cells, an estimate made before any RTL.
+The lane count is the one knob that moves the count by whole thousands,
+since a lane with its multipliers is about 3,800 cells. What fewer lanes
+would save has to be weighed against the combine time and the read-to-LLR
+latency that the specification fixes, so we derive both here.
+
+A bank read returns one 64-bit word of four symbols. With four lanes each
+lane takes one symbol position, and a combine pass is 128 reads. With three
+or two lanes the word no longer maps onto the lanes, so two blocks have to
+be added: a word-to-lane buffer that hands the lanes three or two symbols a
+cycle from the four in each word, and an output packer that collects the
+lanes' LLRs into the four-symbol beats of ``m_llr_data``. Each adds one
+register stage. The correlator takes four symbols a cycle whatever the lane
+count, so only the combine pass and the tail change.
+
+.. list-table:: Two-replica combine, replicas in different banks
+   :header-rows: 1
+
+   * - Step
+     - Four lanes
+     - Three lanes
+     - Two lanes
+   * - Pick and first bank address
+     - 2
+     - 2
+     - 2
+   * - Correlation pass
+     - 133
+     - 133
+     - 133
+   * - Solver, to the first segment's weights
+     - 16
+     - 16
+     - 16
+   * - Combine pass, 512 symbols
+     - 128
+     - 171
+     - 256
+   * - Last read address to last LLR beat
+     - 8
+     - 10
+     - 10
+   * - Total, against the specification's 299
+     - 287
+     - 332
+     - 417
+   * - LLR beat on the port after its address, against 8
+     - 7
+     - 9
+     - 9
+   * - Logic cells (sky130hd)
+     - 40,150 measured
+     - about 36,300
+     - about 32,500
+
+Only four lanes meet both limits, so the lane count is fixed at four in the
+RTL (``rcd_combiner`` holds it as a local parameter, and the top has no
+lane parameter). The three- and two-lane counts are estimates from the
+combiner's size when synthesized alone, without the buffer and packer.
+
+The planned size is therefore corrected to the measured count at four
+lanes: 40,150 logic cells in the synthesis of the release RTL, against the
+first estimate of 37,000. The sign-off's ``synth_cells`` figure of the
+release netlist, which also counts buffers, ties and macros, is given in
+the README's targets table. Nothing was padded or cut to move the count
+toward 37,000.
 
 Read path and latency
 ---------------------
@@ -366,10 +436,18 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that packs the solver's weight ring (the
-last change that a report called for), with ``LANES`` = 4 and 40,082 logic
+last change that a report called for), with four lanes and 40,082 logic
 cells in the first synthesis, and the outline above. From here on an RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and each such change is recorded in ``runs/``.
+
+One change followed the freeze. Synthesis warned that the ingest writer
+read the 12-bit evictable mask with a 4-bit slot number, which left an
+unknown value in simulation and a free one in the equivalence proof. The
+mask is now read through a 16-entry vector, and the lane count became a
+local parameter (Size and lane count, above). The logic count moved from
+40,131 to 40,150 cells, and the run that rebuilt the layout from this RTL is
+in ``runs/``.
 
 Sign-off levels
 ---------------
