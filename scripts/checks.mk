@@ -51,3 +51,17 @@ check-latency:
 
 check-latency-bad:
 	@$(call EXPECT_FAIL,$(CHECK_LATENCY) --patch tests/cases/latency_extra_stage.patch --out $(CHECKS_DIR)/latency_bad,$(CHECKS_DIR)/latency_bad.log)
+
+# the chains' flops in shift order, for the tester, traced from the final netlist
+SCAN_ORDER = $(PYTHON) scripts/scan_order.py
+SCAN_ORDER_FILE = build/views/maelstrom_rcd_scan_order.txt
+
+.PHONY: scan-order scan-order-bad
+scan-order:
+	mkdir -p $(dir $(SCAN_ORDER_FILE))
+	$(SCAN_ORDER) $(CHECK_FINAL_NETLIST) --out $(SCAN_ORDER_FILE)
+
+scan-order-bad:
+	mkdir -p $(CHECKS_DIR)/scan_order_bad
+	$(PYTHON) tests/cases/scan_cut_link.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/scan_order_bad/netlist.v
+	@$(call EXPECT_FAIL,$(SCAN_ORDER) $(CHECKS_DIR)/scan_order_bad/netlist.v --out $(CHECKS_DIR)/scan_order_bad/order.txt,$(CHECKS_DIR)/scan_order_bad.log)
