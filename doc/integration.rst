@@ -36,9 +36,28 @@ they were built from.
    * - SDC
      - The ``func`` and ``shift`` constraints
 
-The SRAM macros have typical views only. Every timing and power figure that
-passes through them is an estimate, taken with a 10% derate at every
-corner.
+The SRAM macros have typical views only, which stand for every corner
+under a 10% derate in the constraints. These figures rest on them and are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What rests on the typical view
+   * - Setup and hold slack of paths into and out of the macros, at every
+       corner
+     - The macros' clock-to-data delay, setup and hold times
+   * - The Liberty views' arcs through the macros' paths
+     - The same delays, as seen at the block's ports
+   * - Capture-clock lag behind the macros' read clocks
+       (``make check-clocks``)
+     - The macros' clock pin capacitance
+   * - Power (130 mW in run 005, of which the macros take 78.8 mW)
+     - The macros' Liberty power and the specification's 6 mW per accessed
+       macro
+   * - Static IR drop (0.34%)
+     - The macros' share of the power above
 
 Outline and pins
 ----------------
@@ -68,7 +87,10 @@ markers in a trial. A top-level wire reaches them from the notch side as
 usual.
 
 Every data port is registered next to its pin inside the block, so the
-port budgets below hold only the pin's wire and one register.
+port budgets below hold only the pin's wire and one register. The one
+exception is ``m_llr_ready``, which drives the enables of the LLR output
+stage straight from its pin. Its path has the least margin of all port
+paths (1.4 ns at ss_100C_1v60 in run 005, against its 6.0 ns budget).
 
 Clocks and resets
 -----------------
@@ -99,10 +121,17 @@ the SRAM macros' clock pins included, lies within 0.5 ns of its tree's mean
 at every corner (``make check-clocks``).
 
 ``rst_n`` asserts asynchronously and is released inside the block through a
-two-flop synchronizer. The turbo decoder must be reset together with
-``rst_n``, because a result of a job from before a core reset would
-otherwise meet a reused tag. ``hresetn`` is the AHB-Lite reset and is timed
-as an AHB input.
+two-flop synchronizer. ``hresetn`` is the AHB-Lite reset and is timed as an
+AHB input.
+
+The turbo decoder must be in reset whenever ``rst_n`` is low, and it must
+drop every job it holds, including a job whose LLR beats arrived only in
+part. A core reset restarts the tag generations, so a result of a job from
+before the reset could otherwise be taken by a new job with the same tag.
+The decoder may leave reset at any time after ``rst_n`` rises, since the
+block holds ``m_llr_valid`` low until its own reset synchronizer releases
+the core and then waits on ``m_llr_ready``. ``hresetn`` has no bearing on
+the decoder.
 
 Port budgets
 ------------
@@ -132,29 +161,102 @@ output loaded by 10 fF.
 Power
 -----
 
-The supplies are ``VPWR`` and ``VGND``. The SRAM macros' ``vccd1`` and
-``vssd1`` are joined to them inside the block. The block's met5 straps run
-east to west and end on the west edge, the east edge and the notch's west
-edge, where the hub's grid must join them. Fed at those ends, the block's
-own static drop on the sustained workload is 0.34% of the supply (6.2 mV,
-sign-off run 004, an estimate because the SRAM power is the specification's
-6 mW per macro). The specification's limit of 3% per rail is shared between
-the block and the hub's grid, so the hub's grid may drop at most 2.6% at
-the straps' ends.
+The supplies are ``VPWR`` and ``VGND``. The block's met5 straps run east to
+west and end on the west edge, the east edge and the notch's west edge,
+where the hub's grid must join them. Fed at those ends, the block's own
+static drop on the sustained workload is 0.34% of the supply (6.2 mV,
+sign-off run 005). The specification's limit of 3% per rail is shared
+between the block and the hub's grid, so the hub's grid may drop at most
+2.6% at the straps' ends.
 
 The block routes signals on li1 and met1 to met4. Met5 carries the supply
 straps only.
+
+SRAM supplies
+~~~~~~~~~~~~~
+
+Each SRAM macro has its own supply pins, ``vccd1`` and ``vssd1``. Both are
+rings at the macro's edge, with sides on met4 (west and east, running the
+macro's full height) and on met3 (north and south). The ``vssd1`` ring lies
+outside the ``vccd1`` ring. The flow connects ``vccd1`` to ``VPWR`` and
+``vssd1`` to ``VGND`` logically, and a macro grid joins them in metal:
+every met5 strap that crosses a macro drops a via stack onto the met4 ring
+side of its own net, on both the west and the east side. The standard-cell
+grid keeps a 2 um halo clear around each macro. The macros have no other
+supply, and the sign-off's grid check found every supply pin on its net,
+each net in one piece.
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+No metal fill is inserted in the block, and density was not checked by the
+sign-off. The kit's main DRC deck, which the sign-off runs, does not code
+the density rules (m1.pd to m4.pd). The chip's own fill must bring li1 and
+met1 to met5 inside the kit's density window over the block, which the
+kit's density deck states as at least 40% free area on li1 and met1 to
+met4, and 24% on met5. The SRAM macros come with their own layout and are
+left as they are.
+``make check-density`` runs the kit's density deck on the final GDS. This
+is our own measurement, not part of the sign-off. On the layout of the
+release RTL it found no marker and these metal densities over the die's
+bounding box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - li1
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - Metal density
+     - 14.4%
+     - 20.8%
+     - 10.6%
+     - 5.8%
+     - 10.7%
+     - 11.6%
+
+The kit's minimum-density rules are not coded in either deck, and met2 and
+met3 are sparse over much of the logic, so the chip's fill will have work
+to do there.
 
 Scan
 ----
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no chain mixes
-clock domains. In scan shift ``test_mode`` and ``scan_en`` are high.
-``test_mode`` opens every clock gate and takes the resets straight from
-their ports. The chain lengths are in the flow's scan report
-(``build/flow/reports/.../scan_chains.txt``) and are checked by
-``make check-scan``.
+clock domains. No chain ends on the first stage of a synchronizer, and no
+chain inverts its data.
+
+.. list-table:: Scan chains of the final layout (run 005)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``clk``
+     - 1,071 each
+   * - 6
+     - ``clk``
+     - 1,066
+   * - 7
+     - ``hclk``
+     - 71
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` high and pulses
+``clk`` and ``hclk`` together at 25 MHz. ``test_mode`` opens every clock
+gate and takes the resets straight from their ports. A full load takes
+1,071 shifts, the longest chain, and the shorter chains are padded at their
+start. The bit shifted in first ends in the flop next to ``scan_out[i]``.
+``make views`` writes each chain's flops in shift order, traced from
+``scan_in`` to ``scan_out`` in the final netlist
+(``maelstrom_rcd_scan_order.txt``), and ``make check-scan`` shifts a pattern
+through every chain of the final netlist in simulation and checks that it
+leaves after exactly the chain's length.
 
 IHP reference
 -------------

@@ -65,3 +65,34 @@ scan-order-bad:
 	mkdir -p $(CHECKS_DIR)/scan_order_bad
 	$(PYTHON) tests/cases/scan_cut_link.py $(CHECK_FINAL_NETLIST) $(CHECKS_DIR)/scan_order_bad/netlist.v
 	@$(call EXPECT_FAIL,$(SCAN_ORDER) $(CHECKS_DIR)/scan_order_bad/netlist.v --out $(CHECKS_DIR)/scan_order_bad/order.txt,$(CHECKS_DIR)/scan_order_bad.log)
+
+# metal density of the final GDS by the kit's own density deck; the sign-off's deck does not code these rules
+CHECK_GDS = build/flow/results/sky130hd/maelstrom_rcd/base/6_final.gds
+CHECK_DENSITY = $(PYTHON) scripts/check_density.py
+
+.PHONY: check-density check-density-bad
+check-density:
+	$(CHECK_DENSITY) $(CHECK_GDS) --out $(CHECKS_DIR)/density
+
+check-density-bad:
+	mkdir -p $(CHECKS_DIR)/density_bad
+	$(PYTHON_EXE) tests/cases/dense_metal.py $(CHECKS_DIR)/density_bad/dense.gds
+	@$(call EXPECT_FAIL,$(CHECK_DENSITY) $(CHECKS_DIR)/density_bad/dense.gds --out $(CHECKS_DIR)/density_bad,$(CHECKS_DIR)/density_bad.log)
+
+# Worst paths of a sign-off run and the slack of each group at risk, as a table for its run record. The
+# router cannot read the sign-off's layout database, so a group missing from the reports is timed again in
+# the timer that the sign-off itself ran.
+SIGNOFF_OUT ?= build/signoff/maelstrom_rcd
+WORST_PATHS_DIR ?= $(CHECKS_DIR)/paths
+WORST_PATHS_TIMER ?= openroad -no_splash -no_init -threads 2 -exit
+WORST_PATHS = $(PYTHON) scripts/worst_paths.py --sta '$(WORST_PATHS_TIMER)'
+
+.PHONY: worst-paths worst-paths-bad
+worst-paths:
+	$(WORST_PATHS) $(SIGNOFF_OUT) --out $(WORST_PATHS_DIR)
+
+# the same sign-off output without the hold slacks of the fast corner
+worst-paths-bad:
+	$(PYTHON) tests/cases/signoff_without_rows.py $(SIGNOFF_OUT) $(WORST_PATHS_DIR)/bad/signoff \
+	  --corner ff_n40C_1v95 --drop '^slack\tmin\t'
+	@$(call EXPECT_FAIL,$(WORST_PATHS) $(WORST_PATHS_DIR)/bad/signoff --out $(WORST_PATHS_DIR)/bad,$(WORST_PATHS_DIR)/bad.log)
