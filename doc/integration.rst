@@ -12,29 +12,35 @@ Views
 -----
 
 ``make views`` writes the hand-off views under ``build/views/`` from the
-final layout. None of them is committed, so they always match the commit
-they were built from.
+final layout, each file named after its kit. None of them is committed, so
+they always match the commit they were built from.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``maelstrom_rcd_sky130hd.gds``
      - The block with the SRAM macros' layouts merged, pin shapes on the
        pin datatypes
-   * - LEF
-     - Abstract with the L outline, pins on met1 to met4 and the met5
-       supply straps
-   * - Liberty
+   * - ``maelstrom_rcd_sky130hd.lef``
+     - Abstract of the L with the notch left free (LEF abstract, below),
+       pins on met1 to met4 and the met5 supply straps
+   * - ``maelstrom_rcd_sky130hd_CORNER.lib``
      - One timing view for each of ss_100C_1v60, tt_025C_1v80 and
        ff_n40C_1v95, each written in a session with only that corner loaded
-   * - Netlist
-     - The final netlist with scan flops, chains and the clock trees
-   * - SPEF
+   * - ``maelstrom_rcd_sky130hd_CORNER.spef``
      - Extracted parasitics for each corner
-   * - SDC
-     - The ``func`` and ``shift`` constraints
+   * - ``maelstrom_rcd_sky130hd.v``
+     - The final netlist with scan flops, chains and the clock trees
+   * - ``maelstrom_rcd_sky130hd_func.sdc``, ``_shift.sdc``
+     - The constraints of each mode
+   * - ``maelstrom_rcd_sky130hd_scan_order.txt``
+     - Each scan chain's flops in shift order (Scan, below)
+   * - ``maelstrom_rcd_ihp_sg13g2.v``
+     - The IHP reference netlist, synthesized from the same RTL
+   * - ``maelstrom_rcd_ihp_sg13g2_func.sdc``, ``_shift.sdc``
+     - The reference's constraints, with the IHP kit's drivers and loads
 
 The SRAM macros have typical views only, which stand for every corner
 under a 10% derate in the constraints. These figures rest on them and are
@@ -91,6 +97,76 @@ port budgets below hold only the pin's wire and one register. The one
 exception is ``m_llr_ready``, which drives the enables of the LLR output
 stage straight from its pin. Its path has the least margin of all port
 paths (1.4 ns at ss_100C_1v60 in run 005, against its 6.0 ns budget).
+
+LEF abstract
+------------
+
+The abstract, ``maelstrom_rcd_sky130hd.lef``, gives the block as a
+``CLASS BLOCK`` whose ``SIZE`` is the bounding box of the L. The L itself is
+drawn by the obstructions. On every layer that the block uses (nwell, pwell,
+li1 and met1 to met5) the OBS section covers the L with rectangles and leaves
+the notch empty, so the interleaver memory and the top's wires to the notch
+pins can go there. On a layer without pins the cover is just the two
+rectangles of the L:
+
+.. code-block:: text
+
+     FOREIGN maelstrom_rcd 0 0 ;
+     CLASS BLOCK ;
+     SIZE 3220 BY 2090 ;
+     ...
+     OBS
+       LAYER met4 ;
+        RECT  0 0 3220 1393 ;
+        RECT  0 1393 2147 2090 ;
+
+On a layer with pins the cover is cut open around each pin, by the layer's
+widest spacing (0.28 um on met2, 0.4 um on met3, 1.6 um on met5), and from
+the pin straight out to the die edge it sits on. ``m_llr_valid`` stands
+1 um inside the notch's south edge, and met2 is open above it from
+x = 2206.5 to 2207.2 um, up to the notch at y = 1393 um:
+
+.. code-block:: text
+
+     PIN m_llr_valid
+       DIRECTION OUTPUT ;
+       USE SIGNAL ;
+       ...
+       PORT
+         LAYER met2 ;
+           RECT  2206.78 1391.5 2206.92 1392 ;
+       END
+     END m_llr_valid
+     ...
+       LAYER met2 ;
+        RECT  0 0.78 3220 1391.22 ;
+        RECT  0 1391.22 2206.5 1393 ;
+        RECT  2207.2 1391.22 2210.64 1393 ;
+
+The met5 supply straps are opened in the same way, together with their ends
+at the west edge, the east edge and the notch's west edge.
+
+LEF also has a polygon on an OVERLAP layer for the outline of a rectilinear
+block, and we left it out. The sky130 technology LEF defines no OVERLAP
+layer, and in a trial OpenROAD's reader warned (ODB-0176) and, with the
+polygon ahead of the other layers, kept none of the block's obstructions. A
+tool that knows the block's footprint only from ``SIZE`` will therefore see
+the memory in the notch as an overlap.
+
+``make views`` takes the layout tool's own abstract, which obstructs every
+layer over the whole box, notch included, and redraws its OBS section from
+the die area of the final DEF. ``make check-abstract`` fails when:
+
+- an obstruction or a pin shape enters the notch,
+- a pin within 15 um of a notch edge has an obstruction between it and that
+  edge on its own layer, or within the layer's spacing of that lane,
+- an ``m_llr_`` or ``s_res_`` pin is not on a notch edge,
+- the cover has an opening that is not a pin's cut-out, or
+- ``SIZE`` or the die differs from the floorplan in the flow settings.
+
+``make check-abstract-bad`` runs the check on the tool's abstract and on a
+copy of ours with ``m_llr_valid`` covered again, and passes only when both
+fail.
 
 Clocks and resets
 -----------------

@@ -174,20 +174,52 @@ define newline
 
 endef
 
-# hand-off views under build/views
+# hand-off views under build/views, each file named after its kit
 VIEWS_DIR = build/views
+SKY130_VIEWS = $(VIEWS_DIR)/maelstrom_rcd_sky130hd
+IHP_VIEWS = $(VIEWS_DIR)/maelstrom_rcd_ihp_sg13g2
+ABSTRACT_DIR = $(FLOW_DIR)/abstract
+RAW_ABSTRACT = $(ABSTRACT_DIR)/maelstrom_rcd_box.lef
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+FINAL_LAYOUT_DEF = $(ORFS_RESULTS)/6_final.def
 
-views: $(STAMPS)/final.done
-	mkdir -p $(VIEWS_DIR)
+views: $(STAMPS)/final.done $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(ABSTRACT_DIR)
 	$(foreach corner,$(CORNERS),RCD_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(MEMORY_LIBS)" \
-	  RCD_DB=$(ORFS_RESULTS)/6_final.odb RCD_SDC="$(FUNC_SDC)" RCD_CORNER=$(corner) RCD_VIEWS=$(VIEWS_DIR) \
-	  RCD_RCX_RULES=$(RCX_RULES_$(corner)) $(if $(filter tt_%,$(corner)),RCD_ABSTRACT=1) \
+	  RCD_DB=$(ORFS_RESULTS)/6_final.odb RCD_SDC="$(FUNC_SDC)" RCD_CORNER=$(corner) RCD_VIEW_STEM=$(SKY130_VIEWS) \
+	  RCD_RCX_RULES=$(RCX_RULES_$(corner)) $(if $(filter tt_%,$(corner)),RCD_ABSTRACT=$(RAW_ABSTRACT)) \
 	  $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 || { tail -5 $(VIEWS_DIR)/$(corner).log; exit 1; }$(newline))
-	cp $(FINAL_GDS) $(VIEWS_DIR)/maelstrom_rcd.gds
-	cp $(ORFS_RESULTS)/6_final.v $(VIEWS_DIR)/maelstrom_rcd.v
-	$(foreach mode,func shift,$(STAMP) --concat $(VIEWS_DIR)/maelstrom_rcd_$(mode).sdc \
-	  constraints/kit_sky130hd.sdc constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
+	$(PYTHON) scripts/abstract_obstructions.py $(RAW_ABSTRACT) $(SKY130_VIEWS).lef --def $(FINAL_LAYOUT_DEF) --tech-lef $(TECH_LEF)
+	cp $(FINAL_GDS) $(SKY130_VIEWS).gds
+	cp $(ORFS_RESULTS)/6_final.v $(SKY130_VIEWS).v
+	cp $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v $(IHP_VIEWS).v
+	$(foreach mode,func shift,$(STAMP) --concat $(SKY130_VIEWS)_$(mode).sdc \
+	  $(KIT_SDC_sky130hd) constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
+	$(foreach mode,func shift,$(STAMP) --concat $(IHP_VIEWS)_$(mode).sdc \
+	  $(KIT_SDC_ihp-sg13g2) constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
+	$(CHECK_ABSTRACT) $(SKY130_VIEWS).lef
+	$(SCAN_ORDER) $(ORFS_RESULTS)/6_final.v --out $(SKY130_VIEWS)_scan_order.txt
 	ls -l $(VIEWS_DIR)
+
+# the abstract against the die outline: a free notch, notch pins open towards it, a whole cover elsewhere
+.PHONY: check-abstract check-abstract-bad
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py --def $(FINAL_LAYOUT_DEF) --config flow/config.mk \
+  --tech-lef $(TECH_LEF) --notch-port m_llr_ --notch-port s_res_
+
+check-abstract:
+	$(CHECK_ABSTRACT) $(SKY130_VIEWS).lef
+
+# the same check on the tool's own abstract and on the redrawn one with a notch pin closed again
+check-abstract-bad:
+	$(PYTHON) tests/cases/abstract_closed_pin.py $(SKY130_VIEWS).lef $(ABSTRACT_DIR)/closed_pin.lef m_llr_valid
+	@for case in $(RAW_ABSTRACT):notch $(RAW_ABSTRACT):blocked $(ABSTRACT_DIR)/closed_pin.lef:blocked; do \
+	  lef=$${case%:*}; fault=$${case##*:}; log=$(ABSTRACT_DIR)/bad_$$(basename $$lef .lef)_$$fault.log; \
+	  if $(CHECK_ABSTRACT) $$lef > $$log 2>&1; then \
+	    echo "check-abstract-bad: $$lef passed"; exit 1; \
+	  elif grep -q "^FAIL: $$fault: " $$log; then echo "check-abstract-bad: $$lef caught, $$(grep -m1 "^FAIL: $$fault: " $$log)"; \
+	  else tail -5 $$log; echo "check-abstract-bad: $$lef failed, but not on $$fault"; exit 1; fi; \
+	done
 
 # clock arrivals at each corner, on the final layout once there is one, else on the tree
 CLOCK_STAMP = $(if $(wildcard $(STAMPS)/final.done),final,cts)
@@ -211,6 +243,17 @@ check-clocks-bad:
 	    echo "check-clocks-bad: $$case passed"; exit 1; \
 	  else echo "check-clocks-bad: $$case was caught"; fi; \
 	done
+
+# the final layout without wires, its cells coloured by unit
+# The caption names the commit, or the run given as PICTURE_LABEL.
+PICTURE_LABEL ?= commit $(shell git describe --always --dirty)
+UNITS_PICTURE = doc/figures/units.png
+
+.PHONY: picture-units
+picture-units: $(STAMPS)/final.done
+	mkdir -p $(dir $(UNITS_PICTURE))
+	$(PYTHON_EXE) scripts/unit_picture.py $(UNITS_PICTURE) --def $(FINAL_LAYOUT_DEF) --netlist $(ORFS_RESULTS)/6_final.v \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MEMORY_LEFS) --label "$(PICTURE_LABEL)"
 
 # a picture of the routed block once there is one, else of the placed design
 picture: $(STAMPS)/$(if $(wildcard $(STAMPS)/final.done),final,place).done

@@ -12,14 +12,15 @@ foreach file $::env(RCD_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-set corner $::env(RCD_CORNER)
-set views $::env(RCD_VIEWS)
+set view $::env(RCD_VIEW_STEM)_$::env(RCD_CORNER)
 extract_parasitics -ext_model_file $::env(RCD_RCX_RULES)
-write_spef $views/maelstrom_rcd_$corner.spef
-read_spef $views/maelstrom_rcd_$corner.spef
-write_timing_model -library_name maelstrom_rcd_$corner $views/maelstrom_rcd_$corner.lib
+write_spef $view.spef
+read_spef $view.spef
+write_timing_model -library_name [file tail $view] $view.lib
 report_checks -path_delay min_max -format end -group_path_count 1
 
+# This abstract blocks every layer over the whole box, notch included, and scripts/abstract_obstructions.py
+# redraws its obstructions as the L.
 if {[info exists ::env(RCD_ABSTRACT)]} {
-  write_abstract_lef $views/maelstrom_rcd.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RCD_ABSTRACT)
 }

@@ -54,7 +54,7 @@ check-latency-bad:
 
 # the chains' flops in shift order, for the tester, traced from the final netlist
 SCAN_ORDER = $(PYTHON) scripts/scan_order.py
-SCAN_ORDER_FILE = build/views/maelstrom_rcd_scan_order.txt
+SCAN_ORDER_FILE = $(VIEWS_DIR)/maelstrom_rcd_sky130hd_scan_order.txt
 
 .PHONY: scan-order scan-order-bad
 scan-order:
