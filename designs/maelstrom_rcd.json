@@ -55,16 +55,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=singles",
+      "+test=singles +hclk_offset_ns=2.2",
       "+test=pairs",
       "+test=triples",
       "+test=backpressure",
       "+test=results",
       "+test=evict",
       "+test=malformed",
-      "+test=core_reset",
+      "+test=core_reset +hclk_offset_ns=5.9",
       "+test=fabric_reset",
-      "+test=ahb",
+      "+test=fabric_reset +hclk_period_ns=15",
+      "+test=ahb +hclk_offset_ns=0.6",
       "+test=workload"
     ]
   },

@@ -20,6 +20,8 @@ ENTRY_SWEEP = (2, 7, 14, 19, 24, 29, 31)
 SWEEP_TIMEOUT = 1024
 QUEUE_WINDOWS = (11, 27)
 REUSE_TIMEOUT = 16
+WRAP_ENTRIES = (18, 1)
+WRAP_WAITING = 8
 
 # Opcodes of the bench's script
 OP = {
@@ -27,11 +29,12 @@ OP = {
     "WAIT_SEEN": 0x05, "WAIT_DONE": 0x06, "WAIT_IDLE": 0x07, "WAIT_CYCLES": 0x08,
     "AHB_WRITE": 0x09, "AHB_READ": 0x0A, "AHB_READ_EITHER": 0x0B, "AHB_ERROR": 0x0D,
     "LLR_READY": 0x0E, "JUNK": 0x0F, "CORE_RESET": 0x10, "FABRIC_RESET": 0x11,
-    "TIMEOUT": 0x12, "AHB_NOT_TAKEN": 0x14, "FIGURE": 0x15, "NOTE": 0x16,
+    "TIMEOUT": 0x12, "AHB_NOT_TAKEN": 0x14, "FIGURE": 0x15, "NOTE": 0x16, "TABLE_RACE": 0x17,
 }
 SEND_MODE = {"normal": 0, "gaps": 1, "no_last": 2, "early_last": 3, "cut": 4}
 READY_MODE = {"high": 0, "low": 1, "random": 2}
 RESULT_PASS, RESULT_MEASURE, RESULT_PAIR_LIMIT, RESULT_AFTER_PAIR, RESULT_LATE, RESULT_EARLY = 1, 2, 4, 8, 16, 32
+RESULT_EXACT = 64
 CUT_READ = 16
 
 
@@ -173,6 +176,18 @@ class Case:
         self.send_mode = mode
         # a discarded burst is not written, so its beats need not follow the writer's pace
         self.op("SEND", SEND_MODE[mode] | (8 if slot is None else 0), param, data, desc)
+        return slot
+
+    def table_race(self, data, packet_id, offset, copies=1, reserved=0):
+        """Send a burst while the bench reads its slot's REPLICA_TABLE word, taken by the core offset cycles
+        after the word is written. A read in the cycle of the write returns the new word."""
+        before = list(self.block.table)
+        desc = rm.descriptor(packet_id, 0, copies, reserved)
+        slot = self.block.descriptor(desc, data)
+        assert slot not in (None, "blocked") and before[slot.number] not in (None, desc)
+        expected = desc if offset >= 0 else before[slot.number]
+        self.send_mode = "normal"
+        self.op("TABLE_RACE", offset, data, desc, rm.TABLE_BASE + 4 * slot.number, expected)
         return slot
 
     def store(self):
@@ -370,7 +385,7 @@ def run_pairs(case):
     a, b = pair(case, 0, 0x1000)
     case.result(a, False)
     case.idle()
-    combine = case.result(b, False, RESULT_MEASURE | RESULT_PAIR_LIMIT)
+    combine = case.result(b, False, RESULT_MEASURE | RESULT_PAIR_LIMIT | RESULT_EXACT)
     assert combine.combine and not combine.same_bank
     case.idle()
     case.check()
@@ -797,6 +812,7 @@ def run_results(case):
         case.idle()
     case.check()
     reuse_after_early_result(case)
+    search_past_open_entries(case)
 
 
 def reuse_after_early_result(case):
@@ -831,6 +847,53 @@ def reuse_after_early_result(case):
     case.timeout(reuse)
     case.check()
     case.late_result(reuse, True)
+    case.write("RESULT_TIMEOUT", 256)
+    case.check()
+
+
+def search_past_open_entries(case):
+    # Two singles queue behind a held job in entries 18 and 1, and the one in 18 is older. The entry
+    # search gets from 18 to 1 past eight singles that wait for their results in entries 19 to 26, and
+    # past six more entries taken by later replicas of those packets, whose passes cancel them.
+    older_entry, younger_entry = WRAP_ENTRIES
+    case.note("a job in entry 18 issues before a younger one in entry 1")
+    assert not case.block.open_jobs()
+    case.write("RESULT_TIMEOUT", 0)
+    fillers = 0
+
+    def filler():
+        nonlocal fillers
+        fillers += 1
+        job = case.burst(group_replica(fillers % GROUPS, 2), 0x4300 + fillers, copies=1)
+        case.result(job, True)
+
+    while (case.block.last_entry + 1) % rm.ENTRIES != older_entry + 1:
+        filler()
+    waiting = [case.burst(group_replica(index, 0), 0x4380 + index, copies=3) for index in range(WRAP_WAITING)]
+    assert [job.entry for job in waiting] == list(range(older_entry + 1, older_entry + 1 + WRAP_WAITING))
+    case.idle()
+    while (case.block.last_entry + 1) % rm.ENTRIES != older_entry - 1:
+        filler()
+    case.idle()
+
+    case.llr_ready("low")
+    hold = case.burst(group_replica(5, 1), 0x43A0, copies=1)
+    older = case.burst(group_replica(6, 1), 0x43A1, copies=1)
+    for packet, job in enumerate(waiting):
+        if case.block.last_entry == (younger_entry - 1) % rm.ENTRIES:
+            break
+        for replica in (1, 2):
+            if case.block.last_entry != (younger_entry - 1) % rm.ENTRIES:
+                case.burst(group_replica(packet, replica), 0x4380 + packet, replica=replica, copies=3)
+        case.result(job, True)
+    younger = case.burst(group_replica(7, 1), 0x43A2, copies=1)
+    assert (older.entry, younger.entry) == WRAP_ENTRIES
+    assert case.block.unseen() == [hold, older, younger]
+    case.check(["STATUS"])
+    case.llr_ready("high")
+    for job in [hold, older, younger] + [job for job in waiting if job.state != "closed"]:
+        case.result(job, True)
+    case.idle()
     case.write("RESULT_TIMEOUT", 256)
     case.check()
 
@@ -1216,6 +1279,15 @@ def run_ahb(case):
     case.clear_counters()
     case.check()
 
+    case.note("REPLICA_TABLE read in the cycle its word is written, and one cycle either side")
+    for number, offset in enumerate((-1, 0, 1)):
+        slot = case.table_race(group_replica(number + 3, 0), 0x9100 + number, offset, reserved=0x5C0 + number)
+        job = case.store()
+        case.result(job, True)
+        case.idle()
+        case.table(slot.number)
+    case.check()
+
 
 # Sustained workload
 
@@ -1415,6 +1487,10 @@ def encode(case, index_of):
             words.append(code | after << 40 | delay << 16 | flags << 8 | cycles)
             if flags & CUT_READ:
                 words.append(address << 32 | value)
+        elif name == "TABLE_RACE":
+            offset, data, desc, address, value = fields
+            words.append(code | (offset + 2) << 52 | data << 32 | desc)
+            words.append(address << 32 | value)
         elif name == "FABRIC_RESET":
             cycles, flags, address, value = fields
             words.append(code | flags << 52 | cycles << 44 | address << 32 | value)

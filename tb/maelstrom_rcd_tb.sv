@@ -17,10 +17,15 @@ module maelstrom_rcd_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // hclk is 20 ns, started at an offset that no clk edge shares
+  // hclk is 20 ns from 3.7 ns, an offset that no clk edge shares, unless a run asks for another
+  real hclk_period_ns;
+  real hclk_offset_ns;
+
   initial begin
-    #3.7;
-    forever #10.0 hclk = ~hclk;
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns)) hclk_period_ns = 20.0;
+    if (!$value$plusargs("hclk_offset_ns=%f", hclk_offset_ns)) hclk_offset_ns = 3.7;
+    #(hclk_offset_ns);
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
   longint cycle = 0;
@@ -158,6 +163,7 @@ module maelstrom_rcd_tb;
   longint      event_cycle = -1000;
   longint      result_cycle = -1000;
   longint      chest_cycle = -1000;
+  realtime     desc_time = 0;
 
   function automatic logic [63:0] beat_data(int beat);
     if (beat == 0) return {~send_desc, send_desc};
@@ -179,6 +185,7 @@ module maelstrom_rcd_tb;
       end else begin
         if (send_beat == 0) begin
           desc_taken = 1'b1;
+          desc_time = $realtime;
           event_cycle = cycle;
         end
         if (send_beat >= 2 && send_beat <= 8 && cycle - chest_cycle < 2 && !send_discard)
@@ -298,6 +305,9 @@ module maelstrom_rcd_tb;
       $display("combine time of %s: %0d cycles", job_text(j), count);
       if ((measure_flags[j] & (RES_LIMIT | RES_AFTER_PAIR)) && count > COMBINE_LIMIT)
         fail($sformatf("%s took %0d cycles, above the specification's %0d", job_text(j), count, COMBINE_LIMIT));
+      if ((measure_flags[j] & RES_EXACT) && count != COMBINE_CYCLES)
+        fail($sformatf("%s took %0d cycles, where an isolated combine takes %0d", job_text(j), count,
+                       COMBINE_CYCLES));
       if (jobs[j][39:38] == 2 && !jobs[j][37] && (measure_flags[j] & RES_MEASURE) && count > combine_max)
         combine_max = int'(count);
     end
@@ -699,6 +709,62 @@ module maelstrom_rcd_tb;
     end
   endtask
 
+  // REPLICA_TABLE read against the write of a descriptor
+  // The plan starts from an hclk edge whose request lands at least 0.5 ns
+  // from a clk edge, so the take edge is certain. The burst's descriptor is
+  // then offered so that its table write comes offset cycles before the take.
+
+  task automatic table_race(input int offset, input logic [11:0] address, input logic [31:0] expected);
+    realtime clk_step;
+    realtime hclk_step;
+    realtime start;
+    realtime request;
+    realtime sample;
+    realtime accept;
+    logic [31:0] data;
+    int resp;
+
+    repeat (8) @(posedge hclk);
+    @(posedge clk);
+    clk_step = $realtime;
+    @(posedge clk);
+    clk_step = $realtime - clk_step;
+    @(posedge hclk);
+    hclk_step = $realtime;
+    @(posedge hclk);
+    hclk_step = $realtime - hclk_step;
+    forever begin
+      @(posedge hclk);
+      start = $realtime + 2 * hclk_step;
+      request = start + (REQUEST_EDGES + 1) * hclk_step;
+      sample = clk_rise + $ceil((request - clk_rise) / clk_step - 1e-6) * clk_step;
+      if (sample - request >= 0.5 && sample - request <= clk_step - 0.5) break;
+    end
+    accept = sample + (TAKE_EDGES - 1 - WRITE_EDGES - offset) * clk_step;
+
+    desc_taken = 1'b0;
+    fork
+      begin
+        while ($realtime < start - 0.1) @(posedge hclk);
+        #1 ahb_address(address, 1'b0, 3'b010);
+        ahb_access(address, 1'b0, 3'b010, '0, 1'b1, data, resp);
+      end
+      begin
+        while ($realtime < accept - 2 * clk_step - 0.1) @(posedge clk);
+        #1 send_request = 1'b1;
+        while (!desc_taken) @(posedge clk);
+      end
+    join
+
+    if (desc_time < accept - 0.1 || desc_time > accept + 0.1)
+      fail($sformatf("script error: descriptor taken at %0.3f ns, planned for %0.3f ns", desc_time, accept));
+    if (resp != 0) fail($sformatf("REPLICA_TABLE read at %03h ended with ERROR", address));
+    if (data !== expected)
+      fail($sformatf("REPLICA_TABLE read at %03h, taken %0d cycle(s) from the write of its word, gave %08h, expected %08h",
+                     address, offset, data, expected));
+    if (verbose) $display("REPLICA_TABLE read %0d cycle(s) from the table write: %08h", offset, data);
+  endtask
+
   // Watchdog
 
   longint op_cycle = 0;
@@ -742,7 +808,8 @@ module maelstrom_rcd_tb;
     end
     foreach (ops[i])
       if (ops[i][63:56] == OP_RESULT && !(ops[i][15:0] & RES_LATE)) answer_due[int'(ops[i][55:40])] = 1'b1;
-    $display("test %s: %0d jobs expected, clk period %0.3f ns", test_name, job_count, period_ns);
+    $display("test %s: %0d jobs expected, clk period %0.3f ns, hclk period %0.3f ns from %0.3f ns", test_name,
+             job_count, period_ns, hclk_period_ns, hclk_offset_ns);
 
     // Power up with both resets high for a few cycles and then assert them.
     // Started low, an asynchronous reset has no edge, so registers behind a
@@ -779,6 +846,17 @@ module maelstrom_rcd_tb;
           desc_taken = 1'b0;
           send_request = 1'b1;
           while (!desc_taken) @(posedge clk);
+        end
+        OP_TABLE_RACE: begin
+          while (cycle - result_cycle < EVENT_GAP) @(posedge clk);
+          send_mode = MODE_NORMAL;
+          send_discard = 1'b0;
+          send_replica = int'(word[43:32]);
+          send_desc = word[31:0];
+          send_final = BURST_BEATS - 1;
+          send_grant = 1'b0;
+          op_index++;
+          table_race(int'(word[54:52]) - 2, ops[op_index][43:32], ops[op_index][31:0]);
         end
         OP_STORE: begin
           while (cycle - result_cycle < EVENT_GAP) @(posedge clk);

@@ -23,6 +23,7 @@ package rcd_tb_pkg;
   localparam logic [7:0] OP_AHB_NOT_TAKEN   = 8'h14;
   localparam logic [7:0] OP_FIGURE          = 8'h15;
   localparam logic [7:0] OP_NOTE            = 8'h16;
+  localparam logic [7:0] OP_TABLE_RACE      = 8'h17;
 
   // burst modes
   localparam int MODE_NORMAL     = 0;
@@ -38,6 +39,7 @@ package rcd_tb_pkg;
   localparam int RES_AFTER_PAIR = 8;
   localparam int RES_LATE       = 16;
   localparam int RES_EARLY      = 32;
+  localparam int RES_EXACT      = 64;
 
   // LLR ready modes
   localparam int READY_HIGH   = 0;
@@ -62,6 +64,18 @@ package rcd_tb_pkg;
 
   // the specification's combine time, in cycles
   localparam int COMBINE_LIMIT = 299;
+
+  // an isolated two-replica, different-bank combine as the design plan counts it
+  localparam int COMBINE_CYCLES = 287;
+
+  // Edges from the AHB address phase to the core's register file, and from
+  // the descriptor beat to its REPLICA_TABLE write: the slave raises its
+  // request on the second hclk edge after the address phase, the core takes
+  // it on the third clk edge after that, and the table word is written on
+  // the third clk edge after the descriptor beat is taken.
+  localparam int REQUEST_EDGES = 2;
+  localparam int TAKE_EDGES    = 3;
+  localparam int WRITE_EDGES   = 3;
 
   // cycles kept between a result and a descriptor or last beat, so that the
   // block sees them in the order the model assumes

@@ -12,10 +12,10 @@ for test in "$@"; do
     | grep -Ev "${VERDICT_SKIP:-^$}" | tail -n 1)
   if [ "$rc" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     passed=$((passed + 1))
-    printf 'PASS  %-14s %s\n' "$test" "$(grep -h '^FIGURE' "$log")"
+    printf 'PASS  %-18s %s\n' "$test" "$(grep -h '^FIGURE' "$log")"
   else
     failed=$((failed + 1))
-    printf 'FAIL  %-14s exit %s: %s\n' "$test" "$rc" "$(grep -m 1 'BENCH FAIL\|%Error\|Error' "$log" || echo "$last")"
+    printf 'FAIL  %-18s exit %s: %s\n' "$test" "$rc" "$(grep -m 1 'BENCH FAIL\|%Error\|Error' "$log" || echo "$last")"
   fi
 done
 echo "$passed passed, $failed failed"
