@@ -1,10 +1,11 @@
 Maelstrom-RCD design review
 ===========================
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it and worked concrete cases through it. A
-second set of cases was found later by reading the plan and the
-requirements. Each row gives the failing case, its severity, the fix (or the
+The plan was checked against the requirements before design work began, by
+working concrete cases through it. A second set of cases was found later by
+reading the plan and the requirements, and a third after the block was
+signed off, by reading the implementation as a chip team would before
+taking it over. Each row gives the failing case, its severity, the fix (or the
 reason for none) and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument in ``designs/maelstrom_rcd.json``.
 
@@ -60,7 +61,7 @@ First review
      - Serious
      - ``hresetn`` is used directly in the fabric domain and timed as an AHB
        input. Only the core's ready status is synchronized into ``hclk``
-     - ``+test=resets`` (a read and a write in the first cycle after each
+     - ``+test=fabric_reset`` (a read and a write in the first cycle after each
        reset)
    * - R6
      - The lane count chosen by cell count could fall below what the combine
@@ -71,7 +72,7 @@ First review
      - First synthesis at four lanes: 40,082 logic cells. Three lanes would
        come nearer 37,000 but need about 330 cycles, against the
        specification's limit of 299 that sign-off holds, so ``LANES`` stays
-       at four (``runs/001-first-synthesis.rst``); ``combine_cycles`` is 287
+       at four (run 001, first synthesis); ``combine_cycles`` is 287
    * - R7
      - Idle read cycles differed between the kits: the sky130 model drives X
        after every rising edge, the IHP model holds its last word
@@ -167,9 +168,8 @@ Second review
 Review of the changed plan
 --------------------------
 
-The plan and the interface specification were reviewed again after row A1,
-by a reviewer who had no part in them and read only the requirements and
-those two documents.
+The plan and the interface specification were read again after row A1,
+against the requirements and those two documents alone.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ those two documents.
      - Serious
      - After ``hresetn`` the slave raises no request until it has seen the
        acknowledge low
-     - ``+test=resets`` (a one-cycle ``hresetn`` during a read, then a read
+     - ``+test=fabric_reset`` (a one-cycle ``hresetn`` during a read, then a read
        in the first cycle after)
    * - T5
      - For six cycles the lane pipeline carries reads of two jobs, so a shift
@@ -246,14 +246,14 @@ those two documents.
      - Minor
      - Either response is allowed when the data phase overlaps the
        assertion of ``rst_n``
-     - ``+test=resets``
+     - ``+test=core_reset``
    * - T10
      - A replica-table read in the cycle in which the same word was written
        gave undefined data
      - Minor
      - Such a read is held back one cycle
-     - Not covered: the bench cannot place a read in exactly that cycle.
-       Listed as a weakness
+     - ``+test=ahb`` (a read one cycle before, in and after the write of
+       the same word; row I6)
 
 The same review settled six ambiguities in the specification: which
 ``copies`` counts (the largest of the stored replicas), whether finished
@@ -287,3 +287,86 @@ Architecture changes
        specification says so (Jobs)
      - Murphi model; ``+test=pairs``, ``+test=backpressure``,
        ``+test=workload``
+
+Implementation review
+---------------------
+
+The signed-off block of run 005 was read again as a chip team would before
+taking it over, from the sign-off and synthesis reports, the CI script and
+the RTL. The rows below are numbered apart from the plan's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The locked limits gained the outline fixed at RTL freeze, as a goal
+       of at most 6,730,000 um2 on the die's bounding box, and the project's
+       copy lacked it, so the lock step of CI failed until the copy was made
+     - Moderate
+     - The lock was copied in. The die box is 3220 by 2090 um, 6,729,800
+       um2
+     - ``signoff lock``; the goals check of the sign-off run
+   * - I2
+     - CI installed pytest but not NumPy, which the model, its vector
+       generator and its unit tests import, so on a clean machine the
+       model tests failed
+     - Serious
+     - CI builds a virtual environment without the machine's site packages
+       and installs ``tests/requirements.txt`` into it
+     - ``.ci/run`` from a clean clone as a new user with an empty HOME
+   * - I3
+     - The ingest writer read its 12-bit evictable mask with a 4-bit slot
+       number. Synthesis warned, simulation gave X past the end, and the
+       equivalence proof had to treat the reference's X as free
+     - Moderate
+     - The mask is read through a 16-entry vector. Synthesis no longer
+       warns, and the proof runs with X in the reference bound like any
+       other value
+     - ``make equivalence`` (EQUIVALENT); run 006
+   * - I4
+     - The top and the combiner took any ``LANES``, but only four drive the
+       whole LLR beat
+     - Minor
+     - The lane count is a local parameter of the combiner. The plan
+       derives why three and two lanes fail the combine time and the
+       read-to-LLR latency (Size and lane count)
+     - Synthesis of the release RTL; run 006
+   * - I5
+     - Five mutants survived the bench: the AHB slave's settle count, one
+       age bit of the scheduler's pick, the correlator's clock gate on the
+       wrong phase, the solver's ``corr_seen`` term and the weight index
+       without a reset
+     - Moderate
+     - Runs at other ``hclk`` phases and a 15 ns ``hclk``, a pick between
+       entries that differ only in age, and an exact 287-cycle count for an
+       isolated pair kill the first three. No reachable state shows the last
+       two at a port. The test plan gives the reason for each
+     - ``+test=fabric_reset +hclk_period_ns=15``, ``+test=results``,
+       ``+test=pairs``; 28 of 30 and 20 of 20 mutants caught
+   * - I6
+     - A replica-table read that meets a write of the same word was checked
+       only by a throwaway test
+     - Minor
+     - A kept run places the read one cycle before, in and after the write,
+       and expects the old, new and new words
+     - ``+test=ahb``
+   * - I7
+     - The run records gave the worst slack but not where the margin lies
+     - Minor
+     - ``make worst-paths`` lists the five worst setup and hold endpoints
+       and the worst slack of each group at risk from the sign-off's own
+       reports
+     - Run 006 record
+   * - I8
+     - The RTL changes of rows I3 and I4 need a rebuild from synthesis and
+       a new sign-off
+     - Serious
+     - The layout was rebuilt from synthesis and signed off from a clean
+       checkout
+     - Run 006
