@@ -3,7 +3,7 @@
 
 CI_OUT = build/ci
 CI_STEPS = model-test function function-ihp place check-place-bad check-floorplan check-floorplan-bad \
-  check-clocks-bad early equivalence
+  check-clocks-bad check-density-bad early equivalence
 CI_JOBS ?= 8
 
 .PHONY: ci function function-ihp

@@ -69,3 +69,13 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 45.0% (floorplan), 46.1% (placed)
      - ``005-clean-make-signoff.rst``
+   * - 006
+     - Work tree of ``42b03f8``, RTL change after the freeze
+     - ``make signoff``, SIGNOFF PASS, own checks pass
+     - +0.645 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 0
+     - 0
+     - 45.0% (floorplan)
+     - ``006-rtl-change-signoff.rst``
