@@ -8,4 +8,5 @@ include tb/bench.mk
 include ci.mk
 include formal/formal.mk
 include scripts/checks.mk
+include scripts/ihp.mk
 include signoff.mk

@@ -12,9 +12,17 @@ signoff-layout: final views synth-ihp
 signoff-sky130: signoff-layout
 	signoff run signoff/maelstrom_rcd.toml -j $(SIGNOFF_JOBS)
 
-signoff-ihp: signoff-layout
-	signoff run signoff/maelstrom_rcd_ihp.toml --only lock,design,bench,size -j $(SIGNOFF_JOBS) --out build/signoff/maelstrom_rcd_ihp
-	signoff run signoff/maelstrom_rcd_ihp.toml --early $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v
+# The IHP level has no layout: the checks that a synthesized netlist can pass, its constraints by the early run,
+# and its own timing before layout. Each part runs, and the target fails if any part failed.
+IHP_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,rebuilt,levels,goals,faults
+
+signoff-ihp: signoff-layout $(IHP_DEF)
+	@fail=0; \
+	signoff run signoff/maelstrom_rcd_ihp.toml --only $(IHP_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/maelstrom_rcd_ihp \
+	  || fail=$$((fail + 1)); \
+	signoff run signoff/maelstrom_rcd_ihp.toml --early $(IHP_NETLIST) || fail=$$((fail + 1)); \
+	$(MAKE) --no-print-directory time-ihp || fail=$$((fail + 1)); \
+	echo "signoff-ihp: $$fail of 3 parts failed"; test $$fail -eq 0
 
 signoff-own: signoff-layout
 	@fail=0; for check in $(OWN_CHECKS); do \

@@ -463,9 +463,54 @@ Sign-off levels
      - A whole sign-off run, flat, from RTL to GDS
    * - ``maelstrom_rcd_ihp``
      - ihp-sg13g2
-     - The design, bench and size checks, and the early sign-off of its
-       synthesized netlist
+     - The sign-off checks that a synthesized netlist can pass (lock, design,
+       bench, coverage, mutants, gatesim, size, equiv, rtl, structure and
+       crossings), the early sign-off of its constraints (sdc, constrained and
+       exceptions), and ``make time-ihp`` for setup at slow_1p08V_125C and hold
+       at fast_1p32V_m40C before layout
 
 The block is flat: it has no hardened partition, so there is no hierarchy
 to time flat across, and the sign-off run's own timing is the block's whole
-timing. The IHP netlist is not laid out.
+timing.
+
+The IHP netlist is not laid out. Synthesis leaves two things to a layout:
+a buffer tree on the core reset, which leaves its synchronizer on one net
+of about 1,100 pins, and hold buffers in front of the memories, which need
+0.33 to 0.38 ns of input hold at the fast corner. Timed as synthesized, the
+netlist therefore misses setup by 20 ns (recovery at the reset pins) and
+hold by 0.27 ns. A short repair step (``flow/ihp_repair.tcl``) adds both
+with ideal wires, 161 buffers on 7 nets and 467 hold buffers, and its
+output is the level's final netlist. The sign-off reads it from a DEF
+without placement (``make build/synth/ihp-sg13g2/maelstrom_rcd.def``), so
+equiv proves it equal to the synthesized netlist. The checks below need a layout and cannot apply to
+this level. Run on it, the command stops each of them with the message shown.
+
+.. list-table:: Checks that cannot apply to ``maelstrom_rcd_ihp``
+   :header-rows: 1
+
+   * - Check
+     - The command's message on this level
+   * - placement
+     - a netlist has no taps to judge (in the early run)
+   * - macros
+     - 8 macros are not placed inside the die
+   * - grid
+     - 2 kinds of supply net are missing: POWER, GROUND
+   * - routing
+     - the layout holds no routed net; give the database from after detailed
+       routing
+   * - antenna
+     - the layout has no routed net
+   * - drc, lvs
+     - the configuration has no files.gds (the final layout with its cells)
+   * - parasitics, corners, slack, clocks, electrical, power, ir
+     - Die Area for the block has 0 size, or is undefined! (RCX-0081, from the
+       extraction that each of them starts with)
+   * - sdc, constrained, exceptions
+     - The same extraction message in a whole run. The early run judges them
+       on ideal clocks instead.
+
+``make time-ihp`` stands in for slack only in part. It times the repaired
+netlist without wires and with ideal clocks, so it shows whether the logic
+meets the period at the IHP corners, but not what a layout would add.
+``make time-ihp-synth`` times the synthesized netlist before the repair.

@@ -183,7 +183,7 @@ RAW_ABSTRACT = $(ABSTRACT_DIR)/maelstrom_rcd_box.lef
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 FINAL_LAYOUT_DEF = $(ORFS_RESULTS)/6_final.def
 
-views: $(STAMPS)/final.done $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v
+views: $(STAMPS)/final.done $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd_repaired.v
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(ABSTRACT_DIR)
 	$(foreach corner,$(CORNERS),RCD_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(MEMORY_LIBS)" \
@@ -193,7 +193,7 @@ views: $(STAMPS)/final.done $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v
 	$(PYTHON) scripts/abstract_obstructions.py $(RAW_ABSTRACT) $(SKY130_VIEWS).lef --def $(FINAL_LAYOUT_DEF) --tech-lef $(TECH_LEF)
 	cp $(FINAL_GDS) $(SKY130_VIEWS).gds
 	cp $(ORFS_RESULTS)/6_final.v $(SKY130_VIEWS).v
-	cp $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd.v $(IHP_VIEWS).v
+	cp $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd_repaired.v $(IHP_VIEWS).v
 	$(foreach mode,func shift,$(STAMP) --concat $(SKY130_VIEWS)_$(mode).sdc \
 	  $(KIT_SDC_sky130hd) constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
 	$(foreach mode,func shift,$(STAMP) --concat $(IHP_VIEWS)_$(mode).sdc \

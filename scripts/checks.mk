@@ -8,7 +8,7 @@ CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
 CHECK_FINAL_NETLIST = build/flow/results/sky130hd/maelstrom_rcd/base/6_final.v
 CHECK_SCAN_REPORT = build/flow/reports/sky130hd/maelstrom_rcd/base/scan_chains.txt
-CHECK_IHP_NETLIST = build/synth/ihp-sg13g2/maelstrom_rcd.v
+CHECK_IHP_NETLIST = build/synth/ihp-sg13g2/maelstrom_rcd_repaired.v
 
 CHECK_SCAN = $(PYTHON) scripts/check_scan.py --chains $(CHECK_SCAN_REPORT) --threads $(CHECK_THREADS)
 CHECK_RESET_X = $(PYTHON) scripts/check_reset_x.py --simulator '$(CHECK_FOUR_STATE_SIM)'

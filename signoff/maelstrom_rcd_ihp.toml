@@ -2,8 +2,11 @@
 include = "signoff/maelstrom_rcd_ihp.limits.toml"
 design = "designs/maelstrom_rcd_ihp.json"
 
+# The level is never laid out. Its final netlist is the synthesized one with the reset buffer trees and memory
+# hold buffers added (flow/ihp_repair.tcl), read from an unplaced DEF (make build/synth/ihp-sg13g2/maelstrom_rcd.def).
 [files]
 synth = "build/synth/ihp-sg13g2/maelstrom_rcd.v"
+def = "build/synth/ihp-sg13g2/maelstrom_rcd.def"
 
 [[mode]]
 name = "func"
@@ -18,6 +21,34 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan chains are stitched only in the sky130 layout, so here the RTL's tied-low outputs stay and the scan
+# inputs are not read.
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties the scan outputs low until a layout stitches the chains, and this level has no layout"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in", "scan_en"]
+reason = "scan inputs are read only by the scan flops that a layout inserts, and this level has no layout"
+
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only 32-bit word transfers are supported, and NONSEQ and SEQ are treated alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register is wider than 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_res_data[9]", "s_res_data[10]", "s_res_data[11]", "s_res_data[12]", "s_res_data[13]", "s_res_data[14]", "s_res_data[15]"]
+reason = "bits 15 to 9 of a decoder result are reserved and ignored"
 
 [[crossing]]
 scheme = "synchroniser"
