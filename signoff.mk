@@ -3,7 +3,7 @@
 # the next piece of work, and each open item stands in signoff/pending.
 
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = check-floorplan check-clocks check-scan check-reset-x compare-kits check-latency
+OWN_CHECKS = check-floorplan check-clocks check-scan check-reset-x compare-kits check-latency check-density
 
 .PHONY: signoff signoff-layout signoff-sky130 signoff-ihp signoff-own
 

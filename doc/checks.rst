@@ -1,17 +1,17 @@
 Maelstrom-RCD checks beside sign-off
 ====================================
 
-Four properties of the block are not judged by sign-off and need a
-simulation of their own: the scan chains, the outputs after reset, the
-agreement of the two kits' netlists and the read-to-LLR latency. We run them
-as four short scripts in ``scripts/``, each with a make target from
-``scripts/checks.mk`` and a ``-bad`` target that passes only when the check
-fails on a bad input kept in ``tests/cases/``. Every script ends with one
-``PASS`` or ``FAIL`` line that gives its figure, and a check that cannot run
-(a missing netlist, a patch that no longer applies, a simulation that stops
-early) fails with ``FAIL (not judged)``. The build folder is
-``build/checks/``. The four-state simulator for the reset check is named in
-``tools/``.
+Some properties of the block are not judged by sign-off and need a check of
+their own: the scan chains, the outputs after reset, the agreement of the
+two kits' netlists, the read-to-LLR latency, metal density, the LEF
+abstract's free notch and the IHP reference's timing. We run each as a
+short script in ``scripts/``, with a make target and a ``-bad`` target that
+passes only when the check fails on a bad input kept in ``tests/cases/`` or
+made by the target. Every script ends with one ``PASS`` or ``FAIL`` line
+that gives its figure, and a check that cannot run (a missing netlist, a
+patch that no longer applies, a simulation that stops early, a report
+without its section) fails. The build folder is ``build/checks/``. The
+four-state simulator for the reset check is named in ``tools/``.
 
 Checks
 ------
@@ -64,11 +64,46 @@ Checks
        the LLR port. The count becomes 9.
      - PASS at 6f1412d, 8 cycles over 13,696 beats
 
-Each result names the commit that added its check, where the RTL's last
-change was 3102bb2. The netlist checks ran on the final layout and IHP
-netlist that the build folder held at that time. The two RTL checks pass
-again, and fail again on their bad inputs, with the solver change of
-fe6665e. The netlist checks have not run on a layout of that RTL yet.
+   * - ``check-density``
+     - The kit's pattern-density deck in KLayout on the final GDS. It
+       reports each layer's metal density over the die's bounding box and
+       fails on any marker.
+     - ``dense_metal.py``: a 100 um cell whose met1 covers 80% of it.
+     - PASS on the layout of run 006, metal 5.8% (met3) to 20.8% (met1)
+   * - ``check-abstract``
+     - The LEF abstract that ``make views`` writes, against the final DEF
+       and the flow's outline: no obstruction or pin shape in the notch,
+       every pin within 15 um of a notch edge open towards it, every
+       ``m_llr_`` and ``s_res_`` pin on a notch edge, and the cover whole
+       elsewhere.
+     - The layout tool's own abstract, and ours with ``m_llr_valid``
+       covered again.
+     - PASS on the layout of run 006
+   * - ``scan-order``
+     - Traces every chain of the final netlist from ``scan_in`` to
+       ``scan_out`` through buffers and inverters and writes its flops in
+       shift order for the tester.
+     - ``scan_cut_link.py``, as for ``check-scan``.
+     - PASS on the layout of run 006, 7,564 flops in eight non-inverting
+       chains
+   * - ``time-ihp``
+     - The repaired IHP netlist in the timer without wires and with ideal
+       clocks: setup at slow_1p08V_125C and hold at fast_1p32V_m40C, in
+       ``func`` and ``shift``, with the IHP constraints. It fails on any
+       negative slack or a missing clock section.
+     - The same netlist with ``hclk`` at 10 ns.
+     - PASS: setup +4.152 ns (``clk``), +9.336 ns (``hclk``); hold +0.051 ns
+   * - ``worst-paths``
+     - Reads a sign-off run's timing reports and tabulates the five worst
+       setup and hold endpoints and the worst slack of each group at risk,
+       for the run's record.
+     - ``signoff_without_rows.py``: the same sign-off output without the
+       fast corner's hold slacks.
+     - PASS on run 006, 11 groups
+
+The first four results name the commit that added their check, where the
+RTL's last change was 3102bb2. All of them pass again on the layout of the
+RTL change after the freeze (run 006), as its record shows.
 
 Notes on the checks
 -------------------

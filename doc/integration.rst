@@ -59,7 +59,7 @@ estimates:
    * - Capture-clock lag behind the macros' read clocks
        (``make check-clocks``)
      - The macros' clock pin capacitance
-   * - Power (130 mW in run 005, of which the macros take 78.8 mW)
+   * - Power (129.8 mW in run 006, of which the macros take 78.8 mW)
      - The macros' Liberty power and the specification's 6 mW per accessed
        macro
    * - Static IR drop (0.34%)
@@ -96,7 +96,7 @@ Every data port is registered next to its pin inside the block, so the
 port budgets below hold only the pin's wire and one register. The one
 exception is ``m_llr_ready``, which drives the enables of the LLR output
 stage straight from its pin. Its path has the least margin of all port
-paths (1.4 ns at ss_100C_1v60 in run 005, against its 6.0 ns budget).
+paths (1.0 ns at ss_100C_1v60 in run 006, against its 6.0 ns budget).
 
 LEF abstract
 ------------
@@ -173,7 +173,7 @@ Clocks and resets
 
 ``clk`` runs at 75 MHz and ``hclk`` at 50 MHz, asynchronous to each other.
 Both run at 25 MHz in scan shift. The mean clock arrival at the block's
-registers, from the clock pins, on the final layout (sign-off, run 004):
+registers, from the clock pins, on the final layout (sign-off, run 006):
 
 .. list-table::
    :header-rows: 1
@@ -182,14 +182,14 @@ registers, from the clock pins, on the final layout (sign-off, run 004):
      - ``clk`` (ns)
      - ``hclk`` (ns)
    * - ss_100C_1v60
-     - 3.408
-     - 0.994
+     - 3.144
+     - 0.924
    * - tt_025C_1v80
-     - 1.911
-     - 0.530
+     - 1.754
+     - 0.493
    * - ff_n40C_1v95
-     - 1.289
-     - 0.353
+     - 1.185
+     - 0.329
 
 Port budgets count from these mean arrivals, so the top balances its own
 registers on these ports against them. Inside the block every ``clk`` sink,
@@ -240,8 +240,8 @@ Power
 The supplies are ``VPWR`` and ``VGND``. The block's met5 straps run east to
 west and end on the west edge, the east edge and the notch's west edge,
 where the hub's grid must join them. Fed at those ends, the block's own
-static drop on the sustained workload is 0.34% of the supply (6.2 mV,
-sign-off run 005). The specification's limit of 3% per rail is shared
+static drop on the sustained workload is 0.34% of the supply (6.1 mV,
+sign-off run 006). The specification's limit of 3% per rail is shared
 between the block and the hub's grid, so the hub's grid may drop at most
 2.6% at the straps' ends.
 
@@ -307,7 +307,7 @@ to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no chain mixes
 clock domains. No chain ends on the first stage of a synchronizer, and no
 chain inverts its data.
 
-.. list-table:: Scan chains of the final layout (run 005)
+.. list-table:: Scan chains of the final layout (run 006)
    :header-rows: 1
 
    * - Chain
@@ -318,7 +318,7 @@ chain inverts its data.
      - 1,071 each
    * - 6
      - ``clk``
-     - 1,066
+     - 1,067
    * - 7
      - ``hclk``
      - 71
@@ -366,3 +366,11 @@ macros' read edges and their clocks are held within 0.5 ns behind the
 macros' read clocks (``make check-clocks``). ``make compare-kits`` runs the
 sustained workload on the IHP netlist and on the routed sky130 netlist and
 compares their LLR ports in every bit and every cycle.
+
+The IHP netlist in the views is the synthesized one with a buffer tree on
+the core reset and hold buffers in front of the memories, added without
+placement (*Maelstrom-RCD design plan*, Sign-off levels). Timed without
+wires and with ideal clocks, it meets 75 MHz at slow_1p08V_125C with
++4.15 ns of setup slack on ``clk`` and +9.34 ns on ``hclk``, and hold at
+fast_1p32V_m40C with +0.05 ns (``make time-ihp``). The memories' fast view
+is the kit's only one, at -55 C.
