@@ -65,13 +65,13 @@ First review
        reset)
    * - R6
      - The lane count chosen by cell count could fall below what the combine
-       time needs (330 cycles at three lanes, 415 at two)
+       time needs (332 cycles at three lanes, 417 at two)
      - Moderate
      - The cell count at four lanes is reported before the count is settled.
        The combine time of the specification is stated at four lanes
      - First synthesis at four lanes: 40,082 logic cells. Three lanes would
-       come nearer 37,000 but need about 330 cycles, against the
-       specification's limit of 299 that sign-off holds, so ``LANES`` stays
+       come nearer 37,000 but need 332 cycles, against the
+       specification's limit of 299 that sign-off holds, so the lane count stays
        at four (run 001, first synthesis); ``combine_cycles`` is 287
    * - R7
      - Idle read cycles differed between the kits: the sky130 model drives X
