@@ -79,3 +79,13 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 45.0% (floorplan)
      - ``006-rtl-change-signoff.rst``
+   * - 007
+     - Clean clone of ``ef8dafc``, release 1.0
+     - ``make signoff``, SIGNOFF PASS, IHP level and own checks pass
+     - +0.645 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - 0
+     - 0
+     - 45.0% (floorplan)
+     - ``007-release-1.0.rst``

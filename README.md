@@ -11,38 +11,39 @@ from the same RTL.
 
 ![Placed cells by unit](doc/figures/units.png)
 
-*Placed standard cells coloured by unit, macros named and pins by interface, without routing (run 006, layout of commit `42b03f8`). Banks 0 and 1 lie along the south edge, bank 2 and the replica table in the upper arm, the channel-estimate RAM at the west, and the notch for the decoder's interleaver memory at the northeast. The routed GDS is drawn in `doc/figures/layout.png`.*
+*Placed standard cells coloured by unit, macros named and pins by interface, without routing (run 006, layout of commit `42b03f8`, which run 007 rebuilt unchanged). Banks 0 and 1 lie along the south edge, bank 2 and the replica table in the upper arm, the channel-estimate RAM at the west, and the notch for the decoder's interleaver memory at the northeast. The routed GDS is drawn in `doc/figures/layout.png`.*
 
-**Status: release 1.0 candidate.** The figures below come from run 006, a
-`make signoff` of commit `42b03f8` in a fresh work tree with an empty build
-folder, which gave SIGNOFF PASS for the sky130hd level `maelstrom_rcd` (30
-checks passed), and from the project's own checks on the same layout. Later
-commits changed the bench, the views, the documents and the IHP level, not
-the layout's inputs. The IHP level `maelstrom_rcd_ihp` is judged by every
-sign-off check that a netlist without layout can pass, its early sign-off
-and `make time-ihp`. No item is pending.
+**Status: release 1.0, signed off at commit `ef8dafc`.** `make signoff` from
+a clean clone of that commit with an empty build folder (run 007) gave
+SIGNOFF PASS for the sky130hd level `maelstrom_rcd` (30 checks passed), and
+every own check passed on the same layout. The IHP level
+`maelstrom_rcd_ihp` passed every sign-off check that a netlist without
+layout can take (11 checks; SIGNOFF PARTIAL is the best verdict such a run
+gives), its early sign-off and `make time-ihp`. No item is pending. Every
+figure below comes from run 007 unless its row says otherwise; run 006 had
+given the same layout and figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz (13.333 ns) at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | Setup slack +0.645 ns | sign-off, run 006, `42b03f8` |
-| Hold | Met at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | Hold slack +0.117 ns (ff_n40C_1v95) | sign-off, run 006, `42b03f8` |
-| Fabric clock and scan shift | 50 MHz; both clocks 25 MHz in `shift` | All 48 slack items pass in `func` and `shift` | sign-off, run 006, `42b03f8` |
-| Two-replica combine, different banks, four lanes | Under 300 cycles (sign-off holds at most 299) | 287 cycles | sign-off bench figure, run 006, `42b03f8` |
-| Read address to LLR | At most 8 cycles | 8 cycles, counting both ends | `make check-latency`, run 006, `42b03f8` |
-| Size | About 37,000 cells planned; corrected to the measured count at four lanes | `synth_cells` 40,596 (40,150 logic cells) | sign-off, run 006, `42b03f8` |
+| Core clock | 75 MHz (13.333 ns) at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | Setup slack +0.645 ns | sign-off, run 007, `ef8dafc` |
+| Hold | Met at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | Hold slack +0.117 ns (ff_n40C_1v95) | sign-off, run 007, `ef8dafc` |
+| Fabric clock and scan shift | 50 MHz; both clocks 25 MHz in `shift` | All 48 slack items pass in `func` and `shift` | sign-off, run 007, `ef8dafc` |
+| Two-replica combine, different banks, four lanes | Under 300 cycles (sign-off holds at most 299) | 287 cycles | sign-off bench figure, run 007, `ef8dafc` |
+| Read address to LLR | At most 8 cycles | 8 cycles, counting both ends | `make check-latency`, run 007, `ef8dafc` |
+| Size | About 37,000 cells planned; corrected to the measured count at four lanes | `synth_cells` 40,596 (40,150 logic cells) | sign-off, run 007, `ef8dafc` |
 | Starting utilization | 45% of the L | 45.0% at the floorplan | run 004, unchanged since |
-| Outline | L, notch about a third of width and height; die box at most 6,730,000 um2 | 3220 x 2090 um, notch 1073 x 697 um; box 6,729,800 um2 | sign-off goals, run 006, `42b03f8` |
-| Edges and layers | Pins by interface; signals li1, met1 to met4; grid met4 and met5 | `make check-floorplan` passes | run 006, `42b03f8` |
-| Static IR drop | At most 3% per rail, 6 mW per SRAM | 0.34% (estimate: SRAM power) | sign-off, run 006, `42b03f8` |
-| Power | None stated | 129.8 mW on the sustained workload (estimate) | sign-off, run 006, `42b03f8` |
-| DRC, LVS, antenna | Clean | Clean (SRAM macros as black boxes) | sign-off, run 006, `42b03f8` |
-| Metal density | Kit's rules | No marker from the kit's density deck; no fill inserted | `make check-density`, layout of run 006 |
-| Verification | Self-checking bench from the specification; coverage and mutants | 12 runs pass; 99.8% of lines and 98.7% of branches; 28 of 30 mutants caught, 20 of 20 in control logic | sign-off checks at `2fcf2d1` |
-| Equivalence | Netlist equal to the RTL | EQUIVALENT, with X in the reference bound | `make equivalence`, `5fa14e3` |
-| IHP reference timing | 75 MHz at slow_1p08V_125C, hold at fast_1p32V_m40C, IHP constraints | Setup +4.152 ns (`clk`), +9.336 ns (`hclk`); hold +0.051 ns; no wires, ideal clocks | `make time-ihp`, `396b8e4` |
-| IHP reference proof | Same RTL, only wrappers changed | equiv, structure, crossings and gatesim pass on the repaired netlist; LLR ports equal to sky130's in all 22,788 cycles | sign-off checks and `make compare-kits`, `396b8e4` |
+| Outline | L, notch about a third of width and height; die box at most 6,730,000 um2 | 3220 x 2090 um, notch 1073 x 697 um; box 6,729,800 um2 | sign-off goals, run 007, `ef8dafc` |
+| Edges and layers | Pins by interface; signals li1, met1 to met4; grid met4 and met5 | `make check-floorplan` passes | run 007, `ef8dafc` |
+| Static IR drop | At most 3% per rail, 6 mW per SRAM | 0.34% (estimate: SRAM power) | sign-off, run 007, `ef8dafc` |
+| Power | None stated | 129.8 mW on the sustained workload (estimate) | sign-off, run 007, `ef8dafc` |
+| DRC, LVS, antenna | Clean | Clean (SRAM macros as black boxes) | sign-off, run 007, `ef8dafc` |
+| Metal density | Kit's rules | No marker from the kit's density deck (metal 5.8 to 20.8% per layer); no fill inserted | `make check-density`, run 007, `ef8dafc` |
+| Verification | Self-checking bench from the specification; coverage and mutants | 12 runs pass; 99.8% of lines and 98.7% of branches; 28 of 30 mutants caught, 20 of 20 in control logic | sign-off, run 007, `ef8dafc` |
+| Equivalence | Netlist equal to the RTL | EQUIVALENT, with X in the reference bound; the sign-off's equiv and rtl checks pass | `make equivalence` at `5fa14e3`; sign-off, run 007, `ef8dafc` |
+| IHP reference timing | 75 MHz at slow_1p08V_125C, hold at fast_1p32V_m40C, IHP constraints | Setup +4.152 ns (`clk`), +9.336 ns (`hclk`); hold +0.051 ns; no wires, ideal clocks, after the reset tree and hold repair | `make time-ihp`, run 007, `ef8dafc` |
+| IHP reference proof | Same RTL, only wrappers changed | 11 sign-off checks pass (bench, coverage, 27 of 30 and 20 of 20 mutants, gatesim, size, equiv, rtl, structure, crossings and others); LLR ports equal to sky130's in all 22,788 cycles | sign-off and `make compare-kits`, run 007, `ef8dafc` |
 
 ## RTL freeze
 
@@ -71,7 +72,9 @@ local parameter (review rows I3 and I4, run 006).
 - Two mutants survive the bench, and no reachable state shows them at a
   port: the weight index without a reset and the solver's `corr_seen` term.
   The test plan (`tb/README.rst`) gives the reason and the check that holds
-  each. One run uses a 15 ns `hclk`, faster than the specification's 20 ns,
+  each. The IHP level's own draw leaves a third, an age bit of the ingest
+  writer's eviction choice (`rtl/rcd_ingest.sv:257`), because no run evicts
+  where the oldest evictable slot is not the lowest-numbered one. One run uses a 15 ns `hclk`, faster than the specification's 20 ns,
   because only that ratio shows the AHB slave's short settle count.
 - The pairs run holds an isolated combine to exactly 287 cycles, so any
   intended change to the combine pipeline must update the bench and the
