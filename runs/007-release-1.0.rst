@@ -65,11 +65,16 @@ is judged here for the first time at sign-off:
      - +0.051 ns (``clk``), +0.053 ns (``hclk``)
 
 The IHP level's mutants, drawn from its own netlist, caught 27 of 30 and 20
-of 20. Its survivors are the two that no port shows (rows I5) and one more,
-``rtl/rcd_ingest.sv:257``, an age bit of the eviction choice that the sky130
-draw did not pick. No run evicts where the oldest evictable slot has a
-higher number than another evictable slot. The bar allows it, and it is
-listed as open in the README.
+of 20. Its survivors are the two that no port shows (row I5) and one more,
+``rtl/rcd_ingest.sv:257``, which the sky130 draw did not pick. That mutant
+changes one step of the search for the oldest evictable slot: it can mark
+slot 5 as oldest only when slot 4 is an older candidate, so an older
+candidate in slots 0 to 4 is always marked as well, and the pick takes the
+lowest-numbered mark. Applied by hand, it left all twelve runs passing, and
+a probe beside the real RTL saw the mutated mark set 10 times in 20
+evictions of the evict run without changing the evicted slot. The evict run
+already evicts slots whose number is higher than another candidate's. The
+test plan gives the argument, and the README lists the survivor.
 
 The IHP timing lines, without wires and with ideal clocks:
 

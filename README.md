@@ -72,9 +72,11 @@ local parameter (review rows I3 and I4, run 006).
 - Two mutants survive the bench, and no reachable state shows them at a
   port: the weight index without a reset and the solver's `corr_seen` term.
   The test plan (`tb/README.rst`) gives the reason and the check that holds
-  each. The IHP level's own draw leaves a third, an age bit of the ingest
-  writer's eviction choice (`rtl/rcd_ingest.sv:257`), because no run evicts
-  where the oldest evictable slot is not the lowest-numbered one. One run uses a 15 ns `hclk`, faster than the specification's 20 ns,
+  each. The IHP level's own draw leaves a third, one step of the ingest
+  writer's search for the oldest evictable slot (`rtl/rcd_ingest.sv:257`).
+  It can only mark slot 5 when an older candidate in slots 0 to 4 is marked
+  too, and the lowest-numbered mark wins, so the evicted slot never changes;
+  the test plan gives the argument. One run uses a 15 ns `hclk`, faster than the specification's 20 ns,
   because only that ratio shows the AHB slave's short settle count.
 - The pairs run holds an isolated combine to exactly 287 cycles, so any
   intended change to the combine pipeline must update the bench and the
