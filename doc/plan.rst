@@ -449,6 +449,167 @@ local parameter (Size and lane count, above). The logic count moved from
 40,131 to 40,150 cells, and the run that rebuilt the layout from this RTL is
 in ``runs/``.
 
+ECO 1: the LLR ready path
+-------------------------
+
+Release 1.0 has its least port slack on ``m_llr_ready`` (+1.03 ns at
+ss_100C_1v60). The pin drives the output register's load enable, but also
+the skid FIFO's push and pop, the read and write pointer adders, the FIFO
+count adder, the credit counter and, through ``llr_done``, the scheduler's
+done flags, time stamps and clock gate. The decoder sits across the notch
+and its wire into the pin has never been routed, so we take the pin off all
+of that logic. The change is an ECO on the routed release database, with
+the RTL and bench changes kept as patches in ``eco/``.
+
+After the ECO, ``m_llr_ready`` reaches registers only through the output
+register's load enable, ``load = ~m_llr_valid | m_llr_ready``. The output
+register (``m_llr_valid``, ``m_llr_data``, ``m_llr_last``, ``m_llr_tag``)
+gains two bits that load with it:
+
+.. list-table:: New bits of the output register
+   :header-rows: 1
+
+   * - Register
+     - Loads
+     - Meaning
+   * - ``out_toggle``
+     - ``out_toggle ^ next_valid``
+     - Changes each time a valid beat is loaded
+   * - ``out_from_fifo``
+     - ``fifo_has_entry``
+     - The beat last loaded came from the FIFO, not from the lanes
+
+Their next values, and every other input of the output register, come from
+registers only. Four new registers on the free clock copy the output
+register every cycle (``seen_toggle``, ``seen_valid``, ``seen_last`` and the
+8-bit ``seen_tag``), and a fifth (``arrived``) copies ``stage_valid[2]``, the
+lanes' last stage flag. Every new register is reset with the core reset, so
+the effective values below start from zero in every mode. From these, each cycle knows exactly what happened
+at the port in the cycle before:
+
+* ``loaded = out_toggle ^ seen_toggle``, a valid beat was loaded;
+* ``popped = loaded & out_from_fifo`` and ``bypassed = loaded & ~out_from_fifo``;
+* ``pushed = arrived & ~bypassed``, the lanes' beat of the cycle before stayed in the FIFO;
+* ``accepted = seen_valid & (loaded | ~m_llr_valid)``, the beat on the port was taken.
+
+The pointer, count and credit registers are now one cycle behind, and the
+logic works from their effective values, each the register plus the
+events of the cycle before:
+
+.. list-table:: Effective values
+   :header-rows: 1
+
+   * - Value
+     - Release 1.0 register
+     - After the ECO
+   * - Write pointer
+     - ``write_ptr``
+     - ``write_ptr + pushed``
+   * - Read pointer
+     - ``read_ptr``
+     - ``read_ptr + popped``
+   * - FIFO count
+     - ``fifo_count``
+     - ``fifo_count + pushed - popped``
+   * - Reads in flight
+     - ``outstanding``
+     - ``outstanding - accepted``
+   * - Job done, its tag
+     - ``accept & m_llr_last``, ``m_llr_tag``
+     - ``accepted & seen_last``, ``seen_tag``
+
+Each register then loads its effective value plus the events of its own
+cycle that need no ready (``beat_issue`` for the credits). By induction
+every effective value equals the release register in every cycle: both
+start at zero in reset, and each adds the same events, the ECO's one cycle
+later but counted into the effective value at once. So the FIFO is
+written at the same entry, read from the same entry, and found empty or
+full in the same cycles, and ``llr_credit`` is the same in every cycle.
+The combiner's clock gate opens on the effective count of reads in flight, so the gated clock also runs in the same cycles. The FIFO depth (8) and the nine credits therefore hold unchanged: the
+credits still count the FIFO and the output register, and the credit
+return is not delayed, because the accepted beat is subtracted in the
+cycle after it left, which is when the release design's counter showed it
+too. With ``m_llr_ready`` held high at most eight reads are in flight, so a
+combine still issues one read a cycle.
+
+The output register loads from the FIFO head at the effective read pointer
+when the effective count is not zero, else from the lanes when their last
+stage holds a beat, else it loads an empty beat. These are the release
+design's choices, so every beat, its cycle on the port and its order are
+unchanged, and the read address to LLR path stays at eight cycles counting
+both ends.
+
+Only ``llr_done`` moves. The scheduler sees the end of a job one cycle
+later than in release 1.0, with its tag from ``seen_tag``. The scheduler
+stamps a finished job with the current time for its result time-out, so
+the ECO stamps it with the time one cycle earlier (``now - 1``). That is
+exact, because a job that can still finish holds an open entry, so the
+scheduler's clock ran in the cycle of its last beat.
+
+The scheduler's time counter ``now`` only advances when its clock gate is
+open, and in release 1.0 the last beat of a job opened the gate in its own
+cycle even with nothing else to do. That happens when the decoder answered
+before the last beat, which the interface specification allows, so the
+job's entry had already closed. Without a correction the ECO would take
+that tick one cycle later or not at all, and every later time-out would
+move by a cycle. The top therefore keeps ``scheduler_woke``, a copy of the
+gate's other enable terms. When the delayed ``llr_done`` finds that nothing
+else woke the scheduler in the cycle before, the gate opens for the late
+tick, and if something wakes it in that cycle too, ``now`` advances by two.
+The count of ticks then equals the release count from the following cycle
+on. In the one cycle between, the scheduler is idle, no entry is open, and
+``now`` is read by nothing.
+
+At the ports, the result is that nothing changes in any cycle. We check that by
+running every bench run on the release RTL and on the patched RTL and
+comparing every port in every cycle, besides the bench's own checks. One
+run answers a job early and then lets a later job time out, which is the
+case above.
+
+Scan and clock gating stay complete. The new registers are 15 flops
+(``out_toggle``, ``out_from_fifo``, ``seen_toggle``, ``seen_valid``,
+``seen_last``, eight of ``seen_tag``, ``arrived`` and ``scheduler_woke``).
+Each becomes a scan flop and joins the shortest ``clk`` chain, right after
+that chain's flop nearest to it, so chain 6 (1,067 flops) takes four and
+the longest chain grows from 1,071 to 1,073 flops. They run on the free
+clock like the output register, pointers and clock gates beside them. The
+integration notes give the new chain lengths, and the per-chain order file
+in the hand-off views gives the new order.
+
+The IHP reference netlist is synthesized again from the same patched RTL,
+with only its wrappers changed, and its sign-off level ``maelstrom_rcd_ihp``
+follows the patched RTL from this ECO on. The sky130 layout after the ECO is
+judged as the level ``maelstrom_rcd_eco``, while ``maelstrom_rcd`` stays the
+release 1.0 layout.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO round also places groups of spare cells, so that later changes
+can be made in metal only. A group holds two ``inv_2``, two ``nand2_2``,
+two ``nor2_2``, one ``mux2_2``, one ``a21oi_2`` and one ``buf_4``, nine
+gates that can build any small patch of logic and its buffering, with one
+``conb_1`` that ties their inputs (inputs to its low output). We place one
+group for every 1,000 placed standard cells (buffers and clock tree
+included, fill and taps aside), counted over tiles of 400 by 400 um, so the
+spares follow the cell density, and at least one group in every tile that
+holds a cell, so that sparse corners are covered too. A tile's groups stand
+at the centroid of its cells, spread 40 um apart, and the detailed placer
+moves a group whose centroid falls in a macro's halo to the nearest free
+rows. On the release layout that makes about 75 groups and 675 gates, 1.7%
+of the logic cells, and no cell lies more than about 320 um from a group.
+The spares carry ``dont_touch``, so timing repair never sizes or removes
+them. No spare flop is placed: a flop must
+be clocked and on a chain, which a metal-only change could not undo, so a
+later change that needs state takes an existing register or a base-layer
+ECO.
+
+A metal-only change uses spares by reconnecting their pins: it cuts a
+spare's inputs from the tie net, joins them and the output to the nets of
+the patch, and reroutes only those nets. It may touch met1 to met4 and the
+vias between li1 and met4 (mcon, via, via2, via3). The base layers up to
+li1, the cells and their places, and the met5 grid stay as they are.
+
 Sign-off levels
 ---------------
 
