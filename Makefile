@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/tools.mk
 include tb/bench.mk
 include ci.mk
