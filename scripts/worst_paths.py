@@ -454,6 +454,9 @@ def main():
     text = "\n".join("\n".join(table) + "\n" for table in tables) + "\n" + notes + "\n"
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "worst_paths.rst").write_text(text)
+    groups = {title: {label: (None if found[title, side] is None else found[title, side]["slack"])
+                      for side, label in (("max", "setup"), ("min", "hold"))} for title, _, _ in GROUPS}
+    (args.out / "worst_paths.json").write_text(json.dumps(groups, indent=1) + "\n")
     print(text)
     own = sorted({title for (title, _side), path in found.items() if path and path["origin"] == "own timing session"})
     print(f"{TAG}: PASS, {len(GROUPS)} groups tabulated from {args.signoff_out}"
