@@ -2,11 +2,11 @@
 # does not hide the others; the last line counts them.
 
 CI_OUT = build/ci
-CI_STEPS = model-test function function-ihp place check-place-bad check-floorplan check-floorplan-bad \
+CI_STEPS = model-test function function-eco function-ihp place check-place-bad check-floorplan check-floorplan-bad \
   check-clocks-bad check-density-bad early equivalence
 CI_JOBS ?= 8
 
-.PHONY: ci function function-ihp
+.PHONY: ci function function-eco function-ihp
 
 ci:
 	@pass=0; fail=0; failed=""; \
@@ -28,6 +28,10 @@ function:
 	signoff run signoff/maelstrom_rcd.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# the IHP reference level: its bench on the same RTL with the IHP wrappers, and its size
-function-ihp: synth-ihp
+# the ECO level: the patches applied to a copy of the checkout, its lock, design and bench
+function-eco: eco-tree
+	signoff run signoff/maelstrom_rcd_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_eco
+
+# the IHP reference level: its bench on the patched RTL with the IHP wrappers, and its size
+function-ihp: eco-synth-ihp
 	signoff run signoff/maelstrom_rcd_ihp.toml --only lock,design,bench,size -j $(CI_JOBS) --out $(CI_OUT)/function_ihp

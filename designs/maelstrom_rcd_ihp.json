@@ -1,22 +1,22 @@
 {
   "top": "maelstrom_rcd",
   "files": [
-    "rtl/ihp/rcd_sram_512x32.sv",
-    "rtl/ihp/rcd_sram_256x32.sv",
-    "rtl/ihp/rcd_clock_gate.sv",
-    "rtl/rcd_sync.sv",
-    "rtl/rcd_reset_sync.sv",
-    "rtl/rcd_symbol_store.sv",
-    "rtl/rcd_correlator.sv",
-    "rtl/rcd_solver.sv",
-    "rtl/rcd_lane.sv",
-    "rtl/rcd_combiner.sv",
-    "rtl/rcd_ingest.sv",
-    "rtl/rcd_pick_tree.sv",
-    "rtl/rcd_scheduler.sv",
-    "rtl/rcd_regfile.sv",
-    "rtl/rcd_ahb_slave.sv",
-    "rtl/maelstrom_rcd.sv"
+    "build/eco/tree/rtl/ihp/rcd_sram_512x32.sv",
+    "build/eco/tree/rtl/ihp/rcd_sram_256x32.sv",
+    "build/eco/tree/rtl/ihp/rcd_clock_gate.sv",
+    "build/eco/tree/rtl/rcd_sync.sv",
+    "build/eco/tree/rtl/rcd_reset_sync.sv",
+    "build/eco/tree/rtl/rcd_symbol_store.sv",
+    "build/eco/tree/rtl/rcd_correlator.sv",
+    "build/eco/tree/rtl/rcd_solver.sv",
+    "build/eco/tree/rtl/rcd_lane.sv",
+    "build/eco/tree/rtl/rcd_combiner.sv",
+    "build/eco/tree/rtl/rcd_ingest.sv",
+    "build/eco/tree/rtl/rcd_pick_tree.sv",
+    "build/eco/tree/rtl/rcd_scheduler.sv",
+    "build/eco/tree/rtl/rcd_regfile.sv",
+    "build/eco/tree/rtl/rcd_ahb_slave.sv",
+    "build/eco/tree/rtl/maelstrom_rcd.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,8 +46,8 @@
   "bench": {
     "top": "maelstrom_rcd_tb",
     "files": [
-      "tb/rcd_tb_pkg.sv",
-      "tb/maelstrom_rcd_tb.sv"
+      "build/eco/tree/tb/rcd_tb_pkg.sv",
+      "build/eco/tree/tb/maelstrom_rcd_tb.sv"
     ],
     "inc": [],
     "data": [
