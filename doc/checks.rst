@@ -4,7 +4,8 @@ Maelstrom-RCD checks beside sign-off
 Some properties of the block are not judged by sign-off and need a check of
 their own: the scan chains, the outputs after reset, the agreement of the
 two kits' netlists, the read-to-LLR latency, metal density, the LEF
-abstract's free notch and the IHP reference's timing. We run each as a
+abstract's free notch, the IHP reference's timing, and the targets of
+ECO 1 that sign-off does not measure. We run each as a
 short script in ``scripts/``, with a make target and a ``-bad`` target that
 passes only when the check fails on a bad input kept in ``tests/cases/`` or
 made by the target. Every script ends with one ``PASS`` or ``FAIL`` line
@@ -100,6 +101,38 @@ Checks
      - ``signoff_without_rows.py``: the same sign-off output without the
        fast corner's hold slacks.
      - PASS on run 006, 11 groups
+   * - ``eco-ports``
+     - Builds the bench twice with the ECO's bench patch, once on the
+       release RTL and once on the patched RTL, runs all twelve runs with
+       ``+trace_ports`` on both, and compares every output port and
+       ``m_llr_ready`` in every cycle. It fails on the first difference, a
+       different length or a failing run.
+     - ``eco_late_tick.patch``: the patched RTL without the scheduler's late
+       tick, so the time counter misses a tick after an early result.
+     - PASS, 12 runs equal in every port and cycle (``results`` differs
+       under the bad input)
+   * - ``eco-check-ready``
+     - Follows ``m_llr_ready`` through the logic of a netlist to the
+       register pins that it reaches, scan pins aside. Every one must belong
+       to the output register (``m_llr_*`` and the two bits that load with
+       them).
+     - The release's final netlist, where the pin reaches 751 register pins
+       outside the output register (pointers, count, credits, scheduler).
+     - PASS on the ECO layout, 60 register pins
+   * - ``eco-check-timing``
+     - Reads the sign-off's timing of the release and of the ECO layout:
+       the worst setup path from ``m_llr_ready`` at ss_100C_1v60 (from
+       ``worst-paths``) must have at least +3.0 ns, and the worst slack of
+       every check and capture clock in both modes, leaving out paths from
+       ``m_llr_ready``, must be within 50 ps of the release's or better.
+     - The release's own sign-off in place of the ECO's: its
+       ``m_llr_ready`` path has +1.032 ns.
+     - See the ECO run records
+
+The ECO runs the release's own checks on its layout and on the patched RTL
+as well (``make signoff-own``): scan shift with the new chain lengths,
+four-state reset, the two kits, latency, density, floorplan, clocks and the
+abstract.
 
 The first four results name the commit that added their check, where the
 RTL's last change was 3102bb2. All of them pass again on the layout of the

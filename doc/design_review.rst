@@ -5,7 +5,7 @@ The plan was checked against the requirements before design work began, by
 working concrete cases through it. A second set of cases was found later by
 reading the plan and the requirements, and a third after the block was
 signed off, by reading the implementation as a chip team would before
-taking it over. Each row gives the failing case, its severity, the fix (or the
+taking it over. The ECO that followed the release had a review of its own. Each row gives the failing case, its severity, the fix (or the
 reason for none) and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument in ``designs/maelstrom_rcd.json``.
 
@@ -370,3 +370,76 @@ the RTL. The rows below are numbered apart from the plan's.
      - The layout was rebuilt from synthesis and signed off from a clean
        checkout
      - Run 006
+
+Review of ECO 1
+---------------
+
+The ECO section of the plan (ECO 1: the LLR ready path) was reviewed before
+its RTL patch was written, by working cases cycle by cycle through the plan,
+the interface specification and the release RTL, with a cycle model of the
+release output stage against the planned one (120 seeds of 20,000 cycles,
+random, alternating, bursty and mostly-high ready, FIFO levels 0 to 8,
+credits 0 to 9, resets in mid-run). The effective-value argument, the
+credits, the 8-cycle latency and the 287-cycle combine held. These faults
+were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The decoder answers a single before its last LLR beat, the entry
+       closes and the scheduler goes idle. In release 1.0 the last beat
+       still opens the scheduler's clock gate in its own cycle T, so its
+       time counter ticks. With the end of the job seen one cycle later, a
+       descriptor or result in T or T+1 gives one tick more or fewer, every
+       later time-out moves by a cycle, and a combine queued by a time-out
+       leaves one cycle later
+     - Serious
+     - ``scheduler_woke`` copies the gate's other enable terms. The late
+       ``llr_done`` opens the gate for the missed tick when nothing woke the
+       scheduler in the cycle before, and ``now`` advances by two when
+       something wakes it in the late cycle as well
+     - ``+test=early_timeout`` (an early pass, then a descriptor or a stray
+       result at T-4 to T+3, then a time-out), and ``make eco-ports``, which
+       compares every port in every cycle of every run against the release
+       RTL
+   * - E2
+     - The spare-cell rule (groups only in tiles of at least 200 cells)
+       left 928 cells more than 300 um from a group, the worst 1,495 um, in
+       the sparse tiles along the south, west and north edges
+     - Moderate
+     - Every 400 um tile that holds a cell gets at least one group (about
+       75 groups). A group whose centroid falls in a macro's halo is moved
+       to free rows by the detailed placer
+     - ECO run records (spare groups and their places)
+   * - E3
+     - The plan counted seven new registers, but they are 15 flops, and it
+       put the chain lengths in the interface specification, which has none
+     - Moderate
+     - The plan counts flops, each joins the shortest chain, and the
+       integration notes give the new lengths
+     - ``make check-scan`` on the ECO layout
+   * - E4
+     - The plan did not say that the new registers reset. In test mode a
+       reset pulse with no clock edge would leave ``seen_valid`` at 1, the
+       credits would wrap to 15 and no combine read would issue again
+     - Minor
+     - Every new register has the core reset
+     - ``make check-reset-x`` on the patched RTL; ``+test=core_reset``
+   * - E5
+     - The plan did not say that the IHP reference follows the patched RTL
+     - Minor
+     - The IHP netlist is synthesized from the patched copy, and the level
+       ``maelstrom_rcd_ihp`` judges it
+     - IHP sign-off and ``make compare-kits`` on the ECO netlist
+
+A cycle-exact comparison against the release also holds the first claim of
+the plan, that no port changes: ``make eco-ports`` runs all 14 bench runs on
+the release RTL and on the patched RTL under the patched bench, and found
+every port equal in every cycle.

@@ -307,32 +307,99 @@ to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no chain mixes
 clock domains. No chain ends on the first stage of a synchronizer, and no
 chain inverts its data.
 
-.. list-table:: Scan chains of the final layout (run 006)
+.. list-table:: Scan chains of the release 1.0 layout and of the ECO 1 layout
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops
-   * - 0 to 5
+     - Release 1.0
+     - ECO 1
+   * - 0 to 4
      - ``clk``
      - 1,071 each
+     - 1,073 each
+   * - 5
+     - ``clk``
+     - 1,071
+     - 1,072
    * - 6
      - ``clk``
      - 1,067
+     - 1,072
    * - 7
      - ``hclk``
      - 71
+     - 71
+
+The ECO's 16 new flops each joined the shortest ``clk`` chain next to its
+nearest flop, so the order file of the ECO views differs from the release's
+at those places only.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and pulses
 ``clk`` and ``hclk`` together at 25 MHz. ``test_mode`` opens every clock
 gate and takes the resets straight from their ports. A full load takes
-1,071 shifts, the longest chain, and the shorter chains are padded at their
+1,073 shifts on the ECO layout (1,071 on release 1.0), the longest chain, and the shorter chains are padded at their
 start. The bit shifted in first ends in the flop next to ``scan_out[i]``.
 ``make views`` writes each chain's flops in shift order, traced from
 ``scan_in`` to ``scan_out`` in the final netlist
 (``maelstrom_rcd_scan_order.txt``), and ``make check-scan`` shifts a pattern
 through every chain of the final netlist in simulation and checks that it
 leaves after exactly the chain's length.
+
+ECO 1 and spare cells
+---------------------
+
+Release 1.0 was changed once on its routed database (*Maelstrom-RCD design
+plan*, ECO 1). ``make eco`` applies the patches of ``eco/`` to a copy of the
+RTL and bench, synthesizes the copy, and ``flow/eco.tcl`` brings the
+difference into a copy of the release database as the flow variant ``eco``.
+The hand-off views come from that database. The stage works as follows:
+
+* ``scripts/eco_patch.py`` compares the two netlists endpoint by endpoint
+  (register, clock-gate and memory inputs, output ports). Each endpoint's
+  fan-in is simulated on the same random words at the registers, ports and
+  memories in both netlists, so sizing, buffering and restructuring by
+  synthesis count as no change. The new netlist's gates in front of each
+  changed endpoint are copied, except where a net of the database already
+  computes the same function from the same registers, which is reused.
+* Registers are found by the net that synthesis names after them. New
+  registers become scan flops, take the clock of the nearest register of
+  their clock (at most two new ones on one clock leaf), and join the
+  shortest scan chain of their clock next to its nearest flop.
+* Cells that drive nothing afterwards are removed. The new cells and the
+  spares are placed with every cell of the release locked, and repair works
+  only on new cells and on nets whose pins changed.
+* The nets whose pins changed lose their wires and are routed again, then
+  antennas are repaired and the rows filled.
+
+The sign-off level ``maelstrom_rcd_eco`` holds the ECO layout to the same
+limits, with a ``[frozen]`` table that keeps the ports, pins, pin order,
+outline and the place of every unchanged cell. The removed cells are its
+only exceptions, listed by the stage in
+``signoff/maelstrom_rcd_eco_frozen.toml`` (``make eco-frozen``).
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare gates stand over the standard-cell area, one for every
+1,000 cells of a 400 um tile and at least one in every tile that holds a
+cell. Each group is named ``spare_N`` and holds two ``inv_2``, two
+``nand2_2``, two ``nor2_2``, one ``mux2_2``, one ``a21oi_2`` and one
+``buf_4``, with a ``conb_1`` (``spare_N_tie``) whose low output ties every
+input of the group (net ``spare_N_low``). The cells carry ``dont_touch``.
+There are no spare flops. The ECO layout has 80 groups with 720 gates, and
+no standard cell lies more than 340 um from a group.
+
+A metal-only change uses them through the same stage: with
+``RCD_ECO_METAL_ONLY=1`` each gate of the patch is taken from the nearest
+free spare of its kind, its inputs are cut from the tie net, and only the
+nets whose pins changed are routed again. In that mode the stage adds,
+moves and removes no cell, inserts no buffer or diode and places no fill,
+and it stops if the patch needs a register or a gate kind that no free
+spare offers. Such a change may touch met1 to met4 and the vias mcon, via,
+via2 and via3. Everything up to li1, and the met5 grid, stays. Because the
+layout routes no signal on li1, cutting a spare's inputs from its tie needs
+no li1 change.
 
 IHP reference
 -------------

@@ -569,9 +569,13 @@ case above.
 Scan and clock gating stay complete. The new registers are 15 flops
 (``out_toggle``, ``out_from_fifo``, ``seen_toggle``, ``seen_valid``,
 ``seen_last``, eight of ``seen_tag``, ``arrived`` and ``scheduler_woke``).
-Each becomes a scan flop and joins the shortest ``clk`` chain, right after
-that chain's flop nearest to it, so chain 6 (1,067 flops) takes four and
-the longest chain grows from 1,071 to 1,073 flops. They run on the free
+Synthesis of the patched RTL also keeps one flop of the scheduler's sibling
+table (``sibling[9][9]``) that it had dropped from the release as unread,
+and drops 15 that it had kept (``sibling[7][7]`` and bit 0 of the odd time
+stamps, which no time-out compare reads). The layout keeps the dropped ones
+and adds the kept one, so it gains 16 flops. Each becomes a scan flop and
+joins the shortest chain of its clock, right after that chain's flop
+nearest to it, so the longest chain grows from 1,071 to 1,073 flops. They run on the free
 clock like the output register, pointers and clock gates beside them. The
 integration notes give the new chain lengths, and the per-chain order file
 in the hand-off views gives the new order.
@@ -596,8 +600,8 @@ spares follow the cell density, and at least one group in every tile that
 holds a cell, so that sparse corners are covered too. A tile's groups stand
 at the centroid of its cells, spread 40 um apart, and the detailed placer
 moves a group whose centroid falls in a macro's halo to the nearest free
-rows. On the release layout that makes about 75 groups and 675 gates, 1.7%
-of the logic cells, and no cell lies more than about 320 um from a group.
+rows. On the release layout that makes 80 groups and 720 gates, 1.8% of the
+logic cells, and no cell lies more than 340 um from a group.
 The spares carry ``dont_touch``, so timing repair never sizes or removes
 them. No spare flop is placed: a flop must
 be clocked and on a chain, which a metal-only change could not undo, so a
