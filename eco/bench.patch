@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index b8283e9..497b285 100644
+index b8283e9..78f1e61 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -84,7 +84,10 @@ Runs
@@ -23,12 +23,12 @@ index b8283e9..497b285 100644
 +       then, from both resets, 17 passes 12 cycles before the job's last
 +       beat with a descriptor or a stray result from 4 cycles before that
 +       beat to 3 after it, each followed by a single left to time out with
-+       ``RESULT_TIMEOUT`` = 4, printing the cycle of every time-out (see
-+       *Early results and the time-out*)
++       ``RESULT_TIMEOUT`` = 4, each time-out held to the cycle that
++       release 1.0 gives it (see *Early results and the time-out*)
     * - ``evict``
       - A full store, eviction of the oldest waiting slot, an arriving replica
         next to its own packet's oldest slot, eviction beside a sibling's open
-@@ -136,6 +144,143 @@ Runs
+@@ -136,6 +144,145 @@ Runs
       - 76 bursts of one-, two- and three-copy packets with ``m_llr_ready``
         high and prompt results, printing ``FIGURE combine_cycles``
  
@@ -142,10 +142,12 @@ index b8283e9..497b285 100644
 +exactly 287 cycles after the cycle in which a failing result that queues it
 +would be taken (see *How a script stays deterministic*). A result is
 +registered at the port, so the time-out acts one cycle after that result
-+would. The bench dates each time-out this way, and fails when it fires before
-+it is due, 64 cycles after the second single's last beat, or more than 32
-+cycles after. ``TIMEOUTS`` is read after every case, and the other counters
-+after the last one. The bursts and LLR vectors are those of the first step
++would. The bench dates each time-out this way and fails unless it fires
++exactly as many cycles after it is due (64 cycles after the second single's
++last beat) as in release 1.0, although the specification allows up to 32.
++``TIMEOUTS`` is read after every case, and the other counters after the last
++one. Over AHB the counter shows its count but not the cycle in which it
++moved. The bursts and LLR vectors are those of the first step
 +of the ``pairs`` script under new packet ids. Every entry has closed before
 +the entry search comes round, so the tags follow the order of the jobs, and
 +every beat is checked as usual.
@@ -157,13 +159,13 @@ index b8283e9..497b285 100644
 +   case 3, descriptor at T-3: T 57090, event 57087, time-out due 57693, fired 57695 (2 late)
 +
 +Only one entry is compared for its time-out in each cycle, so the cycle in
-+which a time-out fires within its window depends on the ticks that the
-+counter has had before, and one tick more or less moves it by a cycle. The
-+window is 32 cycles wide, so such a change still passes the run, and it is
-+found by comparing the printed lines or the ``+trace_ports`` output with
-+those of the previous RTL. The cycles of the cases count from the start of
-+the run, so the lateness at the end of each line is what compares across
-+changes of the ``results`` script. For example, a counter that misses the
++which a time-out fires depends on the ticks that the counter has had before.
++One tick more or less moves it by a cycle, or by a whole turn of 32 cycles
++when the entry is passed over, and both stay inside the specification's
++window. The bench therefore holds the lateness at the end of each line to a
++table of release 1.0's values in ``tb/rcd_tb_pkg.sv``, which a change of the
++RTL must keep. The lateness, unlike the cycles, does not move when the
++``results`` script changes. For example, a counter that misses the
 +tick of a lone last beat fires the first case's time-out 2 cycles later.
 +Its port trace already parts from the old one in the ``results`` script,
 +at the first time-out of the silent-decoder step, and within the cases at
@@ -173,7 +175,7 @@ index b8283e9..497b285 100644
  --------------------------------
  
 diff --git a/tb/maelstrom_rcd_tb.sv b/tb/maelstrom_rcd_tb.sv
-index b557981..6313222 100644
+index b557981..218d14a 100644
 --- a/tb/maelstrom_rcd_tb.sv
 +++ b/tb/maelstrom_rcd_tb.sv
 @@ -254,12 +254,48 @@ module maelstrom_rcd_tb;
@@ -392,7 +394,7 @@ index b557981..6313222 100644
      while (!finished) begin
        word = ops[op_index];
        opcode = word[63:56];
-@@ -933,20 +1019,267 @@ module maelstrom_rcd_tb;
+@@ -933,20 +1019,270 @@ module maelstrom_rcd_tb;
            $display("step %0d at cycle %0d", note, cycle);
          end
          OP_FIGURE: begin
@@ -609,8 +611,9 @@ index b557981..6313222 100644
 +    $display("case %0d, %s%s: T %0d, event %0d, time-out due %0d, fired %0d (%0d late)", note, early_event[kind],
 +             kind == EARLY_QUIET ? "" : $sformatf(" at T%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset),
 +             last_beat, event_at, due, fired, fired - due);
-+    if (fired < due || fired > due + TIMEOUT_LATE)
-+      fail($sformatf("time-out of %s fired in cycle %0d, due in %0d", job_text(second), fired, due));
++    if (fired - due != EARLY_LATENESS[early_cases])
++      fail($sformatf("time-out of %s fired %0d cycles after it was due, where release 1.0 fires it %0d after",
++                     job_text(second), fired - due, EARLY_LATENESS[early_cases]));
 +
 +    wait_cycles(40);
 +    early_cases++;
@@ -618,7 +621,9 @@ index b557981..6313222 100644
 +  endtask
 +
 +  task automatic early_timeout_cases();
-+    $display("early results before a time-out: %0d cases", 1 + 2 * (OFFSET_LAST - OFFSET_FIRST + 1));
++    if (1 + 2 * (OFFSET_LAST - OFFSET_FIRST + 1) != EARLY_CASES)
++      fail("script error: the early time-out cases no longer match their table of release 1.0 cycles");
++    $display("early results before a time-out: %0d cases", EARLY_CASES);
 +    restart();
 +    early_vectors();
 +    beats_checked = 0;
@@ -667,10 +672,10 @@ index b557981..6313222 100644
      $finish;
    end
 diff --git a/tb/rcd_tb_pkg.sv b/tb/rcd_tb_pkg.sv
-index 2b2c12e..4f9690d 100644
+index 2b2c12e..73085c5 100644
 --- a/tb/rcd_tb_pkg.sv
 +++ b/tb/rcd_tb_pkg.sv
-@@ -46,11 +46,58 @@ package rcd_tb_pkg;
+@@ -46,11 +46,65 @@ package rcd_tb_pkg;
    localparam int READY_LOW    = 1;
    localparam int READY_RANDOM = 2;
  
@@ -706,8 +711,15 @@ index 2b2c12e..4f9690d 100644
 +  localparam int EARLY_DESCRIPTOR = 1;
 +  localparam int EARLY_RESULT     = 2;
 +
-+  // cycles by which a time-out may come late, as the specification allows
-+  localparam int TIMEOUT_LATE = 32;
++  // Cycles by which each case's time-out comes late in release 1.0, in the
++  // order the cases run. The specification allows up to 32, but a change of
++  // the RTL must keep release 1.0's port cycles, so it must keep these too.
++  localparam int EARLY_CASES = 17;
++  localparam int EARLY_LATENESS [EARLY_CASES] = '{
++    26,                          // no event
++    1, 2, 1, 1, 1, 1, 1, 1,      // descriptor at T-4 to T+3
++    31, 31, 0, 0, 31, 31, 31, 31 // result at T-4 to T+3
++  };
 +
 +  // A result is registered at the port, so the scheduler sees it a cycle
 +  // after s_res takes it, while a time-out acts in its own cycle.
