@@ -299,9 +299,8 @@ def main():
         fail(f"clock gates or memories differ: {[k for k in added + removed + remapped if k[0] != 'reg']}")
 
     # Synthesis may drop a register whose value nothing depends on, or keep one that it dropped before. The
-    # database keeps the first kind and gains the second, so a cone whose function is the same and that only
-    # differs by reading such a register counts as unchanged.
-    dropped = set(removed)
+    # database loses the first kind, so every cone that reads one is taken from the new netlist, and gains the
+    # second, so a cone whose function is the same and that only differs by reading it counts as unchanged.
     appeared = set(added)
 
     def differs(key, signature):
@@ -309,7 +308,7 @@ def main():
             return True
         old_value, old_support = old_signatures[key]
         new_value, new_support = signature
-        return old_value != new_value or old_support - dropped != new_support - appeared
+        return old_value != new_value or old_support != new_support - appeared
 
     changed = sorted(k for k, s in new_signatures.items() if k[0] not in added and differs(k, s))
     changed_endpoints = [k for k in changed if k[0] not in remapped]
@@ -322,7 +321,7 @@ def main():
         known = {}
         for net, driver in old.driver.items():
             if old.leaf(net) is None and net in layout_nets:
-                known.setdefault((old.value_of(net), old.support_of(net) - dropped), net)
+                known.setdefault((old.value_of(net), old.support_of(net)), net)
         for net in new.driver:
             if new.leaf(net) is None:
                 match = known.get((new.value_of(net), new.support_of(net)))
@@ -383,6 +382,8 @@ def main():
     lines.append("}")
 
     lines.append("set eco_removed_registers {")
+    for identity in removed:
+        lines.append(f"  {tcl_word(identity[1])}")
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 
@@ -390,7 +391,7 @@ def main():
         f"endpoints compared: {len(new_signatures)}",
         f"endpoints changed: {len(changed_endpoints)}",
         f"registers added: {len(added)}",
-        f"registers that synthesis dropped and the database keeps: {len(removed)}",
+        f"registers removed: {len(removed)}",
         f"registers with another cell: {len(remapped)}",
         f"patch cells: {len(cone)}",
         f"nets taken from the database: {len({reuse[n] for n in USED_REUSE})}",
@@ -399,7 +400,7 @@ def main():
     ]
     report += [f"  {identity[1]} {pin}" for identity, pin in changed_endpoints]
     report += ["", "registers added:"] + [f"  {i[1]} ({new_state[i][1]})" for i in added]
-    report += ["", "registers that synthesis dropped and the database keeps:"] + [f"  {i[1]} ({old_state[i]})" for i in removed]
+    report += ["", "registers removed:"] + [f"  {i[1]} ({old_state[i]})" for i in removed]
     report += ["", "registers with another cell:"] + [f"  {i[1]} ({old_state[i]} to {new_state[i][1]})" for i in remapped]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report[:6]))
