@@ -361,7 +361,13 @@ The hand-off views come from that database. The stage works as follows:
   memories in both netlists, so sizing, buffering and restructuring by
   synthesis count as no change. The new netlist's gates in front of each
   changed endpoint are copied, except where a net of the database already
-  computes the same function from the same registers, which is reused.
+  computes the same function from the same registers, which is reused. The
+  database's own netlist is simulated on the same words to confirm each
+  such net, because layout repair restructured some of the release's
+  logic under the old net names.
+* Registers that synthesis of the new RTL drops, because no output depends
+  on them, are removed from the database and a tie cell drives their
+  output net.
 * Registers are found by the net that synthesis names after them. New
   registers become scan flops, take the clock of the nearest register of
   their clock (at most two new ones on one clock leaf), and join the

@@ -59,7 +59,7 @@ ECO_LIBERTY = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MEMORY_LIBS)
 
 $(STAMPS)/eco.sha: FORCE $(STAMPS)/final.done $(ECO_NETLIST)
 	@$(STAMP) $@ $(ORFS_RESULTS)/6_final.odb $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v $(ECO_NETLIST) \
-	  scripts/eco_patch.py flow/eco.tcl flow/eco.mk $(filter %.spef,$(ECO_SPEF))
+	  scripts/eco_patch.py flow/eco.tcl $(filter %.spef,$(ECO_SPEF))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(PYTHON) scripts/eco_patch.py --old $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v --new $(ECO_NETLIST) \
@@ -130,10 +130,13 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 ECO_IHP_REPAIRED = $(ECO_SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd_repaired.v
 ECO_CLOCK_DIR = $(ECO_DIR)/clocks
-ECO_OWN_CHECKS = eco-check-floorplan eco-check-clocks eco-check-scan eco-check-reset-x eco-compare-kits \
+ECO_OWN_CHECKS = eco-check-clocks eco-check-scan eco-check-reset-x eco-compare-kits \
   eco-check-latency eco-check-density eco-check-abstract eco-ports eco-check-ready eco-check-timing
 
 .PHONY: $(ECO_OWN_CHECKS)
+
+# The floorplan check reads the placed design of the release, whose outline, pins and pin order the ECO
+# level's frozen check holds; the ECO has no placed stage of its own, and check-scan traces its chains.
 
 eco-check-scan:
 	$(MAKE) --no-print-directory check-scan CHECK_FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
@@ -150,9 +153,6 @@ eco-compare-kits: $(ECO_IHP_REPAIRED)
 
 eco-check-density:
 	$(CHECK_DENSITY) $(ECO_FINAL_GDS) --out $(ECO_CHECKS_DIR)/density
-
-eco-check-floorplan:
-	$(CHECK_FLOORPLAN) $(ECO_RESULTS)/6_final.def
 
 eco-check-abstract:
 	$(MAKE) --no-print-directory check-abstract FINAL_LAYOUT_DEF=$(ECO_RESULTS)/6_final.def
@@ -187,10 +187,10 @@ eco-frozen: $(STAMPS)/eco.done
 	cp $(ECO_DIR)/frozen_except.toml signoff/maelstrom_rcd_eco_frozen.toml
 
 # m_llr_ready reaches only the output register in the ECO's final netlist; the release netlist fails it
-CHECK_READY = $(PYTHON) scripts/check_ready_fanout.py --liberty $(ECO_LIBERTY)
+CHECK_READY = $(PYTHON) scripts/check_ready_fanout.py
 
 eco-check-ready:
-	$(CHECK_READY) $(ECO_FINAL_NETLIST)
+	$(CHECK_READY) $(ECO_FINAL_NETLIST) --liberty $(ECO_LIBERTY)
 
 eco-check-ready-bad:
-	@$(call EXPECT_FAIL,$(CHECK_READY) $(ORFS_RESULTS)/6_final.v,$(ECO_CHECKS_DIR)/ready_bad.log)
+	@$(call EXPECT_FAIL,$(CHECK_READY) $(ORFS_RESULTS)/6_final.v --liberty $(ECO_LIBERTY),$(ECO_CHECKS_DIR)/ready_bad.log)

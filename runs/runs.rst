@@ -89,3 +89,90 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 45.0% (floorplan)
      - ``007-release-1.0.rst``
+   * - 008
+     - ECO 1, round 1: patch with the kept next beat, on the release
+       database
+     - ECO to GDS, sign-off timing only: clocks fail (slew at the new
+       flops' clock pins)
+     - +0.535 (sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 009
+     - ECO 1, round 2: late tick without the reset term
+     - ECO to GDS, sign-off timing only: slack and slews fail
+     - -1.408 (sign-off)
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 010
+     - ECO 1, round 3: the time counter's sum as a select
+     - ECO to GDS, sign-off timing only: slack and slews fail
+     - -1.203 (sign-off)
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 011
+     - ECO 1, round 4: both sums kept, shallow late tick, new registers
+       beside their source
+     - ECO to GDS, sign-off timing only: slews fail
+     - +0.645 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 012
+     - ECO 1, round 5: tree branches capped at two new loads
+     - ECO to GDS, sign-off timing only: slews fail
+     - +0.631 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 013
+     - ECO 1, round 6: new registers beside release registers only
+     - ECO to GDS, sign-off timing passes; four of the ECO's timing targets
+       missed
+     - +0.637 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 014
+     - ECO 1, round 7: removed registers tied off; reused nets checked
+       against the release's synthesized netlist only
+     - ECO to GDS, whole sign-off: equiv and gatesim fail (wrong reuse),
+       timing, placement, routing, mutants pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 015
+     - ECO 1, round 8: reused nets confirmed on the database's own netlist
+     - ECO stage; patched netlist equal to the resynthesized one in
+       simulation
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``008-eco1.rst``

@@ -116,9 +116,11 @@ def random_word(key):
 
 
 class Netlist:
-    def __init__(self, path, library):
+    def __init__(self, path, library, identities=None):
         text = Path(path).read_text()
         self.library = library
+        # a register's identity by its instance, for a netlist whose output nets were renamed by layout
+        self.identities = identities or {}
         self.inputs, self.outputs = [], []
         for direction, high, low, name in PORT_DECL.findall(text):
             bits = [name] if high == "" else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
@@ -144,6 +146,8 @@ class Netlist:
 
     def register_of(self, name):
         """The register's identity: the net on its Q pin (or its instance name for other state cells)."""
+        if name in self.identities:
+            return self.identities[name]
         master, pins = self.cells[name]
         if master in self.library.macros or "dlclkp" in master:
             return ("inst", name)
@@ -299,8 +303,9 @@ def main():
         fail(f"clock gates or memories differ: {[k for k in added + removed + remapped if k[0] != 'reg']}")
 
     # Synthesis may drop a register whose value nothing depends on, or keep one that it dropped before. The
-    # database loses the first kind, so every cone that reads one is taken from the new netlist, and gains the
-    # second, so a cone whose function is the same and that only differs by reading it counts as unchanged.
+    # database loses the first kind, whose readers then read a constant, and gains the second. A cone whose
+    # function is the same and that only differs by reading such a register counts as unchanged.
+    dropped = set(removed)
     appeared = set(added)
 
     def differs(key, signature):
@@ -308,7 +313,7 @@ def main():
             return True
         old_value, old_support = old_signatures[key]
         new_value, new_support = signature
-        return old_value != new_value or old_support != new_support - appeared
+        return old_value != new_value or old_support - dropped != new_support - appeared
 
     changed = sorted(k for k, s in new_signatures.items() if k[0] not in added and differs(k, s))
     changed_endpoints = [k for k in changed if k[0] not in remapped]
@@ -317,11 +322,18 @@ def main():
     # and from the same starting points, are taken from the database rather than copied.
     reuse = {}
     if args.layout:
-        layout_nets = {db_name(net) for _, net in CONNECTION.findall(Path(args.layout).read_text()) if net}
+        # The database's own netlist is simulated too, with registers known by the old netlist's names, so
+        # that a net is reused only where the database really computes that function under that name.
+        identities = {name: old.register_of(name) for name, (master, _) in old.cells.items()
+                      if master in library.sequential}
+        layout = Netlist(args.layout, library, identities)
+        layout.signatures()
         known = {}
-        for net, driver in old.driver.items():
-            if old.leaf(net) is None and net in layout_nets:
-                known.setdefault((old.value_of(net), old.support_of(net)), net)
+        for net in old.driver:
+            if old.leaf(net) is None and net in layout.driver and layout.leaf(net) is None:
+                key = (old.value_of(net), old.support_of(net) - dropped)
+                if key == (layout.value_of(net), layout.support_of(net) - dropped):
+                    known.setdefault(key, net)
         for net in new.driver:
             if new.leaf(net) is None:
                 match = known.get((new.value_of(net), new.support_of(net)))

@@ -19,9 +19,18 @@ SIGNOFF PASS for the sky130hd level `maelstrom_rcd` (30 checks passed), and
 every own check passed on the same layout. The IHP level
 `maelstrom_rcd_ihp` passed every sign-off check that a netlist without
 layout can take (11 checks; SIGNOFF PARTIAL is the best verdict such a run
-gives), its early sign-off and `make time-ihp`. No item is pending. Every
-figure below comes from run 007 unless its row says otherwise; run 006 had
-given the same layout and figures.
+gives), its early sign-off and `make time-ihp`. Every figure in the next
+table comes from run 007 unless its row says otherwise; run 006 had given
+the same layout and figures.
+
+**ECO 1 is built but not signed off.** It is in progress on the release
+database (next section): its patches, its ECO stage and its checks are in
+place, the IHP level of the patched RTL passes its sign-off checks, and the
+patched RTL shows every port of release 1.0 in every cycle of every bench
+run. The whole sign-off of the ECO layout has not yet passed: the last
+complete run (014) found a wrong net reuse in the ECO stage, which round 8
+fixes, and round 8's layout has not been through the sign-off. The items
+stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,6 +53,30 @@ given the same layout and figures.
 | Equivalence | Netlist equal to the RTL | EQUIVALENT, with X in the reference bound; the sign-off's equiv and rtl checks pass | `make equivalence` at `5fa14e3`; sign-off, run 007, `ef8dafc` |
 | IHP reference timing | 75 MHz at slow_1p08V_125C, hold at fast_1p32V_m40C, IHP constraints | Setup +4.152 ns (`clk`), +9.336 ns (`hclk`); hold +0.051 ns; no wires, ideal clocks, after the reset tree and hold repair | `make time-ihp`, run 007, `ef8dafc` |
 | IHP reference proof | Same RTL, only wrappers changed | 11 sign-off checks pass (bench, coverage, 27 of 30 and 20 of 20 mutants, gatesim, size, equiv, rtl, structure, crossings and others); LLR ports equal to sky130's in all 22,788 cycles | sign-off and `make compare-kits`, run 007, `ef8dafc` |
+
+## ECO 1: the LLR ready path
+
+Release 1.0's least port slack was on `m_llr_ready` (+1.032 ns), which
+drove the skid FIFO's pointers, count and credits and, through the end of a
+job, the scheduler's flags and time stamps. ECO 1 changes the RTL so that
+the pin only loads the output register, and brings the change into the
+routed release database (*Maelstrom-RCD design plan*, ECO 1). The release's
+RTL, bench, constraints and flow scripts are unchanged: the RTL and bench
+changes are patches in `eco/`, which make applies to a copy under
+`build/eco/`, and `flow/eco.tcl` is the ECO stage. The runs are recorded in
+`runs/008-eco1.rst`; the figures below are from the commits named.
+
+| Target of ECO 1 | Measured | Run, commit |
+|---|---|---|
+| No port changes in any cycle | All 12 bench runs equal in every port and cycle, release RTL against patched RTL under the patched bench (`make eco-ports`) | `8c44134` |
+| `m_llr_ready` reaches registers only through the output register's load enable | 60 register pins, all of the output register, in the synthesized patched netlist and in the round 7 layout (`make eco-check-ready`); 751 pins outside it in release 1.0 | run 014 |
+| Worst setup path from `m_llr_ready` at ss_100C_1v60, at least +3.0 ns | +3.328 ns to the output register in round 6 (run 013), but +2.659 ns to a kept register of the old logic, which round 7 removes; round 8 not yet timed at sign-off | runs 013, 015 |
+| Every other path group within 50 ps of release 1.0 | Round 6: setup of `clk` +0.637 ns against +0.645, hold +0.121 against +0.117, all others within 50 ps but three: `m_llr_tag` output setup (-229 ps), clock-gate enables (-252 ps), recovery in `shift` (-88 ps) | run 013 |
+| Frozen: ports, pins, pin order, outline, unchanged cells in place | No unchanged cell moved in any round (the ECO stage's own count); the sign-off's frozen check not yet run on round 8 | runs 008 to 015 |
+| Equivalence with the resynthesized patched RTL | Failed in run 014 (wrong reuse); round 8's placed netlist equal in simulation at all 19,638 endpoints; the proof not yet run | runs 014, 015 |
+| Release 1.0's own checks on the ECO layout | Round 7: scan shift through 8 chains of 7,565 flops, four-state reset, latency 8 cycles, density pass; the kits comparison failed with the round 7 netlist; round 8 not yet checked | run 014 |
+| IHP reference from the patched RTL | 11 sign-off checks pass (28 of 30 and 20 of 20 mutants, rtl, equiv), early run, `make time-ihp` (+4.521 ns setup, +0.051 ns hold) | IHP level, `8c44134` |
+| Spare cells | 80 groups of 9 gates and a tie over the standard-cell area, no cell more than 340 um from a group | run 014 |
 
 ## RTL freeze
 
@@ -81,8 +114,11 @@ local parameter (review rows I3 and I4, run 006).
 - The pairs run holds an isolated combine to exactly 287 cycles, so any
   intended change to the combine pipeline must update the bench and the
   plan together.
-- `m_llr_ready` drives the LLR output stage's enables straight from its pin;
-  its setup slack (1.0 ns at ss_100C_1v60) is the least of all port paths.
+- In release 1.0, `m_llr_ready` drives the LLR output stage's enables
+  straight from its pin; its setup slack (1.0 ns at ss_100C_1v60) is the
+  least of all port paths. ECO 1 changes that, and is not signed off yet.
+- The ECO stage's metal-only mode (`RCD_ECO_METAL_ONLY=1`, spare cells
+  only) is written but has not been run on a change.
 - Same-bank combines read a word's two halves in successive cycles, so from
   the first of those reads the LLR beat comes 9 cycles later; the
   specification's limit of 8 holds without contention, as it states.
@@ -108,14 +144,17 @@ environment of their own). Other targets:
 | `make model` | The Murphi models of the slot and job protocol (outside CI) |
 | `make synth`, `make synth-ihp` | The sky130hd and IHP netlists |
 | `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The layout, stage by stage; each stage is redone only when its inputs' content changes |
-| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, scan order, and the IHP netlist with its SDC |
+| `make eco` | ECO 1 on the routed release database: the patches of `eco/` applied to a copy, its synthesis, and the ECO stage to GDS (flow variant `eco`) |
+| `make eco-bench`, `make eco-ports` | The bench on the patched RTL; every port in every cycle of every run, release RTL against patched RTL |
+| `make eco-check-ready`, `make eco-check-timing` | `m_llr_ready` reaches only the output register; the ECO's own timing targets against the release |
+| `make views` | Hand-off views in `build/views/` from the ECO database: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, scan order, and the IHP netlist with its SDC |
 | `make check-floorplan`, `make check-clocks`, `make check-abstract` | Floorplan and scan targets, clock skew and SRAM capture lag, the LEF abstract's free notch |
 | `make check-scan`, `make check-reset-x`, `make compare-kits`, `make check-latency` | Scan shift, four-state reset, IHP against sky130 LLR stream, read-to-LLR latency |
 | `make check-density`, `make scan-order` | Metal density by the kit's density deck, the scan chains in shift order |
 | `make time-ihp` | Timing of the IHP reference netlist before layout |
 | `make early` | Early sign-off of both levels |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on both levels and the project's own checks |
+| `make signoff` | Every level from a clean checkout: the release layout to GDS and its sign-off, the ECO and its sign-off, the IHP level, and the project's own checks on the ECO layout |
 | `make worst-paths SIGNOFF_OUT=...` | The worst paths and the groups at risk of a sign-off run, for its record |
 | `make picture-units`, `make picture` | `doc/figures/units.png` (cells by unit), `doc/figures/layout.png` (the routed GDS) |
 
@@ -123,7 +162,8 @@ Every check of our own has a `-bad` target that passes only when the check
 fails on a bad input (*Maelstrom-RCD checks beside sign-off*).
 
 The project needs the machine's `signoff` command (the sign-off; its
-configurations are `signoff/maelstrom_rcd.toml` and
+configurations are `signoff/maelstrom_rcd.toml` for release 1.0,
+`signoff/maelstrom_rcd_eco.toml` for the layout after ECO 1 and
 `signoff/maelstrom_rcd_ihp.toml`), OpenROAD-flow-scripts at `$FLOW_HOME`, the
 sky130A and ihp-sg13g2 kits at `$PDK_ROOT`, Verilator, Yosys, KLayout with
 its Python module at `$PYTHON_EXE`, Python 3 with NumPy and pytest, and
@@ -135,7 +175,8 @@ runs, are listed in `tools/README.rst`. The build folder is `build/`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | The RTL, one module per file, with the kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
+| `rtl/` | The RTL of release 1.0, one module per file, with the kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
+| `eco/` | ECO 1 as patches to the RTL and the testbench, applied by make to a copy under `build/eco/` |
 | `tb/`, `tests/` | The self-checking testbench and its test plan, the model's unit tests, the generated vectors and the checks' bad inputs |
 | `model/` | The Python reference model, bit-exact at the LLR port |
 | `formal/` | Murphi models of the slot and job protocol |
