@@ -444,9 +444,12 @@ proc trace_chains {} {
   return $chains
 }
 
-# removed registers leave their chain: the next flop takes the removed one's scan input
+# Removed registers leave their chain: the next flop takes the removed one's scan input. Nothing that is kept
+# depends on their value, so a tie cell drives their output net in their place.
 foreach q_name $eco_removed_registers {
   set inst [register_inst $q_name]
+  set q_net [[$inst findITerm Q] getNet]
+  set location [$inst getLocation]
   set scan_in [[$inst findITerm SCD] getNet]
   foreach next [scan_next $inst] {
     lassign $next kind item
@@ -459,9 +462,14 @@ foreach q_name $eco_removed_registers {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend loosened $net }
+    if {$net ne "NULL" && ![$net isSpecial] && $net ne $q_net} { lappend loosened $net }
   }
   odb::dbInst_destroy $inst
+  set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${prefix}tie_[incr tie_count]]
+  [$tie findITerm LO] connect $q_net
+  $tie setLocation {*}$location
+  $tie setPlacementStatus PLACED
+  lappend created $tie
 }
 
 # Cells that drive nothing any more, followed back from the nets that lost a load. A net left without a
