@@ -1,6 +1,158 @@
 # Written by flow/eco.tcl: the cells that the ECO round removed, which drove only the replaced logic
 [frozen]
 except = [
+  "_37460_",
+  "_37462_",
+  "_37463_",
+  "_37464_",
+  "_37465_",
+  "_37466_",
+  "_37468_",
+  "_37469_",
+  "_37470_",
+  "_37471_",
+  "_37472_",
+  "_37474_",
+  "_37475_",
+  "_37476_",
+  "_37478_",
+  "_37479_",
+  "_37480_",
+  "_37481_",
+  "_37482_",
+  "_37483_",
+  "_37484_",
+  "_37485_",
+  "_37486_",
+  "_37487_",
+  "_37488_",
+  "_37489_",
+  "_37490_",
+  "_37491_",
+  "_37492_",
+  "_37493_",
+  "_37495_",
+  "_37497_",
+  "_37498_",
+  "_37499_",
+  "_37500_",
+  "_37501_",
+  "_37502_",
+  "_37503_",
+  "_37504_",
+  "_37505_",
+  "_37506_",
+  "_37507_",
+  "_37510_",
+  "_37511_",
+  "_37512_",
+  "_37513_",
+  "_37514_",
+  "_37515_",
+  "_37518_",
+  "_37519_",
+  "_37520_",
+  "_37521_",
+  "_37522_",
+  "_37523_",
+  "_37524_",
+  "_37525_",
+  "_37526_",
+  "_37528_",
+  "_37529_",
+  "_37530_",
+  "_37531_",
+  "_37532_",
+  "_37533_",
+  "_37534_",
+  "_37535_",
+  "_37536_",
+  "_37537_",
+  "_37538_",
+  "_37539_",
+  "_37540_",
+  "_37541_",
+  "_37542_",
+  "_37543_",
+  "_37544_",
+  "_37545_",
+  "_37546_",
+  "_37547_",
+  "_37548_",
+  "_37549_",
+  "_37550_",
+  "_37551_",
+  "_37552_",
+  "_37553_",
+  "_37556_",
+  "_37557_",
+  "_37558_",
+  "_37559_",
+  "_37560_",
+  "_37563_",
+  "_37564_",
+  "_37565_",
+  "_37567_",
+  "_37568_",
+  "_37570_",
+  "_37572_",
+  "_37573_",
+  "_37575_",
+  "_37576_",
+  "_37577_",
+  "_37578_",
+  "_37579_",
+  "_37580_",
+  "_37581_",
+  "_37582_",
+  "_37583_",
+  "_37588_",
+  "_37589_",
+  "_37592_",
+  "_37593_",
+  "_37596_",
+  "_37597_",
+  "_37601_",
+  "_37602_",
+  "_37603_",
+  "_37606_",
+  "_37610_",
+  "_37611_",
+  "_37616_",
+  "_37617_",
+  "_37618_",
+  "_37622_",
+  "_37624_",
+  "_37625_",
+  "_37626_",
+  "_37627_",
+  "_37628_",
+  "_37629_",
+  "_37630_",
+  "_37631_",
+  "_37632_",
+  "_37633_",
+  "_37634_",
+  "_37635_",
+  "_37636_",
+  "_37637_",
+  "_37638_",
+  "_37639_",
+  "_37640_",
+  "_37641_",
+  "_37642_",
+  "_37643_",
+  "_37644_",
+  "_37645_",
+  "_37646_",
+  "_37647_",
+  "_37648_",
+  "_37649_",
+  "_37650_",
+  "_37651_",
+  "_37652_",
+  "_37653_",
+  "_37654_",
   "_37656_",
   "_37657_",
   "_37658_",
@@ -452,6 +604,7 @@ except = [
   "_46193_",
   "_46194_",
   "_46195_",
+  "_46196_",
   "_46204_",
   "_46205_",
   "_46206_",
@@ -466,7 +619,9 @@ except = [
   "_46215_",
   "_46216_",
   "_46217_",
+  "_50203_",
   "_50215_",
+  "_50244_",
   "_56793_",
   "_56796_",
   "_56797_",
@@ -532,6 +687,7 @@ except = [
   "_58720_",
   "_58722_",
   "_58723_",
+  "_58724_",
   "_61110_",
   "_61111_",
   "_61112_",
@@ -569,29 +725,42 @@ except = [
   "_68104_",
   "_68105_",
   "_68109_",
+  "_68110_",
+  "_68111_",
   "_68113_",
   "_68114_",
   "_68115_",
   "_68117_",
+  "_68119_",
   "_68121_",
   "_68122_",
   "_68125_",
+  "_68126_",
   "_68128_",
   "_68129_",
   "_68131_",
+  "_68132_",
+  "_68133_",
+  "_68134_",
   "_68135_",
   "_68136_",
   "_68137_",
   "_68138_",
   "_68140_",
+  "_68141_",
+  "_68142_",
   "_68144_",
   "_68145_",
   "_68146_",
   "_68148_",
+  "_68149_",
+  "_68150_",
   "_68152_",
   "_68153_",
   "_68154_",
   "_68156_",
+  "_68157_",
+  "_68158_",
   "_68160_",
   "_68161_",
   "_68163_",
@@ -604,23 +773,30 @@ except = [
   "_68173_",
   "_68175_",
   "_68176_",
+  "_68177_",
   "_68179_",
   "_68180_",
   "_68182_",
+  "_68183_",
   "_68185_",
   "_68187_",
+  "_68188_",
   "_68190_",
   "_68191_",
   "_68193_",
+  "_68194_",
   "_68196_",
   "_68206_",
   "_68208_",
+  "_68209_",
   "_68210_",
   "_68211_",
   "_68213_",
+  "_68214_",
   "_68216_",
   "_68217_",
   "_68219_",
+  "_68220_",
   "_68222_",
   "_68651_",
   "_68797_",
@@ -689,27 +865,39 @@ except = [
   "_69868_",
   "load_slew15388",
   "load_slew19146",
+  "rebuffer10193",
+  "rebuffer10194",
   "rebuffer10196",
   "rebuffer10197",
   "rebuffer10198",
   "rebuffer10199",
   "rebuffer10201",
   "rebuffer10202",
+  "rebuffer10203",
   "rebuffer10204",
   "rebuffer10205",
   "rebuffer10206",
   "rebuffer10208",
   "rebuffer10209",
+  "rebuffer10210",
   "rebuffer10211",
   "rebuffer10215",
   "rebuffer10216",
   "rebuffer10277",
+  "rebuffer10279",
+  "rebuffer10280",
+  "rebuffer10282",
+  "rebuffer10286",
   "rebuffer10287",
   "rebuffer10292",
   "rebuffer10293",
   "rebuffer10294",
   "rebuffer10295",
+  "rebuffer10296",
   "rebuffer10299",
+  "rebuffer10300",
+  "rebuffer10301",
+  "rebuffer10302",
   "rebuffer10303",
   "rebuffer10304",
   "rebuffer10305",
@@ -717,14 +905,17 @@ except = [
   "rebuffer10310",
   "rebuffer10311",
   "rebuffer10312",
+  "rebuffer10313",
   "rebuffer10314",
   "rebuffer10315",
   "rebuffer10316",
+  "rebuffer10317",
   "rebuffer10318",
   "rebuffer10319",
   "rebuffer10320",
   "rebuffer10321",
   "rebuffer10322",
+  "rebuffer10325",
   "rebuffer10326",
   "rebuffer10569",
   "rebuffer106",
@@ -757,18 +948,29 @@ except = [
   "rebuffer14789",
   "rebuffer14790",
   "rebuffer14861",
+  "rebuffer14945",
   "rebuffer14985",
   "rebuffer14986",
+  "rebuffer15678",
+  "rebuffer15679",
   "rebuffer15937",
   "rebuffer15938",
   "rebuffer16037",
   "rebuffer16039",
   "rebuffer16042",
   "rebuffer16051",
+  "rebuffer16108",
+  "rebuffer16109",
   "rebuffer16144",
   "rebuffer16356",
   "rebuffer16357",
   "rebuffer16400",
+  "rebuffer16420",
+  "rebuffer16642",
+  "rebuffer16643",
+  "rebuffer16645",
+  "rebuffer16646",
+  "rebuffer16746",
   "rebuffer16760",
   "rebuffer16842",
   "rebuffer16843",
@@ -795,21 +997,33 @@ except = [
   "rebuffer17191",
   "rebuffer17192",
   "rebuffer17193",
+  "rebuffer17194",
+  "rebuffer17195",
+  "rebuffer17196",
   "rebuffer17197",
   "rebuffer17210",
   "rebuffer17211",
   "rebuffer17212",
   "rebuffer17213",
+  "rebuffer17215",
   "rebuffer17216",
   "rebuffer17224",
   "rebuffer17225",
   "rebuffer17255",
   "rebuffer17269",
   "rebuffer17285",
+  "rebuffer1843",
+  "rebuffer1850",
   "rebuffer18506",
+  "rebuffer1852",
+  "rebuffer1855",
   "rebuffer18569",
+  "rebuffer1859",
+  "rebuffer1860",
+  "rebuffer1868",
   "rebuffer1911",
   "rebuffer1912",
+  "rebuffer1914",
   "rebuffer2058",
   "rebuffer2060",
   "rebuffer2061",
@@ -828,6 +1042,7 @@ except = [
   "rebuffer288",
   "rebuffer320",
   "rebuffer321",
+  "rebuffer4267",
   "rebuffer4269",
   "rebuffer4270",
   "rebuffer4271",
@@ -856,8 +1071,32 @@ except = [
   "rebuffer4308",
   "rebuffer4309",
   "rebuffer4310",
+  "rebuffer5970",
+  "rebuffer5972",
+  "rebuffer5974",
+  "rebuffer5975",
+  "rebuffer5977",
+  "rebuffer5978",
   "rebuffer6012",
+  "rebuffer6165",
+  "rebuffer6166",
+  "rebuffer6167",
+  "rebuffer6168",
+  "rebuffer6169",
+  "rebuffer6170",
+  "rebuffer6171",
+  "rebuffer6172",
+  "rebuffer6173",
+  "rebuffer6174",
+  "rebuffer6175",
+  "rebuffer6178",
+  "rebuffer6179",
   "rebuffer6181",
+  "rebuffer6182",
+  "rebuffer6183",
+  "rebuffer6184",
+  "rebuffer6185",
+  "rebuffer6186",
   "rebuffer6329",
   "rebuffer6330",
   "rebuffer6331",
@@ -899,6 +1138,12 @@ except = [
   "rebuffer6783",
   "rebuffer6784",
   "rebuffer6785",
+  "rebuffer7025",
+  "rebuffer7026",
+  "rebuffer7027",
+  "rebuffer7028",
+  "rebuffer7029",
+  "rebuffer7030",
   "rebuffer7197",
   "rebuffer7198",
   "rebuffer7199",
@@ -927,12 +1172,15 @@ except = [
   "rebuffer7850",
   "rebuffer7851",
   "rebuffer8290",
+  "rebuffer8309",
   "rebuffer8384",
   "rebuffer8385",
+  "rebuffer8862",
   "rebuffer8997",
   "rebuffer8998",
   "rebuffer8999",
   "rebuffer9210",
+  "rebuffer9355",
   "rebuffer9454",
   "rebuffer9455",
   "rebuffer9626",
@@ -940,13 +1188,25 @@ except = [
   "rebuffer9797",
   "rebuffer9798",
   "rebuffer9799",
+  "rebuffer9922",
   "remap17687",
   "remap17688",
+  "remap17963",
+  "remap17964",
+  "remap17965",
+  "remap17968",
+  "remap17984",
+  "remap17985",
   "remap18153",
   "remap18154",
+  "remap18593",
+  "remap18594",
   "remap18616",
   "remap18617",
   "remap18618",
+  "remap18661",
+  "remap18662",
+  "remap18663",
   "remap18669",
   "remap18670",
   "remap18671",
