@@ -20,6 +20,8 @@ from pathlib import Path
 # bits of random simulation behind each signature
 WIDTH = 1024
 MASK = (1 << WIDTH) - 1
+# fewest ones, or zeros, in the signature of a net that may be reused
+RARE = 64
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)")
@@ -334,9 +336,14 @@ def main():
                 key = (old.value_of(net), old.support_of(net) - dropped)
                 if key == (layout.value_of(net), layout.support_of(net) - dropped):
                     known.setdefault(key, net)
+        # A net that is almost always 0 or 1 under random words (a wide AND, a borrow) cannot be told from
+        # another such net by simulation, so it is never reused.
         for net in new.driver:
             if new.leaf(net) is None:
-                match = known.get((new.value_of(net), new.support_of(net)))
+                value = new.value_of(net)
+                if not RARE <= bin(value).count("1") <= WIDTH - RARE:
+                    continue
+                match = known.get((value, new.support_of(net)))
                 if match is not None:
                     reuse[net] = match
 
