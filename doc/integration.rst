@@ -314,31 +314,32 @@ chain inverts its data.
      - Clock
      - Release 1.0
      - ECO 1
-   * - 0 to 4
+   * - 0, 1
      - ``clk``
      - 1,071 each
-     - 1,073 each
-   * - 5
+     - 1,070 each
+   * - 2 to 5
      - ``clk``
-     - 1,071
-     - 1,072
+     - 1,071 each
+     - 1,071 each
    * - 6
      - ``clk``
      - 1,067
-     - 1,072
+     - 1,070
    * - 7
      - ``hclk``
      - 71
      - 71
 
-The ECO's 16 new flops each joined the shortest ``clk`` chain next to its
-nearest flop, so the order file of the ECO views differs from the release's
-at those places only.
+The ECO removed 15 flops that synthesis of the patched RTL drops and added
+16, each joining the shortest ``clk`` chain next to its nearest flop, so the
+order file of the ECO views differs from the release's at those places
+only.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and pulses
 ``clk`` and ``hclk`` together at 25 MHz. ``test_mode`` opens every clock
 gate and takes the resets straight from their ports. A full load takes
-1,073 shifts on the ECO layout (1,071 on release 1.0), the longest chain, and the shorter chains are padded at their
+1,071 shifts, the longest chain, and the shorter chains are padded at their
 start. The bit shifted in first ends in the flop next to ``scan_out[i]``.
 ``make views`` writes each chain's flops in shift order, traced from
 ``scan_in`` to ``scan_out`` in the final netlist

@@ -572,10 +572,11 @@ Scan and clock gating stay complete. The new registers are 15 flops
 Synthesis of the patched RTL also keeps one flop of the scheduler's sibling
 table (``sibling[9][9]``) that it had dropped from the release as unread,
 and drops 15 that it had kept (``sibling[7][7]`` and bit 0 of the odd time
-stamps, which no time-out compare reads). The layout keeps the dropped ones
-and adds the kept one, so it gains 16 flops. Each becomes a scan flop and
-joins the shortest chain of its clock, right after that chain's flop
-nearest to it, so the longest chain grows from 1,071 to 1,073 flops. They run on the free
+stamps, which no time-out compare reads). The layout removes the dropped
+ones as synthesis does, with a tie cell on each output net, and adds the
+kept one, so it gains 16 flops and loses 15. Each new flop becomes a scan
+flop and joins the shortest chain of its clock, right after that chain's
+flop nearest to it, and the longest chain stays at 1,071 flops. They run on the free
 clock like the output register, pointers and clock gates beside them. The
 integration notes give the new chain lengths, and the per-chain order file
 in the hand-off views gives the new order.

@@ -1,4 +1,4 @@
-Runs 008 to 015: ECO 1 on the release 1.0 database
+Runs 008 to 016: ECO 1 on the release 1.0 database
 ===================================================
 
 ECO 1 takes ``m_llr_ready`` off the LLR stage's arithmetic (*Maelstrom-RCD
@@ -80,8 +80,12 @@ Rounds
      - A net of the database is reused only where the database's own
        netlist, simulated on the same words, computes that function under
        that name
-     - The placed netlist equals the resynthesized one at all 19,638
-       endpoints in simulation. Routing and sign-off: see below
+     - Routed clean. The final netlist equals the resynthesized one at all
+       19,638 endpoints in simulation, and gatesim passes, but equiv finds
+       224 registers whose next state differs (below)
+   * - 016
+     - No reuse of a net whose simulation word is almost constant
+     - Started at the end of this record's session; not judged
 
 Round 6 showed that the worst path from ``m_llr_ready`` (+2.659 ns) ended
 at ``u_scheduler.stamp[1][0]``, one of 15 registers that synthesis of the
@@ -112,3 +116,18 @@ Round 8 simulates the database's own netlist as well and reuses a net only
 where both agree, which left 333 reused nets. Its netlist after the patch,
 before repair, equals the resynthesized netlist at all 19,638 endpoints in
 the same simulation.
+
+Round 8: a borrow that simulation cannot see
+--------------------------------------------
+
+Round 8's layout routed clean, and the sign-off's placement, antenna and
+gatesim checks passed, so the bench runs pass on its final netlist. Its
+equiv check still found 224 registers whose next state differs from the
+resynthesized netlist: bits 14 to 20 of all 32 time stamps, which the
+patched RTL writes with ``now - 1``. The borrow into bit 14 is 1 only when
+the 14 bits below are 0, one time in 16,384, so in 1,024 random words its
+net reads 0 throughout, like any other wide AND of the same bits. The stage
+had reused such a net of the database for it. Our simulation compare could
+not see the difference for the same reason, which is why the sign-off's
+proof stands behind it. Round 9 never reuses a net whose word has fewer than
+64 ones or zeros, which copies 1,817 gates and reuses 392 nets.

@@ -167,12 +167,23 @@ macros over the L's core area. A dash means the stage was not reached.
      - ``008-eco1.rst``
    * - 015
      - ECO 1, round 8: reused nets confirmed on the database's own netlist
-     - ECO stage; patched netlist equal to the resynthesized one in
-       simulation
+     - ECO to GDS, sign-off of placement, antenna, gatesim and equiv:
+       equiv fails on 224 time-stamp bits, the rest pass
      - \-
      - \-
      - \-
      - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 016
+     - ECO 1, round 9: no reuse of a net whose simulation word is almost
+       constant
+     - ECO stage started; not judged in this record
+     - \-
+     - \-
+     - \-
+     - \-
      - \-
      - \-
      - ``008-eco1.rst``

@@ -27,10 +27,12 @@ the same layout and figures.
 database (next section): its patches, its ECO stage and its checks are in
 place, the IHP level of the patched RTL passes its sign-off checks, and the
 patched RTL shows every port of release 1.0 in every cycle of every bench
-run. The whole sign-off of the ECO layout has not yet passed: the last
-complete run (014) found a wrong net reuse in the ECO stage, which round 8
-fixes, and round 8's layout has not been through the sign-off. The items
-stand in `signoff/pending`.
+run. The whole sign-off of the ECO layout has not yet passed. The last
+judged layout (round 8, run 015) routes clean and passes the bench on its
+final netlist, but the sign-off's proof found 224 time-stamp bits that
+differ from the patched RTL, from a net that the ECO stage reused wrongly.
+Round 9 changes that rule and has not been judged. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -69,12 +71,12 @@ changes are patches in `eco/`, which make applies to a copy under
 | Target of ECO 1 | Measured | Run, commit |
 |---|---|---|
 | No port changes in any cycle | All 12 bench runs equal in every port and cycle, release RTL against patched RTL under the patched bench (`make eco-ports`) | `8c44134` |
-| `m_llr_ready` reaches registers only through the output register's load enable | 60 register pins, all of the output register, in the synthesized patched netlist and in the round 7 layout (`make eco-check-ready`); 751 pins outside it in release 1.0 | run 014 |
+| `m_llr_ready` reaches registers only through the output register's load enable | 60 register pins, all of the output register, in the synthesized patched netlist and in the round 8 layout (`make eco-check-ready`); 751 pins outside it in release 1.0 | run 015 |
 | Worst setup path from `m_llr_ready` at ss_100C_1v60, at least +3.0 ns | +3.328 ns to the output register in round 6 (run 013), but +2.659 ns to a kept register of the old logic, which round 7 removes; round 8 not yet timed at sign-off | runs 013, 015 |
 | Every other path group within 50 ps of release 1.0 | Round 6: setup of `clk` +0.637 ns against +0.645, hold +0.121 against +0.117, all others within 50 ps but three: `m_llr_tag` output setup (-229 ps), clock-gate enables (-252 ps), recovery in `shift` (-88 ps) | run 013 |
-| Frozen: ports, pins, pin order, outline, unchanged cells in place | No unchanged cell moved in any round (the ECO stage's own count); the sign-off's frozen check not yet run on round 8 | runs 008 to 015 |
-| Equivalence with the resynthesized patched RTL | Failed in run 014 (wrong reuse); round 8's placed netlist equal in simulation at all 19,638 endpoints; the proof not yet run | runs 014, 015 |
-| Release 1.0's own checks on the ECO layout | Round 7: scan shift through 8 chains of 7,565 flops, four-state reset, latency 8 cycles, density pass; the kits comparison failed with the round 7 netlist; round 8 not yet checked | run 014 |
+| Frozen: ports, pins, pin order, outline, unchanged cells in place | No unchanged cell moved in any round (the ECO stage's own count); the sign-off's frozen check not yet passed on a judged round | runs 008 to 015 |
+| Equivalence with the resynthesized patched RTL | Failed in run 014 (947 registers, wrong reuse) and run 015 (224 time-stamp bits, a reused borrow); gatesim passes on round 8 | runs 014, 015 |
+| Release 1.0's own checks on the ECO layout | Round 7: scan shift through 8 chains of 7,565 flops, four-state reset, latency 8 cycles, density pass; the kits comparison failed on its netlist; round 8: `m_llr_ready` fan-out passes | runs 014, 015 |
 | IHP reference from the patched RTL | 11 sign-off checks pass (28 of 30 and 20 of 20 mutants, rtl, equiv), early run, `make time-ihp` (+4.521 ns setup, +0.051 ns hold) | IHP level, `8c44134` |
 | Spare cells | 80 groups of 9 gates and a tie over the standard-cell area, no cell more than 340 um from a group | run 014 |
 
