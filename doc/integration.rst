@@ -365,7 +365,9 @@ The hand-off views come from that database. The stage works as follows:
   computes the same function from the same registers, which is reused. The
   database's own netlist is simulated on the same words to confirm each
   such net, because layout repair restructured some of the release's
-  logic under the old net names.
+  logic under the old net names. A net whose word is almost constant (a
+  borrow, a wide AND) is never reused, since random words cannot tell it
+  from another, and the sign-off's proof stands behind the rest.
 * Registers that synthesis of the new RTL drops, because no output depends
   on them, are removed from the database and a tie cell drives their
   output net.
