@@ -85,7 +85,9 @@ Rounds
        224 registers whose next state differs (below)
    * - 016
      - No reuse of a net whose simulation word is almost constant
-     - Started at the end of this record's session; not judged
+     - The patch grew to 1,817 gates and 5,521 nets to route, and the
+       router gave up after four starts with 20,449 violations, so the stage
+       stopped at extraction (RCX-0577)
 
 Round 6 showed that the worst path from ``m_llr_ready`` (+2.659 ns) ended
 at ``u_scheduler.stamp[1][0]``, one of 15 registers that synthesis of the
@@ -131,3 +133,15 @@ had reused such a net of the database for it. Our simulation compare could
 not see the difference for the same reason, which is why the sign-off's
 proof stands behind it. Round 9 never reuses a net whose word has fewer than
 64 ones or zeros, which copies 1,817 gates and reuses 392 nets.
+
+Round 9 did not route. Rounds 7 and 9, the two rounds whose patches grew
+past about 5,000 rerouted nets, both left the router with more than 20,000
+violations after four starts, while rounds 1 to 6 and 8 (3,855 to 4,880
+nets) closed with none. The next step is to read where those violations
+lie, against the new cells' places and the release's congestion, before the
+next round; no round of ECO 1 is signed off yet.
+
+What was not run on any round: the sign-off's DRC and LVS decks, power and
+IR drop, the frozen check and the record check; ``make eco-check-timing``
+on a round after 6; the kits comparison and the clock check after round 7;
+and the metal-only mode of the stage.

@@ -179,11 +179,11 @@ macros over the L's core area. A dash means the stage was not reached.
    * - 016
      - ECO 1, round 9: no reuse of a net whose simulation word is almost
        constant
-     - ECO stage started; not judged in this record
+     - ECO stage stopped: the router gave up with 20,449 violations
      - \-
      - \-
      - \-
-     - \-
-     - \-
+     - 0
+     - 20,449
      - \-
      - ``008-eco1.rst``

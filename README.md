@@ -31,8 +31,8 @@ run. The whole sign-off of the ECO layout has not yet passed. The last
 judged layout (round 8, run 015) routes clean and passes the bench on its
 final netlist, but the sign-off's proof found 224 time-stamp bits that
 differ from the patched RTL, from a net that the ECO stage reused wrongly.
-Round 9 changes that rule and has not been judged. The open items stand in
-`signoff/pending`.
+Round 9 changes that rule, but its larger patch did not route (20,449
+violations left). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
