@@ -17,8 +17,13 @@ import re
 import sys
 from pathlib import Path
 
-# bits of random simulation behind each signature
-WIDTH = 1024
+# Bits of random simulation behind each signature, in three parts: words with ones and zeros equally likely,
+# words with mostly zeros (one bit in 16 set) and words with mostly ones. A carry or borrow that needs a run of
+# equal bits, almost never seen under even words, then shows in one of the skewed parts.
+EVEN_BITS = 1024
+SKEWED_BITS = 512
+SKEW = 4
+WIDTH = EVEN_BITS + 2 * SKEWED_BITS
 MASK = (1 << WIDTH) - 1
 # fewest ones, or zeros, in the signature of a net that may be reused
 RARE = 64
@@ -108,13 +113,24 @@ def python_expression(function):
     return text
 
 
-def random_word(key):
+def uniform_bits(key, bits):
     digest = b""
     counter = 0
-    while len(digest) * 8 < WIDTH:
+    while len(digest) * 8 < bits:
         digest += hashlib.sha256(f"{key}:{counter}".encode()).digest()
         counter += 1
-    return int.from_bytes(digest, "big") & MASK
+    return int.from_bytes(digest, "big") & ((1 << bits) - 1)
+
+
+def random_word(key):
+    """A starting point's word: even bits, then bits mostly 0 (AND of SKEW words), then mostly 1 (OR)."""
+    even = uniform_bits(key, EVEN_BITS)
+    low = (1 << SKEWED_BITS) - 1
+    high = 0
+    for draw in range(SKEW):
+        low &= uniform_bits(f"{key}:low{draw}", SKEWED_BITS)
+        high |= uniform_bits(f"{key}:high{draw}", SKEWED_BITS)
+    return even | (low << EVEN_BITS) | (high << (EVEN_BITS + SKEWED_BITS))
 
 
 class Netlist:
@@ -336,8 +352,8 @@ def main():
                 key = (old.value_of(net), old.support_of(net) - dropped)
                 if key == (layout.value_of(net), layout.support_of(net) - dropped):
                     known.setdefault(key, net)
-        # A net that is almost always 0 or 1 under random words (a wide AND, a borrow) cannot be told from
-        # another such net by simulation, so it is never reused.
+        # A net that is almost always 0 or 1 under all three kinds of words cannot be told from another such
+        # net by simulation, so it is never reused. A borrow or carry passes this through the skewed words.
         for net in new.driver:
             if new.leaf(net) is None:
                 value = new.value_of(net)
