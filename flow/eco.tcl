@@ -374,13 +374,12 @@ foreach cell $eco_cells {
 }
 
 # changed endpoints
-set endpoint_cells {}
-foreach endpoint $eco_endpoints {
-  lassign $endpoint owner pin reference
+proc endpoint_inst {owner pin_name} {
+  upvar $pin_name pin
   lassign $owner kind name
   switch $kind {
     reg { set inst [register_inst $name] }
-    inst { set inst [$block findInst $name] }
+    inst { set inst [[ord::get_db_block] findInst $name] }
     port {
       set driver [driver_of [root_net $owner]]
       set inst [$driver getInst]
@@ -389,11 +388,99 @@ foreach endpoint $eco_endpoints {
     }
   }
   if {$inst eq "NULL"} { error "eco: no cell for endpoint $owner" }
+  return $inst
+}
+
+# The pins that a net reaches through buffers and hold buffers, and the nets on the way; "port" where it
+# reaches a port.
+proc branch_of {net} {
+  set pins {}
+  set nets {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[llength [$current getBTerms]]} { return port }
+    lappend nets $current
+    foreach sink [sinks_of $current] {
+      set inst [$sink getInst]
+      if {([is_buffer $inst] || [is_delay $inst]) && ![$inst isDoNotTouch] && [output_net $inst] ne "NULL"} {
+        lappend stack [output_net $inst]
+      } else {
+        lappend pins "[$inst getName]/[[$sink getMTerm] getName]"
+      }
+    }
+  }
+  return [list $pins $nets]
+}
+
+# Endpoints that take the same new signal and are the only loads of a branch of a release buffer tree keep
+# that branch: the input of its first buffer moves to the new signal, so the branch keeps its wires and only
+# that one pin is routed again. A branch that holds a net which the patch reads keeps its old source.
+set patch_nets [dict create]
+foreach list [list $eco_cells $eco_new_registers] {
+  foreach item $list {
+    foreach {pin reference} [lindex $item end] {
+      if {[llength $reference] == 2 && [lindex $reference 0] in {net reg}} { dict set patch_nets [lindex $reference 1] 1 }
+    }
+  }
+}
+foreach endpoint $eco_endpoints {
+  set reference [lindex $endpoint 2]
+  if {[llength $reference] == 2 && [lindex $reference 0] in {net reg}} { dict set patch_nets [lindex $reference 1] 1 }
+}
+set endpoint_groups [dict create]
+foreach endpoint $eco_endpoints {
+  lassign $endpoint owner pin reference
+  if {[lindex $owner 0] eq "port" || ([llength $reference] == 2 && [lindex $reference 0] eq "const")} continue
+  set inst [endpoint_inst $owner pin]
+  dict lappend endpoint_groups $reference "[$inst getName]/$pin"
+}
+set kept_branches [dict create]
+set branch_count 0
+dict for {reference members} $endpoint_groups {
+  if {[llength $members] < 2} continue
+  set wanted [dict create]
+  foreach member $members { dict set wanted $member 1 }
+  foreach member $members {
+    if {[dict exists $kept_branches $member]} continue
+    set cut [string last / $member]
+    set net [[[$block findInst [string range $member 0 [expr {$cut - 1}]]] findITerm [string range $member [expr {$cut + 1}] end]] getNet]
+    set top ""
+    while {$net ne "NULL" && ![$net isSpecial]} {
+      set branch [branch_of $net]
+      if {$branch eq "port"} break
+      lassign $branch pins nets
+      set outside [lmap p $pins { if {[dict exists $wanted $p]} continue; set p }]
+      set read [lmap n $nets { if {![dict exists $patch_nets [$n getName]]} continue; set n }]
+      if {[llength $outside] || [llength $read]} break
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {!([is_buffer $inst] || [is_delay $inst]) || [$inst isDoNotTouch]} break
+      set top $inst
+      set top_pins $pins
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$top eq ""} continue
+    set input [$top findITerm A]
+    if {[$input getNet] ne "NULL"} { lappend loosened [$input getNet] }
+    $input disconnect
+    join_pin $input $reference
+    foreach p $top_pins { dict set kept_branches $p 1 }
+    incr branch_count
+  }
+}
+summary "endpoints served by a kept buffer branch: [dict size $kept_branches], through $branch_count branch inputs"
+
+foreach endpoint $eco_endpoints {
+  lassign $endpoint owner pin reference
+  set inst [endpoint_inst $owner pin]
+  if {[dict exists $kept_branches "[$inst getName]/$pin"]} continue
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] ne "NULL"} { lappend loosened [$iterm getNet] }
   $iterm disconnect
   join_pin $iterm $reference
-  lappend endpoint_cells $inst
 }
 
 # inputs of the new registers
@@ -644,6 +731,10 @@ foreach inst $late_registers {
 # The placer then spreads the new gates among the locked cells of the release, with the spares and new
 # registers held at their points, and the detailed placer legalizes all new cells and the spares.
 source $::env(RCD_FLOW)/padding.tcl
+# A new gate brings only new nets, into a place whose tracks the release's wires already take, so while it is
+# placed it keeps two sites free on either side. Without this, round 9 packed 187 new gates into 80 um by
+# 80 um, and the router found 164% of the tracks asked for there.
+set_placement_padding -instances [get_cells ${prefix}*] -left 2 -right 2
 foreach inst [concat $spare_cells $new_registers] { $inst setPlacementStatus LOCKED }
 lock_unchanged
 global_placement -incremental -skip_io -density $::env(PLACE_DENSITY)
@@ -824,6 +915,12 @@ foreach net $changed_nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 summary "cells changed in size or place: $resized; nets to route: [llength $changed_nets]"
+# RCD_ECO_STOP=global_route ends the round here, with the database saved, to judge it before detailed routing.
+if {[info exists ::env(RCD_ECO_STOP)] && $::env(RCD_ECO_STOP) eq "global_route"} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+  close $summary
+  exit
+}
 set file [open $::env(REPORTS_DIR)/eco_changed_cells.txt w]
 puts $file [join $changed_cells "\n"]
 close $file

@@ -661,6 +661,7 @@ except = [
   "_56857_",
   "_56858_",
   "_56859_",
+  "_56861_",
   "_56862_",
   "_56863_",
   "_56864_",
@@ -799,6 +800,9 @@ except = [
   "_68220_",
   "_68222_",
   "_68651_",
+  "_68794_",
+  "_68795_",
+  "_68796_",
   "_68797_",
   "_68798_",
   "_69802_",
@@ -867,56 +871,28 @@ except = [
   "load_slew19146",
   "rebuffer10193",
   "rebuffer10194",
-  "rebuffer10196",
   "rebuffer10197",
   "rebuffer10198",
-  "rebuffer10199",
-  "rebuffer10201",
-  "rebuffer10202",
   "rebuffer10203",
-  "rebuffer10204",
-  "rebuffer10205",
-  "rebuffer10206",
-  "rebuffer10208",
-  "rebuffer10209",
   "rebuffer10210",
-  "rebuffer10211",
-  "rebuffer10215",
-  "rebuffer10216",
-  "rebuffer10277",
   "rebuffer10279",
   "rebuffer10280",
   "rebuffer10282",
   "rebuffer10286",
-  "rebuffer10287",
-  "rebuffer10292",
-  "rebuffer10293",
-  "rebuffer10294",
-  "rebuffer10295",
   "rebuffer10296",
   "rebuffer10299",
   "rebuffer10300",
   "rebuffer10301",
   "rebuffer10302",
-  "rebuffer10303",
   "rebuffer10304",
-  "rebuffer10305",
   "rebuffer10309",
   "rebuffer10310",
-  "rebuffer10311",
   "rebuffer10312",
   "rebuffer10313",
   "rebuffer10314",
   "rebuffer10315",
-  "rebuffer10316",
   "rebuffer10317",
-  "rebuffer10318",
-  "rebuffer10319",
-  "rebuffer10320",
-  "rebuffer10321",
-  "rebuffer10322",
   "rebuffer10325",
-  "rebuffer10326",
   "rebuffer10569",
   "rebuffer106",
   "rebuffer10643",
@@ -935,10 +911,6 @@ except = [
   "rebuffer10970",
   "rebuffer110",
   "rebuffer12366",
-  "rebuffer13637",
-  "rebuffer13638",
-  "rebuffer13639",
-  "rebuffer13727",
   "rebuffer13840",
   "rebuffer13888",
   "rebuffer13951",
@@ -949,21 +921,16 @@ except = [
   "rebuffer14790",
   "rebuffer14861",
   "rebuffer14945",
-  "rebuffer14985",
   "rebuffer14986",
   "rebuffer15678",
   "rebuffer15679",
   "rebuffer15937",
   "rebuffer15938",
-  "rebuffer16037",
   "rebuffer16039",
-  "rebuffer16042",
   "rebuffer16051",
   "rebuffer16108",
   "rebuffer16109",
   "rebuffer16144",
-  "rebuffer16356",
-  "rebuffer16357",
   "rebuffer16400",
   "rebuffer16420",
   "rebuffer16642",
@@ -988,10 +955,6 @@ except = [
   "rebuffer16965",
   "rebuffer16966",
   "rebuffer17184",
-  "rebuffer17185",
-  "rebuffer17186",
-  "rebuffer17187",
-  "rebuffer17188",
   "rebuffer17189",
   "rebuffer17190",
   "rebuffer17191",
@@ -1000,13 +963,8 @@ except = [
   "rebuffer17194",
   "rebuffer17195",
   "rebuffer17196",
-  "rebuffer17197",
-  "rebuffer17210",
-  "rebuffer17211",
   "rebuffer17212",
-  "rebuffer17213",
   "rebuffer17215",
-  "rebuffer17216",
   "rebuffer17224",
   "rebuffer17225",
   "rebuffer17255",
@@ -1017,7 +975,6 @@ except = [
   "rebuffer18506",
   "rebuffer1852",
   "rebuffer1855",
-  "rebuffer18569",
   "rebuffer1859",
   "rebuffer1860",
   "rebuffer1868",
@@ -1043,34 +1000,8 @@ except = [
   "rebuffer320",
   "rebuffer321",
   "rebuffer4267",
-  "rebuffer4269",
-  "rebuffer4270",
-  "rebuffer4271",
-  "rebuffer4274",
-  "rebuffer4275",
   "rebuffer4276",
-  "rebuffer4278",
-  "rebuffer4279",
-  "rebuffer4281",
-  "rebuffer4282",
-  "rebuffer4284",
-  "rebuffer4287",
-  "rebuffer4288",
-  "rebuffer4289",
-  "rebuffer4290",
   "rebuffer4291",
-  "rebuffer4292",
-  "rebuffer4297",
-  "rebuffer4301",
-  "rebuffer4302",
-  "rebuffer4303",
-  "rebuffer4304",
-  "rebuffer4305",
-  "rebuffer4306",
-  "rebuffer4307",
-  "rebuffer4308",
-  "rebuffer4309",
-  "rebuffer4310",
   "rebuffer5970",
   "rebuffer5972",
   "rebuffer5974",
@@ -1106,38 +1037,8 @@ except = [
   "rebuffer6680",
   "rebuffer6681",
   "rebuffer6682",
-  "rebuffer6753",
-  "rebuffer6754",
-  "rebuffer6755",
-  "rebuffer6756",
-  "rebuffer6758",
-  "rebuffer6759",
-  "rebuffer6760",
-  "rebuffer6761",
-  "rebuffer6762",
-  "rebuffer6763",
-  "rebuffer6764",
-  "rebuffer6765",
-  "rebuffer6766",
-  "rebuffer6767",
-  "rebuffer6768",
-  "rebuffer6769",
-  "rebuffer6770",
-  "rebuffer6771",
-  "rebuffer6772",
-  "rebuffer6773",
-  "rebuffer6774",
-  "rebuffer6775",
-  "rebuffer6776",
-  "rebuffer6777",
-  "rebuffer6778",
-  "rebuffer6779",
-  "rebuffer6780",
   "rebuffer6781",
   "rebuffer6782",
-  "rebuffer6783",
-  "rebuffer6784",
-  "rebuffer6785",
   "rebuffer7025",
   "rebuffer7026",
   "rebuffer7027",
