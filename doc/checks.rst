@@ -133,6 +133,11 @@ The ECO runs the release's own checks on its layout and on the patched RTL
 as well (``make signoff-own``): scan shift with the new chain lengths,
 four-state reset, the two kits, latency, density, floorplan, clocks and the
 abstract.
+The floorplan check reads the routed ECO layout as well as the placed
+release: there it leaves fill and decap cells out of the utilization, and
+it traces each chain through buffers, hold buffers and the inverter pairs
+that repair put on some scan links, counting inverters, so that a chain
+that inverts its data fails. The release's routed layout passes it too.
 
 The first four results name the commit that added their check, where the
 RTL's last change was 3102bb2. All of them pass again on the layout of the

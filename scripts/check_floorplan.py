@@ -16,7 +16,11 @@ READS_NORTH = {"N", "FN"}
 READS_SOUTH = {"S", "FS"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 CLOCK_PASS_PINS = ("A", "CLK")
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|dlybuf\w*)_\d+$")
+# Repair puts inverter pairs on some routed scan links; a chain is followed through them by parity.
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+# cells that only fill rows on a routed layout, left out of the utilization
+FILLER = re.compile(r"__(fill|decap)_\d+$")
 
 
 def read_config(path):
@@ -158,8 +162,9 @@ def main():
     macros = {name: c for name, c in components.items() if c["master"].startswith("sky130_sram_")}
     cells = {name: c for name, c in components.items() if name not in macros}
 
-    # utilization on the L: cells, taps and macros over the core
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values())
+    # utilization on the L: cells, taps and macros over the core (fill and decap of a routed layout aside)
+    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
+               if not FILLER.search(c["master"]))
     utilization = 100.0 * used / core_area
     notes.append(f"utilization {utilization:.1f}% of the L's core ({core_area / 1e6:.3f} mm2), "
                  f"{len(cells)} cells and {len(macros)} macros")
@@ -262,21 +267,26 @@ def main():
     plain = [name for name, c in cells.items() if re.search(r"__e?df[a-z]+_\d", c["master"])]
     if plain:
         failures.append(f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
-    def reached(net):
-        """Loads and ports that a net reaches, through buffers."""
-        found, ports, queue, seen = [], [], [net], set()
+    def reached(net, with_parity=False):
+        """Loads and ports that a net reaches, through buffers and inverters; with their parity if asked."""
+        found, ports, queue, seen = [], [], [(net, 0)], set()
         while queue:
-            current = queue.pop()
-            if current is None or current in seen:
+            current, parity = queue.pop()
+            if current is None or (current, parity) in seen:
                 continue
-            seen.add(current)
-            ports += [pin for owner, pin in nets.get(current, []) if owner == "PIN"]
+            seen.add((current, parity))
+            ports += [(pin, parity) for owner, pin in nets.get(current, []) if owner == "PIN"]
             for owner, pin in loads.get(current, []):
-                if BUFFER.search(cells.get(owner, {}).get("master", "")):
-                    queue.append(pin_net.get((owner, "X")))
+                master = cells.get(owner, {}).get("master", "")
+                if BUFFER.search(master):
+                    queue.append((pin_net.get((owner, "X")), parity))
+                elif INVERTER.search(master):
+                    queue.append((pin_net.get((owner, "Y")), 1 - parity))
                 else:
-                    found.append((owner, pin))
-        return found, ports
+                    found.append((owner, pin, parity))
+        if with_parity:
+            return found, ports
+        return [(owner, pin) for owner, pin, _ in found], [pin for pin, _ in ports]
 
     chained = set()
     for index, domain in enumerate(CHAIN_DOMAINS):
@@ -284,13 +294,17 @@ def main():
         chain = []
         ended = False
         while net is not None:
-            found, ports = reached(net)
-            following = [owner for owner, pin in found if pin == "SCD"]
-            if chain and f"scan_out[{index}]" in ports:
+            found, ports = reached(net, with_parity=True)
+            following = [(owner, parity) for owner, pin, parity in found if pin == "SCD"]
+            if chain and (f"scan_out[{index}]", 0) in ports:
                 ended = True
+            if chain and (f"scan_out[{index}]", 1) in ports:
+                failures.append(f"chain {index} reaches scan_out[{index}] inverted")
             if len(following) != 1:
                 break
-            flop = following[0]
+            flop, parity = following[0]
+            if parity:
+                failures.append(f"chain {index} inverts its data before {flop}")
             if flop in chain:
                 failures.append(f"chain {index} loops at {flop}")
                 break
