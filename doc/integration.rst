@@ -365,9 +365,12 @@ The hand-off views come from that database. The stage works as follows:
   computes the same function from the same registers, which is reused. The
   database's own netlist is simulated on the same words to confirm each
   such net, because layout repair restructured some of the release's
-  logic under the old net names. A net whose word is almost constant (a
-  borrow, a wide AND) is never reused, since random words cannot tell it
-  from another, and the sign-off's proof stands behind the rest.
+  logic under the old net names. The words come in three parts: even
+  ones, ones with one bit in 16 set, and ones with one bit in 16 clear, so
+  that a carry or a borrow, which needs a run of equal bits, shows its
+  function in a skewed part. A net whose word is still almost constant is
+  never reused, since the words cannot tell it from another, and the
+  sign-off's proof stands behind the rest.
 * Registers that synthesis of the new RTL drops, because no output depends
   on them, are removed from the database and a tie cell drives their
   output net.
@@ -375,9 +378,19 @@ The hand-off views come from that database. The stage works as follows:
   registers become scan flops, take the clock of the nearest register of
   their clock (at most two new ones on one clock leaf), and join the
   shortest scan chain of their clock next to its nearest flop.
+* Endpoints that take the same new signal and are the only loads of a
+  branch of a release buffer tree keep that branch: the input of its first
+  buffer moves to the new signal, so the branch keeps its wires. In ECO 1
+  that serves 1,079 of the 1,925 changed endpoints through 57 buffer
+  inputs.
 * Cells that drive nothing afterwards are removed. The new cells and the
-  spares are placed with every cell of the release locked, and repair works
-  only on new cells and on nets whose pins changed.
+  spares are placed with every cell of the release locked, the new gates
+  keeping four free sites on each side while they are placed, and repair
+  works only on new cells and on nets whose pins changed.
+* Once the changed nets have their global routes, repair buffers any net
+  that the new routes made break a slew or load limit, release nets
+  included, whose drivers stay as they are: the incremental route takes some
+  release nets round the new logic.
 * The nets whose pins changed lose their wires and are routed again, then
   antennas are repaired and the rows filled.
 

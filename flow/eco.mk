@@ -68,6 +68,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route_release.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route_release.sdc
+	cp $(ORFS_RESULTS)/6_final.def $(ECO_RESULTS)/5_route_release.def
 	RCD_ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl RCD_ECO_SPEF="$(ECO_SPEF)" RCD_ECO_PREFIX=eco1_ \
 	  RCD_ECO_FROZEN=$(CURDIR)/$(ECO_DIR)/frozen_except.toml \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
@@ -130,13 +131,15 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 ECO_IHP_REPAIRED = $(ECO_SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd_repaired.v
 ECO_CLOCK_DIR = $(ECO_DIR)/clocks
-ECO_OWN_CHECKS = eco-check-clocks eco-check-scan eco-check-reset-x eco-compare-kits \
+ECO_OWN_CHECKS = eco-check-floorplan eco-check-clocks eco-check-scan eco-check-reset-x eco-compare-kits \
   eco-check-latency eco-check-density eco-check-abstract eco-ports eco-check-ready eco-check-timing
 
 .PHONY: $(ECO_OWN_CHECKS)
 
-# The floorplan check reads the placed design of the release, whose outline, pins and pin order the ECO
-# level's frozen check holds; the ECO has no placed stage of its own, and check-scan traces its chains.
+# The floorplan check on the routed ECO layout: utilization without fill, halos, channels, pins on their
+# edges, and the chains traced through buffers and inverter pairs
+eco-check-floorplan:
+	$(CHECK_FLOORPLAN) $(ECO_RESULTS)/6_final.def
 
 eco-check-scan:
 	$(MAKE) --no-print-directory check-scan CHECK_FINAL_NETLIST=$(ECO_FINAL_NETLIST) \

@@ -289,7 +289,9 @@ proc scan_master {master_name} {
 }
 set new_registers {}
 set register_pins {}
-if {$metal_only && [llength $eco_new_registers]} { error "eco: a metal-only round cannot add registers" }
+if {$metal_only && [llength $eco_new_registers] + [llength $eco_removed_registers]} {
+  error "eco: a metal-only round cannot add or remove registers"
+}
 foreach register $eco_new_registers {
   lassign $register q_name cell_name master_name state pins
   if {$state eq "replaced"} {
@@ -533,8 +535,10 @@ proc trace_chains {} {
 
 # Removed registers leave their chain: the next flop takes the removed one's scan input. Nothing that is kept
 # depends on their value, so a tie cell drives their output net in their place.
+set removed_registers {}
 foreach q_name $eco_removed_registers {
   set inst [register_inst $q_name]
+  lappend removed_registers [$inst getName]
   set q_net [[$inst findITerm Q] getNet]
   set location [$inst getLocation]
   set scan_in [[$inst findITerm SCD] getNet]
@@ -609,6 +613,8 @@ proc sweep {nets} {
 # A metal-only round leaves the cells of the old logic in place, without loads.
 set removed_cells [expr {$metal_only ? {} : [sweep $loosened]}]
 summary "swept: [llength $removed_cells] cells that drove nothing"
+# the frozen check counts the removed registers with the swept cells
+set removed_cells [concat $removed_registers $removed_cells]
 
 if {!$metal_only} {
 # Spare cells
@@ -732,9 +738,10 @@ foreach inst $late_registers {
 # registers held at their points, and the detailed placer legalizes all new cells and the spares.
 source $::env(RCD_FLOW)/padding.tcl
 # A new gate brings only new nets, into a place whose tracks the release's wires already take, so while it is
-# placed it keeps two sites free on either side. Without this, round 9 packed 187 new gates into 80 um by
-# 80 um, and the router found 164% of the tracks asked for there.
-set_placement_padding -instances [get_cells ${prefix}*] -left 2 -right 2
+# placed it keeps four sites free on either side. Without this, round 9 packed 187 new gates into 80 um by
+# 80 um, and the router found 164% of the tracks asked for there; with two sites the route took 80 passes and
+# rerouted 36 release nets 50 um longer or more, with four 36 passes and 23 such nets.
+set_placement_padding -instances [get_cells ${prefix}*] -left 4 -right 4
 foreach inst [concat $spare_cells $new_registers] { $inst setPlacementStatus LOCKED }
 lock_unchanged
 global_placement -incremental -skip_io -density $::env(PLACE_DENSITY)
@@ -883,6 +890,30 @@ unchanged_moved "by placement after repair"
 global_route -end_incremental
 estimate_parasitics -global_routing
 timing_line "after repair"
+
+# The incremental route takes some release nets round the new logic: in round 10 one went from 97 to 318 um,
+# and the sign-off found its slew at 1.08 ns against 0.75. With the routes now known, repair buffers each net
+# that breaks a slew or load limit by more than the margin. The release's cells stay as they are, and only the
+# clock, reset and scan_en branches that took new registers are held as well.
+proc hold_release_cells {on} {
+  global before_cells block
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    $inst setDoNotTouch [expr {$on && [dict exists $before_cells [$inst getName]]}]
+  }
+  foreach name [dict keys $::tree_nets] { [$block findNet $name] setDoNotTouch $on }
+}
+hold_release_cells 1
+lock_unchanged
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+hold_release_cells 0
+detailed_placement
+unlock_unchanged
+unchanged_moved "by repair of the routed nets"
+global_route -end_incremental
+estimate_parasitics -global_routing
+timing_line "after repair of routes"
 }
 
 # What changed: nets whose pins changed lose their wires and are routed again

@@ -12,7 +12,8 @@ gds = "build/flow/results/sky130hd/maelstrom_rcd/eco/6_final.gds"
 # does not change. The cells that it removes are listed under except in the file included above, which the
 # ECO stage writes (make eco-frozen copies it here).
 [frozen]
-start = "build/flow/results/sky130hd/maelstrom_rcd/eco/5_route_release.odb"
+# the release database as DEF, since the sign-off's reader takes databases of an older schema only
+start = "build/flow/results/sky130hd/maelstrom_rcd/eco/5_route_release.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO on the routed release database: the output stage's handshake logic and the scheduler's done path are replaced, and the cells of their old logic are removed"
 

@@ -1119,4 +1119,19 @@ except = [
   "remap19739",
   "remap19740",
   "remap19741",
+  "u_scheduler.sibling\\[7\\]\\[7\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[11\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[13\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[19\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[1\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[21\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[23\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[25\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[27\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[29\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[31\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[3\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[5\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[7\\]\\[0\\]$_DFFE_PP_",
+  "u_scheduler.stamp\\[9\\]\\[0\\]$_DFFE_PP_",
 ]
