@@ -12,6 +12,7 @@ the endpoint pins to reconnect. Registers go by their output net, which synthesi
 do not match between the two netlists.
 """
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -300,6 +301,9 @@ def main():
     parser.add_argument("--layout", help="the database's netlist: gates of the old netlist that it still has are "
                         "reused where the new cones compute the same function")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--copy", action="append", default=[], metavar="PATTERN",
+                        help="registers (glob on their output net) whose cones are copied even where their function "
+                        "is unchanged, so that the final netlist has the new netlist's structure there")
     parser.add_argument("--tcl", required=True, help="the patch, as Tcl lists for the ECO stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -333,7 +337,11 @@ def main():
         new_value, new_support = signature
         return old_value != new_value or old_support - dropped != new_support - appeared
 
-    changed = sorted(k for k, s in new_signatures.items() if k[0] not in added and differs(k, s))
+    def copied(key):
+        return key[0][0] == "reg" and key[1] in ("D", "DE") and any(fnmatch.fnmatchcase(key[0][1], pattern)
+                                                                     for pattern in args.copy)
+
+    changed = sorted(k for k, s in new_signatures.items() if k[0] not in added and (differs(k, s) or copied(k)))
     changed_endpoints = [k for k in changed if k[0] not in remapped]
 
     # Nets of the new cones that an existing net of the database already computes, by the same simulation
@@ -369,6 +377,16 @@ def main():
     for name, (master, pins) in new.cells.items():
         if master in library.sequential:
             identity_cells[new.register_of(name)] = name
+    # A copied cone takes none of the database's nets, so that it has the new netlist's structure throughout.
+    copied_cells = set()
+    for identity, pin in changed:
+        if copied((identity, pin)):
+            new.cone(new.cells[identity_cells[identity]][1][pin], copied_cells)
+    for name in copied_cells:
+        master, pins = new.cells[name]
+        for pin, net in pins.items():
+            if library.is_output(master, pin):
+                reuse.pop(net, None)
     for identity, pin in changed:
         if identity[0] == "port":
             cone_net = identity[1]
@@ -425,6 +443,7 @@ def main():
     report = [
         f"endpoints compared: {len(new_signatures)}",
         f"endpoints changed: {len(changed_endpoints)}",
+        f"endpoints copied although unchanged: {sum(1 for k in changed_endpoints if copied(k) and not differs(k, new_signatures[k]))}",
         f"registers added: {len(added)}",
         f"registers removed: {len(removed)}",
         f"registers with another cell: {len(remapped)}",
