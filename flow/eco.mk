@@ -57,13 +57,19 @@ eco-synth-ihp: $(ECO_IHP_NETLIST)
 # the patch between the two netlists, and the round on a copy of the release database
 ECO_LIBERTY = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MEMORY_LIBS)
 
+# Registers whose cones the patch copies whole although their function is unchanged: the solver's product
+# register, whose multiplier the new synthesis builds otherwise than the release's, so that the sign-off's
+# proof could not decide 13 of its bits against the release's gates (run 018).
+ECO_COPY = u_solver.prod_high*
+
 $(STAMPS)/eco.sha: FORCE $(STAMPS)/final.done $(ECO_NETLIST)
 	@$(STAMP) $@ $(ORFS_RESULTS)/6_final.odb $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v $(ECO_NETLIST) \
-	  scripts/eco_patch.py flow/eco.tcl $(filter %.spef,$(ECO_SPEF))
+	  scripts/eco_patch.py flow/eco.tcl $(filter %.spef,$(ECO_SPEF)) --text "copy $(ECO_COPY)"
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(PYTHON) scripts/eco_patch.py --old $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v --new $(ECO_NETLIST) \
-	  --liberty $(ECO_LIBERTY) --layout $(ORFS_RESULTS)/6_final.v --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
+	  --liberty $(ECO_LIBERTY) --layout $(ORFS_RESULTS)/6_final.v $(foreach pattern,$(ECO_COPY),--copy '$(pattern)') \
+	  --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_DIR)/logs/sky130hd/maelstrom_rcd/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route_release.odb

@@ -695,6 +695,229 @@ except = [
   "_61113_",
   "_61114_",
   "_61115_",
+  "_65896_",
+  "_65897_",
+  "_65898_",
+  "_65902_",
+  "_65903_",
+  "_65906_",
+  "_65998_",
+  "_65999_",
+  "_66007_",
+  "_66008_",
+  "_66009_",
+  "_66014_",
+  "_66015_",
+  "_66016_",
+  "_66017_",
+  "_66018_",
+  "_66020_",
+  "_66021_",
+  "_66022_",
+  "_66023_",
+  "_66024_",
+  "_66025_",
+  "_66026_",
+  "_66027_",
+  "_66028_",
+  "_66029_",
+  "_66030_",
+  "_66031_",
+  "_66032_",
+  "_66033_",
+  "_66034_",
+  "_66035_",
+  "_66036_",
+  "_66037_",
+  "_66038_",
+  "_66039_",
+  "_66040_",
+  "_66041_",
+  "_66042_",
+  "_66043_",
+  "_66044_",
+  "_66045_",
+  "_66046_",
+  "_66047_",
+  "_66048_",
+  "_66049_",
+  "_66050_",
+  "_66051_",
+  "_66052_",
+  "_66053_",
+  "_66054_",
+  "_66055_",
+  "_66056_",
+  "_66057_",
+  "_66058_",
+  "_66059_",
+  "_66060_",
+  "_66061_",
+  "_66062_",
+  "_66063_",
+  "_66064_",
+  "_66065_",
+  "_66066_",
+  "_66067_",
+  "_66069_",
+  "_66070_",
+  "_66071_",
+  "_66072_",
+  "_66073_",
+  "_66074_",
+  "_66075_",
+  "_66076_",
+  "_66077_",
+  "_66078_",
+  "_66079_",
+  "_66080_",
+  "_66081_",
+  "_66082_",
+  "_66083_",
+  "_66084_",
+  "_66085_",
+  "_66086_",
+  "_66087_",
+  "_66088_",
+  "_66089_",
+  "_66090_",
+  "_66091_",
+  "_66092_",
+  "_66093_",
+  "_66094_",
+  "_66095_",
+  "_66096_",
+  "_66097_",
+  "_66195_",
+  "_66260_",
+  "_66261_",
+  "_66262_",
+  "_66263_",
+  "_66264_",
+  "_66265_",
+  "_66266_",
+  "_66267_",
+  "_66268_",
+  "_66269_",
+  "_66270_",
+  "_66272_",
+  "_66273_",
+  "_66274_",
+  "_66275_",
+  "_66276_",
+  "_66277_",
+  "_66278_",
+  "_66279_",
+  "_66280_",
+  "_66281_",
+  "_66282_",
+  "_66283_",
+  "_66284_",
+  "_66285_",
+  "_66286_",
+  "_66287_",
+  "_66288_",
+  "_66289_",
+  "_66290_",
+  "_66291_",
+  "_66292_",
+  "_66293_",
+  "_66294_",
+  "_66295_",
+  "_66296_",
+  "_66297_",
+  "_66298_",
+  "_66299_",
+  "_66300_",
+  "_66301_",
+  "_66302_",
+  "_66303_",
+  "_66304_",
+  "_66305_",
+  "_66306_",
+  "_66307_",
+  "_66308_",
+  "_66309_",
+  "_66310_",
+  "_66311_",
+  "_66312_",
+  "_66313_",
+  "_66314_",
+  "_66315_",
+  "_66316_",
+  "_66318_",
+  "_66319_",
+  "_66320_",
+  "_66321_",
+  "_66322_",
+  "_66323_",
+  "_66324_",
+  "_66325_",
+  "_66326_",
+  "_66327_",
+  "_66328_",
+  "_66329_",
+  "_66330_",
+  "_66331_",
+  "_66332_",
+  "_66333_",
+  "_66334_",
+  "_66335_",
+  "_66336_",
+  "_66337_",
+  "_66338_",
+  "_66339_",
+  "_66340_",
+  "_66341_",
+  "_66343_",
+  "_66387_",
+  "_66388_",
+  "_66389_",
+  "_66390_",
+  "_66391_",
+  "_66392_",
+  "_66393_",
+  "_66394_",
+  "_66395_",
+  "_66396_",
+  "_66397_",
+  "_66398_",
+  "_66399_",
+  "_66400_",
+  "_66401_",
+  "_66402_",
+  "_66403_",
+  "_66404_",
+  "_66405_",
+  "_66406_",
+  "_66407_",
+  "_66408_",
+  "_66409_",
+  "_66411_",
+  "_66412_",
+  "_66413_",
+  "_66414_",
+  "_66415_",
+  "_66416_",
+  "_66417_",
+  "_66418_",
+  "_66419_",
+  "_66420_",
+  "_66421_",
+  "_66422_",
+  "_66423_",
+  "_66424_",
+  "_66425_",
+  "_66426_",
+  "_66427_",
+  "_66428_",
+  "_66429_",
+  "_66430_",
+  "_66431_",
+  "_66432_",
+  "_66433_",
+  "_66434_",
+  "_66436_",
   "_67192_",
   "_67194_",
   "_67196_",
@@ -867,14 +1090,23 @@ except = [
   "_69866_",
   "_69867_",
   "_69868_",
+  "_70272_",
+  "_70273_",
   "load_slew15388",
   "load_slew19146",
+  "rebuffer10045",
+  "rebuffer10054",
+  "rebuffer10140",
   "rebuffer10193",
   "rebuffer10194",
   "rebuffer10197",
   "rebuffer10198",
   "rebuffer10203",
   "rebuffer10210",
+  "rebuffer10270",
+  "rebuffer10274",
+  "rebuffer10275",
+  "rebuffer10276",
   "rebuffer10279",
   "rebuffer10280",
   "rebuffer10282",
@@ -893,6 +1125,11 @@ except = [
   "rebuffer10315",
   "rebuffer10317",
   "rebuffer10325",
+  "rebuffer10370",
+  "rebuffer10371",
+  "rebuffer10372",
+  "rebuffer10373",
+  "rebuffer10381",
   "rebuffer10569",
   "rebuffer106",
   "rebuffer10643",
@@ -917,9 +1154,11 @@ except = [
   "rebuffer14185",
   "rebuffer14396",
   "rebuffer14503",
+  "rebuffer14777",
   "rebuffer14789",
   "rebuffer14790",
   "rebuffer14861",
+  "rebuffer14930",
   "rebuffer14945",
   "rebuffer14986",
   "rebuffer15678",
@@ -975,9 +1214,11 @@ except = [
   "rebuffer18506",
   "rebuffer1852",
   "rebuffer1855",
+  "rebuffer18563",
   "rebuffer1859",
   "rebuffer1860",
   "rebuffer1868",
+  "rebuffer18799",
   "rebuffer1911",
   "rebuffer1912",
   "rebuffer1914",
@@ -1085,6 +1326,13 @@ except = [
   "rebuffer9454",
   "rebuffer9455",
   "rebuffer9626",
+  "rebuffer9671",
+  "rebuffer9672",
+  "rebuffer9673",
+  "rebuffer9674",
+  "rebuffer9675",
+  "rebuffer9676",
+  "rebuffer9677",
   "rebuffer9693",
   "rebuffer9797",
   "rebuffer9798",
@@ -1096,10 +1344,14 @@ except = [
   "remap17964",
   "remap17965",
   "remap17968",
+  "remap17971",
   "remap17984",
   "remap17985",
+  "remap18151",
+  "remap18152",
   "remap18153",
   "remap18154",
+  "remap18165",
   "remap18593",
   "remap18594",
   "remap18616",
@@ -1119,6 +1371,8 @@ except = [
   "remap19739",
   "remap19740",
   "remap19741",
+  "remap19784",
+  "remap19785",
   "u_scheduler.sibling\\[7\\]\\[7\\]$_DFFE_PP_",
   "u_scheduler.stamp\\[11\\]\\[0\\]$_DFFE_PP_",
   "u_scheduler.stamp\\[13\\]\\[0\\]$_DFFE_PP_",
