@@ -191,6 +191,11 @@ eco-check-timing-bad:
 	@$(call EXPECT_FAIL,$(CHECK_ECO_TIMING) build/signoff/maelstrom_rcd build/signoff/maelstrom_rcd \
 	  --paths $(ECO_CHECKS_DIR)/paths_release/worst_paths.json,$(ECO_CHECKS_DIR)/eco_timing_bad.log)
 
+# how far the farthest standard cell lies from a spare group (a figure for the plan, not a pass or fail)
+.PHONY: eco-spare-reach
+eco-spare-reach:
+	$(PYTHON) scripts/spare_reach.py $(ECO_RESULTS)/6_final.def
+
 # the frozen check's exceptions as the ECO stage wrote them, into the level's configuration
 eco-frozen: $(STAMPS)/eco.done
 	cp $(ECO_DIR)/frozen_except.toml signoff/maelstrom_rcd_eco_frozen.toml
