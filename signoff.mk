@@ -34,8 +34,10 @@ signoff-own: views
 	  else echo "own check $$check: FAIL"; fail=$$((fail + 1)); fi; \
 	done; test $$fail -eq 0
 
-# every part runs in this order, and the target fails if any part failed
+# Every part runs, and the target fails if any part failed. The three levels run side by side under make -j;
+# the own checks come after them, since the ECO's timing targets read both sky130 levels' sign-off.
 signoff:
-	@fail=0; for part in signoff-sky130 signoff-eco signoff-ihp signoff-own; do \
-	  $(MAKE) --no-print-directory $$part || fail=$$((fail + 1)); \
-	done; echo "make signoff: $$fail of 4 parts failed"; test $$fail -eq 0
+	@fail=0; \
+	$(MAKE) --no-print-directory -k signoff-sky130 signoff-eco signoff-ihp || fail=$$((fail + 1)); \
+	$(MAKE) --no-print-directory signoff-own || fail=$$((fail + 1)); \
+	echo "make signoff: $$fail of 2 steps failed (the three levels, then the own checks)"; test $$fail -eq 0

@@ -410,8 +410,8 @@ cell. Each group is named ``spare_N`` and holds two ``inv_2``, two
 ``buf_4``, with a ``conb_1`` (``spare_N_tie``) whose low output ties every
 input of the group (net ``spare_N_low``). The cells carry ``dont_touch``.
 There are no spare flops. The ECO layout has 79 groups with 711 gates, and
-no standard cell lies more than 266 um from a group's centre in a straight
-line, or 358 um along the rows and columns (``make eco-spare-reach``).
+no standard cell lies more than 340 um from a group's centre in a straight
+line, or 462 um along the rows and columns (``make eco-spare-reach``).
 
 A metal-only change uses them through the same stage: with
 ``RCD_ECO_METAL_ONLY=1`` each gate of the patch is taken from the nearest

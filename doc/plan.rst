@@ -602,8 +602,8 @@ holds a cell, so that sparse corners are covered too. A tile's groups stand
 at the centroid of its cells, spread 40 um apart, and the detailed placer
 moves a group whose centroid falls in a macro's halo to the nearest free
 rows. On the ECO 1 layout (round 12) that makes 79 groups and 711 gates,
-1.8% of the logic cells, and no standard cell lies more than 266 um from a
-group's centre in a straight line, or 358 um along the rows and columns
+1.8% of the logic cells, and no standard cell lies more than 340 um from a
+group's centre in a straight line, or 462 um along the rows and columns
 (``make eco-spare-reach``).
 The spares carry ``dont_touch``, so timing repair never sizes or removes
 them. No spare flop is placed: a flop must

@@ -16,8 +16,11 @@ ECO_RESULTS = $(CURDIR)/$(FLOW_DIR)/results/sky130hd/maelstrom_rcd/$(ECO_VARIANT
 ECO_REPORTS = $(FLOW_DIR)/reports/sky130hd/maelstrom_rcd/$(ECO_VARIANT)
 ECO_FINAL_DEF = $(FLOW_DIR)/maelstrom_rcd_eco_final.def
 ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
-# the release's sign-off parasitics, which the ECO round times the untouched nets with
-ECO_SPEF_DIR = build/signoff/maelstrom_rcd/parasitics
+# The release's sign-off parasitics, which the ECO round times the untouched nets with. They come from a
+# sign-off run of the parasitics check alone, in a folder of its own, so that the ECO need not wait for the
+# release's whole sign-off.
+ECO_PARASITICS_OUT = build/signoff/maelstrom_rcd_parasitics
+ECO_SPEF_DIR = $(ECO_PARASITICS_OUT)/parasitics
 ECO_SPEF = slow $(ECO_SPEF_DIR)/ss_100C_1v60.spef fast $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -62,7 +65,13 @@ ECO_LIBERTY = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MEMORY_LIBS)
 # proof could not decide 13 of its bits against the release's gates (run 018).
 ECO_COPY = u_solver.prod_high*
 
-$(STAMPS)/eco.sha: FORCE $(STAMPS)/final.done $(ECO_NETLIST)
+$(STAMPS)/eco_parasitics.done: $(STAMPS)/final.done
+	signoff run signoff/maelstrom_rcd.toml --only parasitics -j 3 --out $(ECO_PARASITICS_OUT)
+	@test -f $(ECO_SPEF_DIR)/ss_100C_1v60.spef -a -f $(ECO_SPEF_DIR)/ff_n40C_1v95.spef || \
+	  { echo "eco: the sign-off wrote no parasitics in $(ECO_SPEF_DIR)"; exit 1; }
+	touch $@
+
+$(STAMPS)/eco.sha: FORCE $(STAMPS)/final.done $(STAMPS)/eco_parasitics.done $(ECO_NETLIST)
 	@$(STAMP) $@ $(ORFS_RESULTS)/6_final.odb $(SYNTH_DIR)/sky130hd/maelstrom_rcd.v $(ECO_NETLIST) \
 	  scripts/eco_patch.py flow/eco.tcl $(filter %.spef,$(ECO_SPEF)) --text "copy $(ECO_COPY)"
 
@@ -190,6 +199,13 @@ eco-check-timing-bad:
 	$(WORST_PATHS) build/signoff/maelstrom_rcd --out $(ECO_CHECKS_DIR)/paths_release
 	@$(call EXPECT_FAIL,$(CHECK_ECO_TIMING) build/signoff/maelstrom_rcd build/signoff/maelstrom_rcd \
 	  --paths $(ECO_CHECKS_DIR)/paths_release/worst_paths.json,$(ECO_CHECKS_DIR)/eco_timing_bad.log)
+
+# doc/figures/eco.png: what the ECO changed, over the release's cells (scripts/eco_picture.py)
+.PHONY: picture-eco
+picture-eco: $(STAMPS)/eco.done
+	mkdir -p doc/figures
+	$(PYTHON) scripts/eco_picture.py doc/figures/eco.png --release $(ORFS_RESULTS)/6_final.def \
+	  --eco $(ECO_RESULTS)/6_final.def --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MEMORY_LEFS)
 
 # how far the farthest standard cell lies from a spare group (a figure for the plan, not a pass or fail)
 .PHONY: eco-spare-reach

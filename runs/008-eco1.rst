@@ -1,15 +1,20 @@
-Runs 008 to 016: ECO 1 on the release 1.0 database
+Runs 008 to 020: ECO 1 on the release 1.0 database
 ===================================================
 
 ECO 1 takes ``m_llr_ready`` off the LLR stage's arithmetic (*Maelstrom-RCD
 design plan*, ECO 1). Each round applied the patches of ``eco/`` to a copy
-of the checkout, synthesized it, and ran ``make eco`` on the routed release
+of the checkout, synthesized it, and ran the ECO stage on the routed release
 database of run 007 (same layout as runs 006 and 007). Rounds 1 to 6 were
 judged by the sign-off's timing group alone (``signoff run
 signoff/maelstrom_rcd_eco.toml --only timing``, 8 to 9 minutes), round 7 by
-the whole sign-off, which stopped on a functional error, and round 8 by a
-simulation of its netlist against the patched RTL's. An ECO round takes 5 to 15 minutes, most of it in
-detailed routing of the changed nets.
+the whole sign-off, which stopped on a functional error, round 8 by a
+simulation of its netlist against the patched RTL's, rounds 10 to 12 by the
+sign-off's timing and frozen groups and round 11 by the whole sign-off.
+Rounds 10 to 12 ran the stage's own script by hand in flow variants of
+their own, with the same inputs, thread count and script as ``make eco``;
+run 021 (``021-release-1.1.rst``) rebuilt round 12 from a clean clone. An
+ECO round takes 10 to 25 minutes, most of it in detailed routing of the
+changed nets.
 
 Before any layout, ``make eco-ports`` ran all twelve bench runs on the
 release RTL and on the patched RTL under the patched bench and found every
@@ -88,6 +93,37 @@ Rounds
      - The patch grew to 1,817 gates and 5,521 nets to route, and the
        router gave up after four starts with 20,449 violations, so the stage
        stopped at extraction (RCX-0577)
+   * - 017
+     - Round 10: the simulation words come in three parts (even, mostly 0,
+       mostly 1), so a borrow is told from other nets and can be reused
+       again; endpoints that take one new signal keep the release buffer
+       branch that serves only them; new gates keep two free sites each
+       side while placed
+     - Patch of 1,658 gates, 1,079 endpoints kept on 57 release branches,
+       4,892 nets to route; routed clean in 80 router passes (21 minutes).
+       Timing passes: setup +0.630 ns, hold +0.121 ns, ``m_llr_ready``
+       +3.384 ns. Electrical fails at one release net that the router took
+       round the new logic (97 to 318 um, slew 1.08 ns against 0.75), and
+       frozen could not open its start database (below)
+   * - 018
+     - Round 11: four free sites; a repair after global routing buffers
+       nets whose new routes break slew or load; removed registers among the
+       frozen exceptions; the frozen check starts from the release's DEF
+     - Routed clean in 36 passes with 4,040 nets to route. Whole sign-off:
+       every check passes but equiv, which leaves 13 bits of
+       ``u_solver.prod_high`` undecided (below). Setup +0.643 ns, hold
+       +0.120 ns, ``m_llr_ready`` +3.483 ns
+   * - 019
+     - Trial on round 11: during repair the clock gates' clock pins see
+       1.25 ns more setup uncertainty, to hold their enables to 2.0 ns
+     - Enables +1.821 ns (from +1.626 ns), but ``m_llr_ready`` fell to
+       +3.201 ns; not taken
+   * - 020
+     - Round 12: the cone of ``u_solver.prod_high`` copied whole from the
+       new synthesis (``ECO_COPY`` in ``flow/eco.mk``)
+     - Patch of 2,032 gates, 4,937 nets to route, routed clean. Timing,
+       frozen and equiv pass: setup +0.645 ns, hold +0.118 ns,
+       ``m_llr_ready`` +3.539 ns
 
 Round 6 showed that the worst path from ``m_llr_ready`` (+2.659 ns) ended
 at ``u_scheduler.stamp[1][0]``, one of 15 registers that synthesis of the
@@ -134,14 +170,104 @@ not see the difference for the same reason, which is why the sign-off's
 proof stands behind it. Round 9 never reuses a net whose word has fewer than
 64 ones or zeros, which copies 1,817 gates and reuses 392 nets.
 
-Round 9 did not route. Rounds 7 and 9, the two rounds whose patches grew
-past about 5,000 rerouted nets, both left the router with more than 20,000
-violations after four starts, while rounds 1 to 6 and 8 (3,855 to 4,880
-nets) closed with none. The next step is to read where those violations
-lie, against the new cells' places and the release's congestion, before the
-next round; no round of ECO 1 is signed off yet.
+Rounds 10 to 12: a patch that routes
+-----------------------------------
 
-What was not run on any round: the sign-off's DRC and LVS decks, power and
-IR drop, the frozen check and the record check; ``make eco-check-timing``
-on a round after 6; the kits comparison and the clock check after round 7;
-and the metal-only mode of the stage.
+Round 9's violations lay in one place: 80 by 80 um of the scheduler's
+region held 187 new gates, where the sweep had freed the rows of the old
+done logic, and the router asked for 164% of the tracks there. Two changes
+cut the demand. Where several endpoints take the same new signal and are
+the only loads of a branch of a release buffer tree (the 32 time stamps'
+data and enables), the branch stays and only its first buffer's input moves,
+which served 1,079 of 1,925 changed endpoints through 57 buffer inputs. New
+gates keep free sites beside them while they are placed, which spread them
+over more rows. With two sites round 10 routed clean in 80 passes and took
+36 release nets 50 um or more out of their way; with four, round 11 took
+36 passes and 23 such nets.
+
+Those detours are the incremental router's: a net around the congestion is
+routed again, although its pins did not change. In round 10 one such net,
+driven by an ``and2b_1``, grew from 97 to 318 um, and the sign-off's slew
+was 1.08 ns against 0.75. From round 11 a repair runs once the changed nets
+have their global routes and buffers any net whose route then breaks a slew
+or load limit by more than 10%; it added 7 buffers on 6 nets, leaving the
+release cells as they were.
+
+The biased words let round 10 reuse borrow and carry nets again, which
+round 9 had refused, so the patch fell from 1,817 to 1,658 gates. The
+final netlists of rounds 10, 11 and 12 were proved equivalent to the
+patched RTL by our own run of the equivalence checker, with the inputs that
+``make equivalence`` prepares and the round's netlist in place of the
+placed one, before the sign-off.
+
+Frozen and equiv
+----------------
+
+The sign-off's frozen check could not open the release database
+(``incompatible database schema revision 0.139 > 0.129``): its reader is
+older than the layout tool that wrote it. The check also takes a DEF, so
+from round 11 the stage keeps the release's final DEF beside the database
+and the level's ``[frozen]`` table starts from it. Round 10 had also left
+the 15 removed registers out of the exceptions, which the check named.
+
+In round 11 the sign-off's equiv check left 13 bits of
+``u_solver.prod_high`` undecided. The ECO does not change the solver, but
+synthesis of the patched RTL built the solver's multiplier otherwise than
+the release's (374 cells in the register's cone, against 347), and the
+proof could not match the release's gates against the new ones. Round 12
+copies that register's cone whole from the new synthesis, and equiv then
+passes in under four minutes. The copy costs 374 gates and about 900 more
+rerouted nets; ``ECO_COPY`` in ``flow/eco.mk`` names the register.
+
+Timing against release 1.0
+--------------------------
+
+``make eco-check-timing`` on round 12 finds ``m_llr_ready`` at +3.539 ns
+and every group within 50 ps of release 1.0 or better but one: the clock
+gates' enables, +1.160 ns against +2.012 ns. The worst is the scheduler's
+gate, which the ECO opens on its wake term; from the open-entry flags that
+path runs through 20 levels of the new done logic to the gate at the clock
+root. The combiner's gate has +1.761 ns. Round 11 had +1.626 ns there, and
+recovery 65 ps (``func``) and 97 ps (``shift``) below the release, from
+reset nets that the router took round the new logic; round 12 has
+recovery within 50 ps. Run 019 held the enables to 2.0 ns during repair and
+reached +1.821 ns, at a cost of 0.28 ns on ``m_llr_ready``, so it was not
+taken. The miss stands in ``signoff/pending``.
+
+Worst paths from ``m_llr_ready``
+--------------------------------
+
+At ss_100C_1v60, from the sign-off's parasitics of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Slack
+     - Endpoint
+     - Path
+   * - Release 1.0 (run 007)
+     - +1.032 ns
+     - ``u_combiner.m_llr_data[31]`` D
+     - Port buffer, 15 cells through the FIFO count and pointer logic to
+       the output mux (``a22o``, three ``a221o``/``a221oi``, ``nand2``)
+   * - ECO 1, round 12 (run 020)
+     - +3.538 ns
+     - ``u_combiner.out_from_fifo`` D
+     - Port buffer, 7 cells: the output register's load enable
+       (``nor2_4``, ``inv_6``, a ``clkbuf_16`` to its 28 loads) and one
+       ``a22o``
+
+Frozen figures
+--------------
+
+From the sign-off's frozen check on round 12 (run 020), against the release
+DEF: 3,797 cells added (2,032 patch gates, 16 registers, 790 spare cells and
+the ties, buffers, diodes and fill of the round), 1,387 removed (15
+registers and the logic that only they or the old cones read), none resized,
+none moved, 8,614 nets rerouted. Ports, pins, pin order and outline are
+unchanged.
+
+What was not run on rounds 10 to 12: the metal-only mode of the stage. The
+whole sign-off, the own checks and the kits comparison of round 12 are
+run 021.

@@ -187,3 +187,49 @@ macros over the L's core area. A dash means the stage was not reached.
      - 20,449
      - \-
      - ``008-eco1.rst``
+   * - 017
+     - ECO 1, round 10: simulation on skewed words too, release buffer
+       branches kept, two free sites beside new gates
+     - ECO to GDS, sign-off timing and frozen: timing passes, electrical
+       fails (one detoured release net), frozen cannot read its start
+     - +0.630 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 018
+     - ECO 1, round 11: four free sites, repair of the new routes, frozen
+       from the release's DEF
+     - ECO to GDS, whole sign-off: every check but equiv passes (13 bits of
+       the solver's product undecided)
+     - +0.643 (sign-off)
+     - 0
+     - +0.120 (sign-off)
+     - 0
+     - 0
+     - 46.8% (routed, fill aside)
+     - ``008-eco1.rst``
+   * - 019
+     - ECO 1, trial on round 11: clock-gate enables held to 2.0 ns in repair
+     - ECO to GDS, sign-off timing: not taken (enables +1.821 ns,
+       ``m_llr_ready`` +3.201 ns)
+     - +0.643 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``
+   * - 020
+     - ECO 1, round 12: the solver's product register's cone copied from
+       the new synthesis
+     - ECO to GDS, sign-off of timing, frozen and equiv: all pass
+     - +0.645 (sign-off)
+     - 0
+     - +0.118 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``008-eco1.rst``

@@ -13,3 +13,17 @@ maelstrom_rcd,setup_slack_ns,0.645107
 maelstrom_rcd,synth_cells,40596
 maelstrom_rcd,timed_endpoints,39905
 maelstrom_rcd,wire_length_um,3.30422e+06
+maelstrom_rcd_eco,bench_combine_cycles,287
+maelstrom_rcd_eco,cell_area_um2,606781
+maelstrom_rcd_eco,core_area_um2,6.61454e+06
+maelstrom_rcd_eco,die_area_um2,6.7298e+06
+maelstrom_rcd_eco,excepted_endpoints,1696
+maelstrom_rcd_eco,exceptions,10
+maelstrom_rcd_eco,hold_slack_ns,0.117565
+maelstrom_rcd_eco,max_delays_ns,53.333
+maelstrom_rcd_eco,period_ns,13.333
+maelstrom_rcd_eco,power_mw,130.011
+maelstrom_rcd_eco,setup_slack_ns,0.644725
+maelstrom_rcd_eco,synth_cells,40832
+maelstrom_rcd_eco,timed_endpoints,39912
+maelstrom_rcd_eco,wire_length_um,3.45917e+06

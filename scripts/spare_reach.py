@@ -7,7 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
-COMPONENT = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.M)
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.M)
 GROUP = re.compile(r"^spare_(\d+)_")
 SKIPPED = re.compile(r"__(fill|decap|tapvpwrvgnd)|^sky130_sram_")
 
