@@ -419,7 +419,10 @@ free spare of its kind, its inputs are cut from the tie net, and only the
 nets whose pins changed are routed again. In that mode the stage adds,
 moves and removes no cell, inserts no buffer or diode and places no fill,
 and it stops if the patch needs a register or a gate kind that no free
-spare offers. Such a change may touch met1 to met4 and the vias mcon, via,
+spare offers. The patch tool keeps the cells that synthesis chose and does
+not map them onto the six spare kinds, so the patch of a metal-only change
+must be mapped onto them by hand before the stage runs. The mode has not
+yet been run on a change. Such a change may touch met1 to met4 and the vias mcon, via,
 via2 and via3. Everything up to li1, and the met5 grid, stays. Because the
 layout routes no signal on li1, cutting a spare's inputs from its tie needs
 no li1 change.

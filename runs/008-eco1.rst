@@ -11,8 +11,13 @@ the whole sign-off, which stopped on a functional error, round 8 by a
 simulation of its netlist against the patched RTL's, rounds 10 to 12 by the
 sign-off's timing and frozen groups and round 11 by the whole sign-off.
 Rounds 10 to 12 ran the stage's own script by hand in flow variants of
-their own, with the same inputs, thread count and script as ``make eco``;
-run 021 (``021-release-1.1.rst``) rebuilt round 12 from a clean clone. An
+their own, with the same inputs, thread count and script as ``make eco``
+but without the wire-estimate hook that make names (``tools/``), so their
+repair saw other wire estimates and their layouts differ from make's in
+detail. Runs 021 and 022 built round 12 through make from clean clones
+(``021-release-run-cut-off.rst``, ``022-release-1.1.rst``), and run 022's
+figures are the ones that count; where this record gives both, it names
+them. An
 ECO round takes 10 to 25 minutes, most of it in detailed routing of the
 changed nets.
 
@@ -222,22 +227,31 @@ rerouted nets; ``ECO_COPY`` in ``flow/eco.mk`` names the register.
 Timing against release 1.0
 --------------------------
 
-``make eco-check-timing`` on round 12 finds ``m_llr_ready`` at +3.539 ns
-and every group within 50 ps of release 1.0 or better but one: the clock
-gates' enables, +1.160 ns against +2.012 ns. The worst is the scheduler's
-gate, which the ECO opens on its wake term; from the open-entry flags that
-path runs through 20 levels of the new done logic to the gate at the clock
-root. The combiner's gate has +1.761 ns. Round 11 had +1.626 ns there, and
-recovery 65 ps (``func``) and 97 ps (``shift``) below the release, from
-reset nets that the router took round the new logic; round 12 has
-recovery within 50 ps. Run 019 held the enables to 2.0 ns during repair and
-reached +1.821 ns, at a cost of 0.28 ns on ``m_llr_ready``, so it was not
-taken. The miss stands in ``signoff/pending``.
+``make eco-check-timing`` on round 12 found ``m_llr_ready`` at +3.539 ns in
+run 020 and +3.599 ns in run 022, and every group within 50 ps of release
+1.0 or better but one: the clock gates' enables, +1.160 ns (run 020) and
++1.228 ns (run 022) against +2.012 ns. The worst is the scheduler's gate,
+which the ECO opens on its wake term; in run 022 that path runs from an
+open-entry flag through 22 cells, 16 of them new (the patch's done logic
+and the repair's buffers), to the gate at the clock root. The combiner's
+gate has +1.440 ns. Release 1.0's own worst path to the scheduler's gate
+started at ``m_llr_ready`` (+1.720 ns), which the sign-off counts in the
+port's group, so gate by gate the scheduler's gate lost 0.49 ns and the
+combiner's 0.57 ns (``022-release-1.1.rst``). Round 11 had +1.626 ns
+there, and recovery 65 ps (``func``) and 97 ps (``shift``) below the
+release, from reset nets that the router took round the new logic; round
+12 has recovery within 50 ps. Run 019 held the enables to 2.0 ns during
+repair and reached +1.821 ns, at a cost of 0.28 ns on ``m_llr_ready``, so
+it was not taken. The miss stands in ``signoff/pending``.
 
 Worst paths from ``m_llr_ready``
 --------------------------------
 
-At ss_100C_1v60, from the sign-off's parasitics of each layout:
+At ss_100C_1v60. The sign-off keeps the worst path of each endpoint, so its
+reports show a path from the pin only where it is that endpoint's worst;
+the rows of run 007 and run 022 also come from OpenSTA run by hand on each
+sign-off's database, parasitics, libraries and constraints, with
+``report_checks -from m_llr_ready`` over every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -246,28 +260,106 @@ At ss_100C_1v60, from the sign-off's parasitics of each layout:
      - Slack
      - Endpoint
      - Path
-   * - Release 1.0 (run 007)
-     - +1.032 ns
+   * - Release 1.0 (run 007; run 022 the same)
+     - +1.032 ns (sign-off report and by hand)
      - ``u_combiner.m_llr_data[31]`` D
-     - Port buffer, 15 cells through the FIFO count and pointer logic to
-       the output mux (``a22o``, three ``a221o``/``a221oi``, ``nand2``)
+     - Port buffer and 14 cells through the FIFO's count and pointer
+       logic to the output mux (a ``buf_6``, ``o21ai``, ``inv``,
+       ``nand2``, ``nor3``, ``inv``, a buffer tree of three, then
+       ``a22o``, two ``a221o``, ``a221oi``, ``nand2``)
    * - ECO 1, round 12 (run 020)
-     - +3.538 ns
+     - +3.538 ns (sign-off report)
      - ``u_combiner.out_from_fifo`` D
      - Port buffer, 7 cells: the output register's load enable
        (``nor2_4``, ``inv_6``, a ``clkbuf_16`` to its 28 loads) and one
        ``a22o``
+   * - ECO 1, round 12 (run 022, release 1.1)
+     - +3.599 ns (sign-off report)
+     - ``u_combiner.out_toggle`` D
+     - The worst of the 3 endpoints whose worst path starts at the pin
+   * - ECO 1, round 12 (run 022, release 1.1)
+     - +3.561 ns (by hand, every endpoint)
+     - ``u_combiner.m_llr_data[13]`` D
+     - Port buffer and 7 cells: a ``buf_6``, the output register's load
+       enable (``inv_4``, ``nand2_8``), its buffer tree (``buf_2``, two
+       ``inv_8`` to 14 loads) and one ``a22o``
+
+In release 1.0 the pin also reached the scheduler's clock gate (+1.720 ns)
+and 751 register pins outside the output register; in release 1.1 it
+reaches 60 register pins, all of the output register (``make
+eco-check-ready``), and no clock gate.
 
 Frozen figures
 --------------
 
-From the sign-off's frozen check on round 12 (run 020), against the release
-DEF: 3,797 cells added (2,032 patch gates, 16 registers, 790 spare cells and
-the ties, buffers, diodes and fill of the round), 1,387 removed (15
-registers and the logic that only they or the old cones read), none resized,
-none moved, 8,614 nets rerouted. Ports, pins, pin order and outline are
-unchanged.
+From the sign-off's frozen check on round 12, against the release DEF. Run
+020: 3,797 cells added, 1,387 removed, none resized, none moved, 8,614 nets
+rerouted. Runs 021 and 022, through make: 3,782 cells added (2,032 patch
+gates, 16 registers, 790 spare cells and the ties, buffers, diodes and fill
+of the round), 1,387 removed (15 registers and the logic that only they or
+the old cones read), none resized, none moved, 8,597 nets rerouted. Ports,
+pins, pin order and outline are unchanged in each.
 
-What was not run on rounds 10 to 12: the metal-only mode of the stage. The
-whole sign-off, the own checks and the kits comparison of round 12 are
-run 021.
+Before and after
+----------------
+
+Release 1.0 is run 007; release 1.1 is run 022 (the level
+``maelstrom_rcd_eco``). Figures are the sign-off's unless the row names a
+check of ours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, run 007
+     - Release 1.1, run 022
+   * - Sign-off verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks (frozen added)
+   * - Setup slack, ss_100C_1v60
+     - +0.645 ns
+     - +0.643 ns
+   * - Hold slack, ff_n40C_1v95
+     - +0.117 ns
+     - +0.115 ns
+   * - Worst setup from ``m_llr_ready``
+     - +1.032 ns
+     - +3.599 ns (sign-off report), +3.561 ns (by hand, every endpoint)
+   * - Clock-gate enables (``make eco-check-timing``)
+     - +2.012 ns
+     - +1.228 ns (the listed miss)
+   * - ``synth_cells``, logic cells, registers
+     - 40,596; 40,150; 7,564
+     - 40,832; 40,372; 7,565
+   * - Placed cells, cell area
+     - 53,446; 591,382 um2
+     - 55,846; 606,399 um2 (+2.5%)
+   * - Wire, vias
+     - 3,304,224 um; 470,558
+     - 3,458,963 um (+4.7%); 499,913
+   * - Power (workload, tt_025C_1v80), drop
+     - 129.8 mW, 0.34%
+     - 130.0 mW, 0.34%
+   * - Clock skew, port skew
+     - 0.283 ns, 0.095 ns
+     - 0.327 ns, 0.167 ns
+   * - Bench, coverage
+     - 12 runs, 287 cycles; 99.8% lines, 98.65% branches
+     - 12 runs, 287 cycles; 99.8% lines, 98.65% branches
+   * - Mutants
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20 (drawn from the patched RTL)
+   * - Scan (``check-scan``)
+     - 8 chains, 7,564 flops
+     - 8 chains, 7,565 flops
+   * - Read-to-LLR latency, kits comparison
+     - 8 cycles; 22,788 cycles equal
+     - 8 cycles; 22,788 cycles equal
+   * - Spare cells
+     - none
+     - 79 groups, 711 gates; farthest cell 340 um
+   * - IHP reference timing (``make time-ihp``)
+     - +4.152 ns (``clk``), +9.336 ns (``hclk``), hold +0.051 ns
+     - +4.521 ns (``clk``), +9.388 ns (``hclk``), hold +0.051 ns
+
+What was not run on round 12: the metal-only mode of the stage.

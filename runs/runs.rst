@@ -233,3 +233,27 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - \-
      - ``008-eco1.rst``
+   * - 021
+     - Clean clone of ``d1675fc``, release 1.1 (release 1.0 and ECO 1)
+     - ``make signoff``: SIGNOFF PASS for both sky130 levels and the IHP
+       level's checks; cut off by the machine's shutdown during the own
+       checks
+     - +0.643 (sign-off, ECO layout)
+     - 0
+     - +0.115 (sign-off, ECO layout)
+     - 0
+     - 0
+     - \-
+     - ``021-release-run-cut-off.rst``
+   * - 022
+     - Clean clone of ``d1675fc``, release 1.1 (release 1.0 and ECO 1)
+     - ``make signoff``: SIGNOFF PASS for both sky130 levels, IHP level
+       passes; ten of eleven own checks pass, ``eco-check-timing`` misses
+       the clock-gate enables (+1.228 against +2.012 ns)
+     - +0.643 (sign-off, ECO layout)
+     - 0
+     - +0.115 (sign-off, ECO layout)
+     - 0
+     - 0
+     - \-
+     - ``022-release-1.1.rst``

@@ -13,48 +13,56 @@ from the same RTL.
 
 *Placed standard cells coloured by unit, macros named and pins by interface, without routing (run 006, layout of commit `42b03f8`, which run 007 rebuilt unchanged). Banks 0 and 1 lie along the south edge, bank 2 and the replica table in the upper arm, the channel-estimate RAM at the west, and the notch for the decoder's interleaver memory at the northeast. The routed GDS is drawn in `doc/figures/layout.png`.*
 
-**Status: release 1.0, signed off at commit `ef8dafc`.** `make signoff` from
-a clean clone of that commit with an empty build folder (run 007) gave
-SIGNOFF PASS for the sky130hd level `maelstrom_rcd` (30 checks passed), and
-every own check passed on the same layout. The IHP level
-`maelstrom_rcd_ihp` passed every sign-off check that a netlist without
-layout can take (11 checks; SIGNOFF PARTIAL is the best verdict such a run
-gives), its early sign-off and `make time-ihp`. Every figure in the next
-table comes from run 007 unless its row says otherwise; run 006 had given
-the same layout and figures.
+**Status: release 1.1, signed off at commit `d1675fc` (tag `release-1.1`).**
+Release 1.1 is release 1.0 plus ECO 1 (next sections). `make -j3 signoff`
+from a clean clone of that commit with an empty build folder (run 022) gave
+SIGNOFF PASS for the release 1.0 layout `maelstrom_rcd` (30 checks passed)
+and for the layout after ECO 1, `maelstrom_rcd_eco` (31 checks passed, the
+frozen check among them). The IHP level `maelstrom_rcd_ihp`, now
+synthesized from the patched RTL, passed every sign-off check that a
+netlist without layout can take (11 checks; SIGNOFF PARTIAL is the best
+verdict such a run gives), its early sign-off and `make time-ihp`. Of the
+eleven own checks on the ECO layout ten pass; `make eco-check-timing` misses
+one of ECO 1's own targets, so `make signoff` ends with a failure: the clock
+gates' enables have +1.228 ns against release 1.0's +2.012 ns (see
+`signoff/pending` and the open items below). Release 1.0 (commit `ef8dafc`,
+run 007) is unchanged: its RTL, bench, constraints and flow scripts are
+byte-identical, and run 022 rebuilt its layout with every figure the same.
+Run 021, the first run of the same commit, was cut off by the machine's
+shutdown during the own checks.
 
-**ECO 1 is built but not signed off.** It is in progress on the release
-database (next section): its patches, its ECO stage and its checks are in
-place, the IHP level of the patched RTL passes its sign-off checks, and the
-patched RTL shows every port of release 1.0 in every cycle of every bench
-run. The whole sign-off of the ECO layout has not yet passed. The last
-judged layout (round 8, run 015) routes clean and passes the bench on its
-final netlist, but the sign-off's proof found 224 time-stamp bits that
-differ from the patched RTL, from a net that the ECO stage reused wrongly.
-Round 9 changes that rule, but its larger patch did not route (20,449
-violations left). The open items stand in `signoff/pending`.
+![What ECO 1 changed](doc/figures/eco.png)
+
+*ECO 1 on the release layout (runs 021 and 022, commit `d1675fc`, `make picture-eco`; both runs drew the same picture): cells of release 1.0 that the ECO kept in grey, new cells in red (the patch, its registers, repair buffers and diodes), the 79 spare groups in blue, the 1,387 removed cells in orange at their old places, macros in tan. The new logic lies in the scheduler's region south of the logic, at the combiner's output stage by the `m_llr_` pins at the notch, and in the solver at the west, where the product register's cone was copied whole.*
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Release 1.0 is the level `maelstrom_rcd` (run 007, commit `ef8dafc`; run
+022 rebuilt it with every figure the same). Release 1.1 is the level
+`maelstrom_rcd_eco`, the layout after ECO 1 (run 022, commit `d1675fc`).
+Every figure is from the sign-off unless its row names a check of ours.
+
+| Target | Specification | Release 1.0 (`maelstrom_rcd`, run 007) | Release 1.1 (`maelstrom_rcd_eco`, run 022) |
 |---|---|---|---|
-| Core clock | 75 MHz (13.333 ns) at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | Setup slack +0.645 ns | sign-off, run 007, `ef8dafc` |
-| Hold | Met at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | Hold slack +0.117 ns (ff_n40C_1v95) | sign-off, run 007, `ef8dafc` |
-| Fabric clock and scan shift | 50 MHz; both clocks 25 MHz in `shift` | All 48 slack items pass in `func` and `shift` | sign-off, run 007, `ef8dafc` |
-| Two-replica combine, different banks, four lanes | Under 300 cycles (sign-off holds at most 299) | 287 cycles | sign-off bench figure, run 007, `ef8dafc` |
-| Read address to LLR | At most 8 cycles | 8 cycles, counting both ends | `make check-latency`, run 007, `ef8dafc` |
-| Size | About 37,000 cells planned; corrected to the measured count at four lanes | `synth_cells` 40,596 (40,150 logic cells) | sign-off, run 007, `ef8dafc` |
-| Starting utilization | 45% of the L | 45.0% at the floorplan | run 004, unchanged since |
-| Outline | L, notch about a third of width and height; die box at most 6,730,000 um2 | 3220 x 2090 um, notch 1073 x 697 um; box 6,729,800 um2 | sign-off goals, run 007, `ef8dafc` |
-| Edges and layers | Pins by interface; signals li1, met1 to met4; grid met4 and met5 | `make check-floorplan` passes | run 007, `ef8dafc` |
-| Static IR drop | At most 3% per rail, 6 mW per SRAM | 0.34% (estimate: SRAM power) | sign-off, run 007, `ef8dafc` |
-| Power | None stated | 129.8 mW on the sustained workload (estimate) | sign-off, run 007, `ef8dafc` |
-| DRC, LVS, antenna | Clean | Clean (SRAM macros as black boxes) | sign-off, run 007, `ef8dafc` |
-| Metal density | Kit's rules | No marker from the kit's density deck (metal 5.8 to 20.8% per layer); no fill inserted | `make check-density`, run 007, `ef8dafc` |
-| Verification | Self-checking bench from the specification; coverage and mutants | 12 runs pass; 99.8% of lines and 98.7% of branches; 28 of 30 mutants caught, 20 of 20 in control logic | sign-off, run 007, `ef8dafc` |
-| Equivalence | Netlist equal to the RTL | EQUIVALENT, with X in the reference bound; the sign-off's equiv and rtl checks pass | `make equivalence` at `5fa14e3`; sign-off, run 007, `ef8dafc` |
-| IHP reference timing | 75 MHz at slow_1p08V_125C, hold at fast_1p32V_m40C, IHP constraints | Setup +4.152 ns (`clk`), +9.336 ns (`hclk`); hold +0.051 ns; no wires, ideal clocks, after the reset tree and hold repair | `make time-ihp`, run 007, `ef8dafc` |
-| IHP reference proof | Same RTL, only wrappers changed | 11 sign-off checks pass (bench, coverage, 27 of 30 and 20 of 20 mutants, gatesim, size, equiv, rtl, structure, crossings and others); LLR ports equal to sky130's in all 22,788 cycles | sign-off and `make compare-kits`, run 007, `ef8dafc` |
+| Core clock | 75 MHz (13.333 ns) at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | Setup slack +0.645 ns | Setup slack +0.643 ns |
+| Hold | Met at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | Hold slack +0.117 ns (ff_n40C_1v95) | Hold slack +0.115 ns (ff_n40C_1v95) |
+| Fabric clock and scan shift | 50 MHz; both clocks 25 MHz in `shift` | All 48 slack items pass in `func` and `shift` | All 48 slack items pass |
+| `m_llr_ready` | The port with the least slack in release 1.0; ECO 1's target at least +3.0 ns | +1.032 ns, through the FIFO's count and pointers | +3.599 ns in the sign-off's report, +3.561 ns over every endpoint by our own run of OpenSTA on the sign-off's files; through the output register's load enable only (`make eco-check-timing`, `make eco-check-ready`) |
+| Two-replica combine, different banks, four lanes | Under 300 cycles (sign-off holds at most 299) | 287 cycles | 287 cycles |
+| Read address to LLR | At most 8 cycles | 8 cycles, counting both ends (`make check-latency`) | 8 cycles (`make eco-check-latency`) |
+| Size | About 37,000 cells planned; corrected to the measured count at four lanes | `synth_cells` 40,596 (40,150 logic cells) | `synth_cells` 40,832 from the patched RTL; the layout keeps release 1.0's cells and adds 3,782, removes 1,387 |
+| Starting utilization | 45% of the L | 45.0% at the floorplan (run 004) | Unchanged: the outline and every kept cell's place are frozen |
+| Outline | L, notch about a third of width and height; die box at most 6,730,000 um2 | 3220 x 2090 um, notch 1073 x 697 um; box 6,729,800 um2 | The same; the frozen check holds ports, pins, pin order and outline |
+| Edges and layers | Pins by interface; signals li1, met1 to met4; grid met4 and met5 | `make check-floorplan` passes | `make eco-check-floorplan` passes on the routed layout |
+| Static IR drop | At most 3% per rail, 6 mW per SRAM | 0.34% (estimate: SRAM power) | 0.34% (estimate: SRAM power) |
+| Power | None stated | 129.8 mW on the sustained workload (estimate) | 130.0 mW (estimate) |
+| DRC, LVS, antenna | Clean | Clean (SRAM macros as black boxes) | Clean (SRAM macros as black boxes) |
+| Metal density | Kit's rules | No marker from the kit's density deck (metal 5.8 to 20.8% per layer); no fill inserted (`make check-density`) | No marker from the kit's density deck; no fill inserted (`make eco-check-density`) |
+| Verification | Self-checking bench from the specification; coverage and mutants | 12 runs pass; 99.8% of lines and 98.7% of branches; 28 of 30 mutants caught, 20 of 20 in control logic | 12 runs pass on the patched RTL; 99.8% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants |
+| Equivalence | Netlist equal to the RTL | The sign-off's equiv and rtl checks pass; `make equivalence` EQUIVALENT at `5fa14e3` | The sign-off's equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass |
+| Frozen | A functional ECO keeps ports, pins, pin order, outline and every kept cell's place | \- | The frozen check passes: 3,782 cells added, 1,387 removed (the exceptions, listed), none resized or moved, 8,597 nets rerouted |
+| IHP reference timing | 75 MHz at slow_1p08V_125C, hold at fast_1p32V_m40C, IHP constraints | Setup +4.152 ns (`clk`), +9.336 ns (`hclk`); hold +0.051 ns; no wires, ideal clocks (`make time-ihp`) | From the patched RTL: setup +4.521 ns (`clk`), +9.388 ns (`hclk`); hold +0.051 ns (`clk`), +0.053 ns (`hclk`) |
+| IHP reference proof | Same RTL, only wrappers changed | 11 sign-off checks pass (27 of 30 and 20 of 20 mutants); LLR ports equal to sky130's in all 22,788 cycles (`make compare-kits`) | From the patched RTL: 11 sign-off checks pass (28 of 30 and 20 of 20 mutants); LLR ports equal to the ECO netlist's in all 22,788 cycles (`make eco-compare-kits`) |
 
 ## ECO 1: the LLR ready path
 
@@ -66,19 +74,26 @@ routed release database (*Maelstrom-RCD design plan*, ECO 1). The release's
 RTL, bench, constraints and flow scripts are unchanged: the RTL and bench
 changes are patches in `eco/`, which make applies to a copy under
 `build/eco/`, and `flow/eco.tcl` is the ECO stage. The runs are recorded in
-`runs/008-eco1.rst`; the figures below are from the commits named.
+`runs/008-eco1.rst`; the figures below are from run 022, the release 1.1
+run of commit `d1675fc`.
 
-| Target of ECO 1 | Measured | Run, commit |
+| Target of ECO 1 | Measured | Run |
 |---|---|---|
-| No port changes in any cycle | All 12 bench runs equal in every port and cycle, release RTL against patched RTL under the patched bench (`make eco-ports`) | `8c44134` |
-| `m_llr_ready` reaches registers only through the output register's load enable | 60 register pins, all of the output register, in the synthesized patched netlist and in the round 8 layout (`make eco-check-ready`); 751 pins outside it in release 1.0 | run 015 |
-| Worst setup path from `m_llr_ready` at ss_100C_1v60, at least +3.0 ns | +3.328 ns to the output register in round 6 (run 013), but +2.659 ns to a kept register of the old logic, which round 7 removes; round 8 not yet timed at sign-off | runs 013, 015 |
-| Every other path group within 50 ps of release 1.0 | Round 6: setup of `clk` +0.637 ns against +0.645, hold +0.121 against +0.117, all others within 50 ps but three: `m_llr_tag` output setup (-229 ps), clock-gate enables (-252 ps), recovery in `shift` (-88 ps) | run 013 |
-| Frozen: ports, pins, pin order, outline, unchanged cells in place | No unchanged cell moved in any round (the ECO stage's own count); the sign-off's frozen check not yet passed on a judged round | runs 008 to 015 |
-| Equivalence with the resynthesized patched RTL | Failed in run 014 (947 registers, wrong reuse) and run 015 (224 time-stamp bits, a reused borrow); gatesim passes on round 8 | runs 014, 015 |
-| Release 1.0's own checks on the ECO layout | Round 7: scan shift through 8 chains of 7,565 flops, four-state reset, latency 8 cycles, density pass; the kits comparison failed on its netlist; round 8: `m_llr_ready` fan-out passes | runs 014, 015 |
-| IHP reference from the patched RTL | 11 sign-off checks pass (28 of 30 and 20 of 20 mutants, rtl, equiv), early run, `make time-ihp` (+4.521 ns setup, +0.051 ns hold) | IHP level, `8c44134` |
-| Spare cells | 80 groups of 9 gates and a tie over the standard-cell area, no cell more than 340 um from a group | run 014 |
+| No port changes in any cycle | All 12 bench runs equal in every port and cycle, release RTL against patched RTL under the patched bench (`make eco-ports`) | run 022 |
+| `m_llr_ready` reaches registers only through the output register's load enable | 60 register pins, all of the output register, in the final netlist (`make eco-check-ready`); 751 pins outside it in release 1.0 | run 022 |
+| Worst setup path from `m_llr_ready` at ss_100C_1v60, at least +3.0 ns | +3.599 ns to `u_combiner.out_toggle` in the sign-off's report; +3.561 ns to `m_llr_data[13]` over every endpoint (release 1.0: +1.032 ns to `m_llr_data[31]`) | run 022 |
+| Every other path group within 50 ps of release 1.0 | All 28 other groups within 50 ps or better but one, the clock-gate enables: +1.228 ns against +2.012 ns (**missed**, listed in `signoff/pending`); setup +0.643 against +0.645 ns, hold +0.115 against +0.117 ns (`make eco-check-timing`) | run 022 |
+| Frozen: ports, pins, pin order, outline, kept cells in place | The sign-off's frozen check passes: 3,782 cells added, 1,387 removed (the listed exceptions), none resized, none moved, 8,597 nets rerouted | run 022 |
+| Equivalence with the resynthesized patched RTL, and the rtl check against the patched RTL | Both pass | run 022 |
+| Release 1.0's own checks on the ECO layout | All pass: floorplan, clocks, scan shift through 8 chains of 7,565 flops, four-state reset, latency 8 cycles, kits comparison, density, abstract | run 022 |
+| IHP reference from the patched RTL | 11 sign-off checks pass (28 of 30 and 20 of 20 mutants), the early run and `make time-ihp` (+4.521 ns setup, +0.051 ns hold) | run 022 |
+| Spare cells | 79 groups of 9 gates and a tie (711 gates, 1.8% of the logic cells) over the standard-cell area; no standard cell more than 340 um from a group's centre (`make eco-spare-reach`) | run 022 |
+
+The ECO took twelve rounds. Rounds 9 to 12 found and fixed a patch too
+dense to route, release nets that the router took round the new logic, a
+start database that the sign-off's frozen check could not read, and a
+multiplier whose proof the sign-off could not decide; `runs/008-eco1.rst`
+tells each, and `runs/022-release-1.1.rst` gives run 022.
 
 ## RTL freeze
 
@@ -117,10 +132,32 @@ local parameter (review rows I3 and I4, run 006).
   intended change to the combine pipeline must update the bench and the
   plan together.
 - In release 1.0, `m_llr_ready` drives the LLR output stage's enables
-  straight from its pin; its setup slack (1.0 ns at ss_100C_1v60) is the
-  least of all port paths. ECO 1 changes that, and is not signed off yet.
+  straight from its pin (+1.0 ns at ss_100C_1v60, the least of all port
+  paths). Release 1.1 (ECO 1) takes it off that logic.
+- ECO 1 misses one of its own timing targets: the clock gates' enables have +1.228 ns (the scheduler's gate) against release 1.0's +2.012 ns for that group, where the target allows 50 ps. The scheduler's gate now opens on the ECO's wake term, whose path from an open-entry flag runs through 22 cells, 16 of them new; the combiner's gate has +1.440 ns. Holding the enables in repair (run 019) reached only +1.821 ns. The sign-off
+  passes; the miss stands in `signoff/pending`.
+- The ECO stage copies the cone of `u_solver.prod_high` whole from the new
+  synthesis (`ECO_COPY` in `flow/eco.mk`), although the ECO does not change
+  the solver: the sign-off's proof could not decide 13 of its bits against
+  the release's multiplier, which synthesis of the patched RTL builds
+  otherwise. A later ECO on a block whose unchanged logic synthesis
+  rebuilds may need such a list too.
+- The incremental router routes some release nets again round the new
+  logic, although their pins did not change (23 to 36 nets grew by 50 um or
+  more in rounds 10 and 11); the stage repairs slew and load on the new
+  routes, and the sign-off's timing passes, but those nets' wires differ
+  from release 1.0's.
 - The ECO stage's metal-only mode (`RCD_ECO_METAL_ONLY=1`, spare cells
-  only) is written but has not been run on a change.
+  only) is written but has not been run on a change. It takes each gate of
+  the patch from a free spare of the same cell, but the patch tool
+  (`scripts/eco_patch.py`) keeps the cells that synthesis chose and does
+  not map them onto the spares' six kinds (`inv_2`, `nand2_2`, `nor2_2`,
+  `mux2_2`, `a21oi_2`, `buf_4`). Today a metal-only change needs its patch
+  mapped onto those kinds by hand, or the stage stops on the first other
+  cell.
+- The sign-off's frozen check cannot read the release database (its reader
+  takes an older schema), so it starts from the release's final DEF, which
+  the ECO stage keeps beside the database.
 - Same-bank combines read a word's two halves in successive cycles, so from
   the first of those reads the LLR beat comes 9 cycles later; the
   specification's limit of 8 holds without contention, as it states.
@@ -149,6 +186,7 @@ environment of their own). Other targets:
 | `make eco` | ECO 1 on the routed release database: the patches of `eco/` applied to a copy, its synthesis, and the ECO stage to GDS (flow variant `eco`) |
 | `make eco-bench`, `make eco-ports` | The bench on the patched RTL; every port in every cycle of every run, release RTL against patched RTL |
 | `make eco-check-ready`, `make eco-check-timing` | `m_llr_ready` reaches only the output register; the ECO's own timing targets against the release |
+| `make picture-eco`, `make eco-spare-reach` | `doc/figures/eco.png` (what the ECO changed); how far the farthest cell lies from a spare group |
 | `make views` | Hand-off views in `build/views/` from the ECO database: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, scan order, and the IHP netlist with its SDC |
 | `make check-floorplan`, `make check-clocks`, `make check-abstract` | Floorplan and scan targets, clock skew and SRAM capture lag, the LEF abstract's free notch |
 | `make check-scan`, `make check-reset-x`, `make compare-kits`, `make check-latency` | Scan shift, four-state reset, IHP against sky130 LLR stream, read-to-LLR latency |
@@ -156,7 +194,7 @@ environment of their own). Other targets:
 | `make time-ihp` | Timing of the IHP reference netlist before layout |
 | `make early` | Early sign-off of both levels |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
-| `make signoff` | Every level from a clean checkout: the release layout to GDS and its sign-off, the ECO and its sign-off, the IHP level, and the project's own checks on the ECO layout |
+| `make -j3 signoff` | Every level from a clean checkout: the release layout to GDS and its sign-off, the ECO and its sign-off and the IHP level side by side, then the project's own checks on the ECO layout |
 | `make worst-paths SIGNOFF_OUT=...` | The worst paths and the groups at risk of a sign-off run, for its record |
 | `make picture-units`, `make picture` | `doc/figures/units.png` (cells by unit), `doc/figures/layout.png` (the routed GDS) |
 
