@@ -224,3 +224,81 @@ eco-check-ready:
 
 eco-check-ready-bad:
 	@$(call EXPECT_FAIL,$(CHECK_READY) $(ORFS_RESULTS)/6_final.v --liberty $(ECO_LIBERTY),$(ECO_CHECKS_DIR)/ready_bad.log)
+
+# Metal-only trial on the ECO 1 layout. The stage's metal-only mode takes every gate of a patch from the spare
+# groups and reroutes only the nets whose pins change; this trial runs it on one small change, the register
+# file's ID word read as 'RCD2' (eco/metal_trial/rtl.patch), whose patch is written by hand in the spares'
+# kinds (eco/metal_trial/patch.tcl). It is not part of any release and make signoff does not run it.
+METAL_DIR = $(ECO_DIR)/metal_trial
+METAL_TREE = $(METAL_DIR)/tree
+METAL_RTL_PATCH = eco/metal_trial/rtl.patch
+METAL_PATCH = eco/metal_trial/patch.tcl
+METAL_SYNTH_DIR = $(METAL_DIR)/synth
+METAL_NETLIST = $(METAL_SYNTH_DIR)/sky130hd/maelstrom_rcd.v
+METAL_VARIANT = eco_metal
+METAL_RESULTS = $(CURDIR)/$(FLOW_DIR)/results/sky130hd/maelstrom_rcd/$(METAL_VARIANT)
+METAL_ORFS = $(ORFS) FLOW_VARIANT=$(METAL_VARIANT)
+# The trial starts from the ECO layout, so its untouched nets are timed with the ECO level's own sign-off
+# parasitics, from a sign-off run of that check alone.
+METAL_PARASITICS_OUT = build/signoff/maelstrom_rcd_eco_parasitics
+METAL_SPEF = slow $(METAL_PARASITICS_OUT)/parasitics/ss_100C_1v60.spef fast $(METAL_PARASITICS_OUT)/parasitics/ff_n40C_1v95.spef
+
+.PHONY: eco-metal-trial eco-metal-check eco-metal-check-bad
+
+$(STAMPS)/metal_tree.sha: FORCE $(STAMPS)/eco_tree.done
+	@$(STAMP) $@ $(METAL_RTL_PATCH) $(ECO_DIR)/files_sky130.f $(shell find $(ECO_TREE)/rtl -type f | sort)
+
+$(STAMPS)/metal_tree.done: $(STAMPS)/metal_tree.sha
+	rm -rf $(METAL_TREE)
+	mkdir -p $(METAL_TREE)
+	cp -r $(ECO_TREE)/rtl $(METAL_TREE)/
+	patch -s -d $(METAL_TREE) -p1 --no-backup-if-mismatch < $(METAL_RTL_PATCH)
+	sed 's|^\([a-z]\)|$(METAL_TREE)/\1|' $(METAL_TREE)/rtl/files_sky130.f > $(METAL_DIR)/files_sky130.f
+	touch $@
+
+$(STAMPS)/metal_synth.sha: FORCE $(STAMPS)/metal_tree.done kit $(FLOW_DIR)/sdc/flow_sky130hd.sdc
+	@$(STAMP) $@ tools/synth.tcl $(METAL_DIR)/files_sky130.f $(shell cat $(METAL_DIR)/files_sky130.f 2>/dev/null) \
+	  $(FLOW_DIR)/sdc/flow_sky130hd.sdc
+
+$(METAL_NETLIST): $(STAMPS)/metal_synth.sha
+	mkdir -p $(METAL_SYNTH_DIR)/sky130hd
+	$(call SYNTHESIZE,sky130hd,$(METAL_DIR)/files_sky130.f,$(FLOW_DIR)/sdc/flow_sky130hd.sdc,$(METAL_SYNTH_DIR)/sky130hd)
+
+$(STAMPS)/metal_parasitics.done: $(STAMPS)/eco.done
+	signoff run signoff/maelstrom_rcd_eco.toml --only parasitics -j 3 --out $(METAL_PARASITICS_OUT)
+	@test -f $(METAL_PARASITICS_OUT)/parasitics/ss_100C_1v60.spef -a -f $(METAL_PARASITICS_OUT)/parasitics/ff_n40C_1v95.spef || \
+	  { echo "eco-metal: the sign-off wrote no parasitics in $(METAL_PARASITICS_OUT)/parasitics"; exit 1; }
+	touch $@
+
+$(STAMPS)/metal_trial.sha: FORCE $(STAMPS)/eco.done $(STAMPS)/metal_parasitics.done
+	@$(STAMP) $@ $(ECO_RESULTS)/6_final.odb $(METAL_PATCH) flow/eco.tcl $(RCD_METAL_ROUTE_TCL) $(filter %.spef,$(METAL_SPEF))
+
+$(STAMPS)/metal_trial.done: $(STAMPS)/metal_trial.sha
+	rm -rf $(METAL_RESULTS) $(FLOW_DIR)/reports/sky130hd/maelstrom_rcd/$(METAL_VARIANT) \
+	  $(FLOW_DIR)/logs/sky130hd/maelstrom_rcd/$(METAL_VARIANT)
+	mkdir -p $(METAL_RESULTS) $(METAL_DIR)
+	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/5_route_release.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route_release.sdc
+	RCD_ECO_METAL_ONLY=1 RCD_ECO_PATCH=$(CURDIR)/$(METAL_PATCH) RCD_ECO_SPEF="$(METAL_SPEF)" RCD_ECO_PREFIX=eco2_ \
+	  RCD_ECO_FROZEN=$(CURDIR)/$(METAL_DIR)/frozen_except.toml \
+	  $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(METAL_ORFS) do-finish
+	$(METAL_ORFS) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(METAL_RESULTS)/6_final.gds
+	touch $@
+
+# The trial to GDS, then the check that it changed wires and vias only
+eco-metal-trial: $(STAMPS)/metal_trial.done $(METAL_NETLIST)
+	$(MAKE) --no-print-directory eco-metal-check
+
+# Cells, their places and every layer below met1 of the trial equal the ECO layout's, and only met1 to met4
+# and their vias differ. The same check between the release and the ECO layout, which added cells, must fail.
+CHECK_METAL_ONLY = $(PYTHON_EXE) scripts/check_metal_only.py
+
+eco-metal-check:
+	$(CHECK_METAL_ONLY) --before $(ECO_RESULTS)/6_final.def $(ECO_FINAL_GDS) \
+	  --after $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.gds --out $(METAL_DIR)/check
+
+eco-metal-check-bad:
+	@$(call EXPECT_FAIL,$(CHECK_METAL_ONLY) --before $(ORFS_RESULTS)/6_final.def $(FINAL_GDS) \
+	  --after $(ECO_RESULTS)/6_final.def $(ECO_FINAL_GDS) --out $(METAL_DIR)/check_bad,$(METAL_DIR)/check_bad.log)

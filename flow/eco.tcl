@@ -242,7 +242,11 @@ proc join_pin {iterm reference} {
   if {[llength $reference] == 2 && [lindex $reference 0] eq "const"} {
     set tie [expr {$::metal_only ? [nearest_spare_tie [$iterm getInst]] : [make_tie [$iterm getInst]]}]
     set out [[$tie findITerm [expr {[lindex $reference 1] ? "HI" : "LO"}]] getNet]
+    # a spare group's tie net is dont_touch, which the database holds against a new pin too
+    set held [$out isDoNotTouch]
+    $out setDoNotTouch 0
     $iterm connect $out
+    $out setDoNotTouch $held
     return
   }
   if {[llength $reference] == 2} {
@@ -264,7 +268,12 @@ proc nearest_spare_tie {near} {
   }
   if {$best eq ""} { error "eco: no spare tie cell" }
   set high [$best findITerm HI]
-  if {[$high getNet] eq "NULL"} { $high connect [odb::dbNet_create [ord::get_db_block] "[$best getName]_high"] }
+  if {[$high getNet] eq "NULL"} {
+    # the database refuses to connect a pin of a dont_touch cell
+    $best setDoNotTouch 0
+    $high connect [odb::dbNet_create [ord::get_db_block] "[$best getName]_high"]
+    $best setDoNotTouch 1
+  }
   return $best
 }
 set tie_count 0
@@ -325,7 +334,8 @@ foreach register $eco_new_registers {
 }
 
 # A metal-only round takes each gate of the patch from the nearest free spare of its kind, near the cells
-# that its pins reach, and cuts the spare's inputs from their tie.
+# that drive its inputs (for a net of the patch, the spare taken for its driver; a patch lists drivers
+# before their loads), and cuts the spare's inputs from their tie.
 set taken_spares [dict create]
 proc take_spare {master_name pins} {
   global block taken_spares
@@ -333,8 +343,16 @@ proc take_spare {master_name pins} {
   set sum_y 0
   set count 0
   foreach {pin reference} $pins {
-    if {[llength $reference] != 2 || [lindex $reference 0] eq "const"} continue
-    set driver [driver_of [root_net $reference]]
+    if {[llength $reference] == 2 && [lindex $reference 0] eq "const"} continue
+    if {[llength $reference] == 2} {
+      set net [root_net $reference]
+    } elseif {[dict exists $::internal $reference]} {
+      # a net of the patch counts where the spare that drives it stands
+      set net [dict get $::internal $reference]
+    } else {
+      continue
+    }
+    set driver [driver_of $net]
     if {$driver eq ""} continue
     lassign [center [$driver getInst]] x y
     incr sum_x $x
@@ -355,8 +373,16 @@ proc take_spare {master_name pins} {
   }
   if {$best eq ""} { error "eco: no free spare $master_name is left" }
   dict set taken_spares $best 1
-  foreach iterm [$best getITerms] { if {[$iterm isInputSignal]} { $iterm disconnect } }
+  # The database refuses to disconnect a pin of a dont_touch cell or net, so the spare and its tie net are
+  # released first; the tie net is held again for the spares that stay.
   $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set low [$iterm getNet]
+    $low setDoNotTouch 0
+    $iterm disconnect
+    $low setDoNotTouch 1
+  }
   return $best
 }
 
@@ -752,6 +778,9 @@ unchanged_moved "by placement"
 orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 }
 
+# A metal-only round places no cell, so no cell is new to the branches below.
+if {$metal_only} { set is_new [dict create] }
+
 # Pins on a buffered signal move to its nearest branch; a clock pin to the leaf of the nearest register.
 # Only the release's own cells count as branches.
 # A clock leaf, or a branch of a reset or of scan_en, takes at most two new registers, so that its slew and
@@ -977,6 +1006,12 @@ close $file
 # Detailed route of those nets, then antennas until clean
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer met1 \
   -top_routing_layer met4 -verbose 1]
+# A metal-only round may add no cell. Where the router cures antennas on its own, the hook that
+# RCD_METAL_ROUTE_TCL names gives the options that keep that cure to metal (::rcd_metal_route_options).
+if {$metal_only && [info exists ::env(RCD_METAL_ROUTE_TCL)]} {
+  source $::env(RCD_METAL_ROUTE_TCL)
+  lappend route_args {*}$::rcd_metal_route_options
+}
 detailed_route {*}$route_args
 # A metal-only round may not add diodes, so it only reports what is left.
 for {set round 0} {!$metal_only && $round < 3 && [check_antennas]} {incr round} {
