@@ -44,5 +44,17 @@ equivalence-bad: $(STAMPS)/place.done
 	  if [ $$status -eq 1 ]; then echo "equivalence-bad: the changed gate was found"; \
 	  else echo "equivalence-bad: the checker ended with exit $$status, not with a difference"; exit 1; fi
 
+# The same job on the metal-only trial (flow/eco.mk): its final netlist against the trial's RTL, whose
+# patch was written by hand in the spare cells' kinds.
+EQUIV_METAL_DIR = $(realpath build)/eqcheck_metal
+.PHONY: eco-metal-equivalence
+eco-metal-equivalence: private SYNTH_DIR = $(METAL_SYNTH_DIR)
+eco-metal-equivalence: private FILES_sky130hd = $(METAL_DIR)/files_sky130.f
+eco-metal-equivalence: private PLACED_NETLIST = $(METAL_RESULTS)/6_final.v
+eco-metal-equivalence: $(STAMPS)/metal_trial.done $(METAL_NETLIST)
+	$(call EQUIV_INPUTS,$(EQUIV_METAL_DIR))
+	cd $(EQUIV_METAL_DIR) && eqcheck --config job.yaml
+
 # Layout hooks that use the placer's own commands; the flow sources each one only if it is named here.
 export RCD_ESTIMATE_TCL = $(CURDIR)/tools/estimates.tcl
+export RCD_METAL_ROUTE_TCL = $(CURDIR)/tools/metal_route.tcl
