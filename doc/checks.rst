@@ -4,8 +4,9 @@ Maelstrom-RCD checks beside sign-off
 Some properties of the block are not judged by sign-off and need a check of
 their own: the scan chains, the outputs after reset, the agreement of the
 two kits' netlists, the read-to-LLR latency, metal density, the LEF
-abstract's free notch, the IHP reference's timing, and the targets of
-ECO 1 that sign-off does not measure. We run each as a
+abstract's free notch, the IHP reference's timing, the targets of ECO 1
+that sign-off does not measure, and the layers that a metal-only change
+touched. We run each as a
 short script in ``scripts/``, with a make target and a ``-bad`` target that
 passes only when the check fails on a bad input kept in ``tests/cases/`` or
 made by the target. Every script ends with one ``PASS`` or ``FAIL`` line
@@ -127,7 +128,17 @@ Checks
        ``m_llr_ready``, must be within 50 ps of the release's or better.
      - The release's own sign-off in place of the ECO's: its
        ``m_llr_ready`` path has +1.032 ns.
-     - See the ECO run records
+     - Run 022: one target missed, the clock-gate enables (+1.228 ns
+       against +2.012 ns), listed in ``signoff/pending``
+   * - ``eco-metal-check``
+     - Compares a layout after a metal-only change with the one before it:
+       the same die, ports and cells in the DEF, each with its master, place
+       and orientation; the same placed-cell instances and cell definitions
+       in the GDS; and on every layer but met1 to met4 and the vias mcon to
+       via3 (li1 and the met5 grid included) the same merged shapes.
+     - Release 1.0 against the ECO 1 layout, which added and removed cells
+       and changed li1 (``make eco-metal-check-bad``).
+     - Run 023 (the metal-only trial): PASS
 
 The ECO runs the release's own checks on its layout and on the patched RTL
 as well (``make signoff-own``): scan shift with the new chain lengths,

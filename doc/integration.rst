@@ -421,11 +421,17 @@ moves and removes no cell, inserts no buffer or diode and places no fill,
 and it stops if the patch needs a register or a gate kind that no free
 spare offers. The patch tool keeps the cells that synthesis chose and does
 not map them onto the six spare kinds, so the patch of a metal-only change
-must be mapped onto them by hand before the stage runs. The mode has not
-yet been run on a change. Such a change may touch met1 to met4 and the vias mcon, via,
-via2 and via3. Everything up to li1, and the met5 grid, stays. Because the
-layout routes no signal on li1, cutting a spare's inputs from its tie needs
-no li1 change.
+must be mapped onto them by hand before the stage runs, and the result
+proved against the changed RTL. The router's own antenna cure is held to
+metal bridges in this mode, since a diode would take a filler's place.
+The mode has run once, on a trial change in no release (the ID word read
+as 'RCD2', 13 gates from seven groups; ``make eco-metal-trial``), and
+``make eco-metal-check`` then found every cell in its place and every
+layer below met1 unchanged. Such a change may touch met1 to met4 and the vias mcon, via,
+via2 and via3. Everything up to li1, and the met5 grid, stays. The layout
+routes no signal on li1; a rerouted pin's mcon via may move, but its li1 pad
+stays within the cell's own li1 shape, so the li1 mask is unchanged, which
+``make eco-metal-check`` tests on the merged layer.
 
 IHP reference
 -------------

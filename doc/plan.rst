@@ -615,7 +615,10 @@ A metal-only change uses spares by reconnecting their pins: it cuts a
 spare's inputs from the tie net, joins them and the output to the nets of
 the patch, and reroutes only those nets. It may touch met1 to met4 and the
 vias between li1 and met4 (mcon, via, via2, via3). The base layers up to
-li1, the cells and their places, and the met5 grid stay as they are.
+li1, the cells and their places, and the met5 grid stay as they are. The
+spares' kinds are few, so the patch of such a change is mapped onto them by
+hand and proved against the changed RTL; a trial after release 1.1 (the ID
+word read as 'RCD2', run 023) took 13 spares from seven groups this way.
 
 Sign-off levels
 ---------------

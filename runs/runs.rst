@@ -257,3 +257,16 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - \-
      - ``022-release-1.1.rst``
+   * - 023
+     - Metal-only trial on the ECO 1 layout: the ID word read as 'RCD2'
+       (in no release), 13 spare gates by hand
+     - ECO stage in metal-only mode to GDS; only met1 to met4 and their vias
+       changed (``make eco-metal-check``), netlist equivalent to the trial's
+       RTL
+     - +0.530 (stage's estimate)
+     - 0
+     - +0.132 (stage's estimate)
+     - 0
+     - 0
+     - \-
+     - ``023-metal-only-trial.rst``

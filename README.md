@@ -148,13 +148,17 @@ local parameter (review rows I3 and I4, run 006).
   routes, and the sign-off's timing passes, but those nets' wires differ
   from release 1.0's.
 - The ECO stage's metal-only mode (`RCD_ECO_METAL_ONLY=1`, spare cells
-  only) is written but has not been run on a change. It takes each gate of
-  the patch from a free spare of the same cell, but the patch tool
-  (`scripts/eco_patch.py`) keeps the cells that synthesis chose and does
-  not map them onto the spares' six kinds (`inv_2`, `nand2_2`, `nor2_2`,
-  `mux2_2`, `a21oi_2`, `buf_4`). Today a metal-only change needs its patch
-  mapped onto those kinds by hand, or the stage stops on the first other
-  cell.
+  only) has run once, after release 1.1, on a trial change that is in no
+  release: the ID word read as 'RCD2', 13 spare gates of seven groups and 34
+  rerouted nets, with every cell, its place and every layer below met1 as
+  on the ECO 1 layout (`make eco-metal-trial`, `make eco-metal-check`) and
+  the netlist proved equal to the trial's RTL (`make
+  eco-metal-equivalence`; run 023). The sign-off was not run on it. The
+  patch tool (`scripts/eco_patch.py`) keeps the cells that synthesis chose
+  and does not map them onto the spares' six kinds (`inv_2`, `nand2_2`,
+  `nor2_2`, `mux2_2`, `a21oi_2`, `buf_4`): for this trial it proposed 219
+  cells of 53 kinds and a register, and the 13-gate patch was written by
+  hand. A later metal-only change needs the same, and its proof.
 - The sign-off's frozen check cannot read the release database (its reader
   takes an older schema), so it starts from the release's final DEF, which
   the ECO stage keeps beside the database.
@@ -186,6 +190,7 @@ environment of their own). Other targets:
 | `make eco` | ECO 1 on the routed release database: the patches of `eco/` applied to a copy, its synthesis, and the ECO stage to GDS (flow variant `eco`) |
 | `make eco-bench`, `make eco-ports` | The bench on the patched RTL; every port in every cycle of every run, release RTL against patched RTL |
 | `make eco-check-ready`, `make eco-check-timing` | `m_llr_ready` reaches only the output register; the ECO's own timing targets against the release |
+| `make eco-metal-trial`, `make eco-metal-check`, `make eco-metal-check-bad`, `make eco-metal-equivalence` | The metal-only trial on the ECO layout (spare cells only; in no release), the check that only met1 to met4 and their vias changed, that check on a layout that added cells, and the trial's proof against its RTL |
 | `make picture-eco`, `make eco-spare-reach` | `doc/figures/eco.png` (what the ECO changed); how far the farthest cell lies from a spare group |
 | `make views` | Hand-off views in `build/views/` from the ECO database: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, scan order, and the IHP netlist with its SDC |
 | `make check-floorplan`, `make check-clocks`, `make check-abstract` | Floorplan and scan targets, clock skew and SRAM capture lag, the LEF abstract's free notch |
@@ -216,7 +221,7 @@ runs, are listed in `tools/README.rst`. The build folder is `build/`.
 | Folder | Content |
 |---|---|
 | `rtl/` | The RTL of release 1.0, one module per file, with the kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
-| `eco/` | ECO 1 as patches to the RTL and the testbench, applied by make to a copy under `build/eco/` |
+| `eco/` | ECO 1 as patches to the RTL and the testbench, applied by make to a copy under `build/eco/`; `eco/metal_trial/` holds the metal-only trial's RTL change and its hand-written patch (in no release) |
 | `tb/`, `tests/` | The self-checking testbench and its test plan, the model's unit tests, the generated vectors and the checks' bad inputs |
 | `model/` | The Python reference model, bit-exact at the LLR port |
 | `formal/` | Murphi models of the slot and job protocol |
