@@ -134,8 +134,15 @@ local parameter (review rows I3 and I4, run 006).
 - In release 1.0, `m_llr_ready` drives the LLR output stage's enables
   straight from its pin (+1.0 ns at ss_100C_1v60, the least of all port
   paths). Release 1.1 (ECO 1) takes it off that logic.
-- ECO 1 misses one of its own timing targets: the clock gates' enables have +1.228 ns (the scheduler's gate) against release 1.0's +2.012 ns for that group, where the target allows 50 ps. The scheduler's gate now opens on the ECO's wake term, whose path from an open-entry flag runs through 22 cells, 16 of them new; the combiner's gate has +1.440 ns. Holding the enables in repair (run 019) reached only +1.821 ns. The sign-off
-  passes; the miss stands in `signoff/pending`.
+- ECO 1 misses one of its own timing targets: the clock gates' enables
+  have +1.228 ns (the scheduler's gate) against release 1.0's +2.012 ns for
+  that group, where the target allows 50 ps. The scheduler's gate now opens
+  on the ECO's wake term, whose path from an open-entry flag runs through
+  22 cells, 16 of them new; the combiner's gate has +1.440 ns. Gate by gate,
+  release 1.0 had +1.720 ns at the scheduler's gate (from `m_llr_ready`)
+  and +2.012 ns at the combiner's. Holding the enables in repair (run 019)
+  reached only +1.821 ns. The sign-off passes; the miss stands in
+  `signoff/pending`.
 - The ECO stage copies the cone of `u_solver.prod_high` whole from the new
   synthesis (`ECO_COPY` in `flow/eco.mk`), although the ECO does not change
   the solver: the sign-off's proof could not decide 13 of its bits against
