@@ -2,11 +2,11 @@
 # does not hide the others; the last line counts them.
 
 CI_OUT = build/ci
-CI_STEPS = model-test function function-eco function-ihp place check-place-bad check-floorplan check-floorplan-bad \
+CI_STEPS = model-test function function-eco function-eco2 function-ihp place check-place-bad check-floorplan check-floorplan-bad \
   check-clocks-bad check-density-bad early equivalence
 CI_JOBS ?= 8
 
-.PHONY: ci function function-eco function-ihp
+.PHONY: ci function function-eco function-eco2 function-ihp
 
 ci:
 	@pass=0; fail=0; failed=""; \
@@ -32,6 +32,10 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function-eco: eco-tree
 	signoff run signoff/maelstrom_rcd_eco.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_eco
 
-# the IHP reference level: its bench on the patched RTL with the IHP wrappers, and its size
-function-ihp: eco-synth-ihp
+# the 1.2 level: ECO 2's patches on top of ECO 1's, its lock, design and bench
+function-eco2: eco2-tree
+	signoff run signoff/maelstrom_rcd_eco2.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_eco2
+
+# the IHP reference level: its bench on the 1.2 RTL with the IHP wrappers, and its size
+function-ihp: eco2-synth-ihp
 	signoff run signoff/maelstrom_rcd_ihp.toml --only lock,design,bench,size -j $(CI_JOBS) --out $(CI_OUT)/function_ihp

@@ -1,22 +1,23 @@
 {
   "top": "maelstrom_rcd",
   "files": [
-    "build/eco/tree/rtl/ihp/rcd_sram_512x32.sv",
-    "build/eco/tree/rtl/ihp/rcd_sram_256x32.sv",
-    "build/eco/tree/rtl/ihp/rcd_clock_gate.sv",
-    "build/eco/tree/rtl/rcd_sync.sv",
-    "build/eco/tree/rtl/rcd_reset_sync.sv",
-    "build/eco/tree/rtl/rcd_symbol_store.sv",
-    "build/eco/tree/rtl/rcd_correlator.sv",
-    "build/eco/tree/rtl/rcd_solver.sv",
-    "build/eco/tree/rtl/rcd_lane.sv",
-    "build/eco/tree/rtl/rcd_combiner.sv",
-    "build/eco/tree/rtl/rcd_ingest.sv",
-    "build/eco/tree/rtl/rcd_pick_tree.sv",
-    "build/eco/tree/rtl/rcd_scheduler.sv",
-    "build/eco/tree/rtl/rcd_regfile.sv",
-    "build/eco/tree/rtl/rcd_ahb_slave.sv",
-    "build/eco/tree/rtl/maelstrom_rcd.sv"
+    "build/eco2/tree/rtl/ihp/rcd_sram_512x32.sv",
+    "build/eco2/tree/rtl/ihp/rcd_sram_256x32.sv",
+    "build/eco2/tree/rtl/ihp/rcd_clock_gate.sv",
+    "build/eco2/tree/rtl/ihp/rcd_tie_bit.sv",
+    "build/eco2/tree/rtl/rcd_sync.sv",
+    "build/eco2/tree/rtl/rcd_reset_sync.sv",
+    "build/eco2/tree/rtl/rcd_symbol_store.sv",
+    "build/eco2/tree/rtl/rcd_correlator.sv",
+    "build/eco2/tree/rtl/rcd_solver.sv",
+    "build/eco2/tree/rtl/rcd_lane.sv",
+    "build/eco2/tree/rtl/rcd_combiner.sv",
+    "build/eco2/tree/rtl/rcd_ingest.sv",
+    "build/eco2/tree/rtl/rcd_pick_tree.sv",
+    "build/eco2/tree/rtl/rcd_scheduler.sv",
+    "build/eco2/tree/rtl/rcd_regfile.sv",
+    "build/eco2/tree/rtl/rcd_ahb_slave.sv",
+    "build/eco2/tree/rtl/maelstrom_rcd.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,8 +47,8 @@
   "bench": {
     "top": "maelstrom_rcd_tb",
     "files": [
-      "build/eco/tree/tb/rcd_tb_pkg.sv",
-      "build/eco/tree/tb/maelstrom_rcd_tb.sv"
+      "build/eco2/tree/tb/rcd_tb_pkg.sv",
+      "build/eco2/tree/tb/maelstrom_rcd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,7 +66,7 @@
       "+test=core_reset +hclk_offset_ns=5.9",
       "+test=fabric_reset",
       "+test=fabric_reset +hclk_period_ns=15",
-      "+test=ahb +hclk_offset_ns=0.6",
+      "+test=revision +hclk_offset_ns=0.6",
       "+test=workload"
     ]
   },

@@ -558,6 +558,13 @@ performed, except in the one reset case below that allows either outcome.
      - 0
      - Bit ``s`` (0 to 11) is set while slot ``s`` is stored or being
        written. Bits ``[21:16]``: open pending entries
+   * - ``0x018``
+     - ``REVISION``
+     - RO
+     - wired
+     - Bits ``[7:4]``: base-layer revision. Bits ``[3:0]``: metal revision.
+       Set by the layout, not by reset. Release 1.2 reads ``0x00000021``
+       (see *Revisions*)
    * - ``0x020``
      - ``BURSTS``
      - RO
@@ -621,6 +628,39 @@ performed, except in the one reset case below that allows either outcome.
 Counters are 32 bits and wrap. A counter that counts and is cleared in the
 same cycle reads zero afterwards. Configuration registers are read by the
 datapath when a job issues, so a write takes effect from the next job on.
+
+Revisions
+~~~~~~~~~
+
+``REVISION`` tells the layouts of the block apart. Its value is wired in the
+layout, so it reads the same from power-up and through every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Base-layer revision
+     - Metal revision
+     - ``REVISION`` reads
+   * - 1.0
+     - 1
+     - 0
+     - ``0x00000000`` (offset unlisted)
+   * - 1.1
+     - 2
+     - 0
+     - ``0x00000000`` (offset unlisted)
+   * - 1.2
+     - 2
+     - 1
+     - ``0x00000021``
+
+Releases 1.0 and 1.1 have no ``REVISION`` register, so offset ``0x018``
+reads zero there like any unlisted address. Software should take a zero as
+release 1.0 or 1.1 and read ``ID`` for the block itself, which stays
+``0x52434431`` ('RCD1') in every release. A later metal-only change raises
+the metal revision, and a change of the base layers raises the base-layer
+revision and sets the metal revision to 0.
 
 AHB transfers
 ~~~~~~~~~~~~~

@@ -148,10 +148,10 @@ class LlrLibrary:
 # A case: the bench's script with the model following it
 
 class Case:
-    def __init__(self, name, library):
+    def __init__(self, name, library, revision=rm.REVISIONS["1.1"]):
         self.name = name
         self.library = library
-        self.block = Block()
+        self.block = Block(revision)
         self.ops = []
         self.send_mode = None
         self.cut_pending = False
@@ -291,6 +291,9 @@ class Case:
 
     def read_address(self, address, value):
         self.op("AHB_READ", address, value)
+
+    def read_at(self, address):
+        self.read_address(address, self.block.read_at(address))
 
     def read_either(self, address, first, second):
         self.op("AHB_READ_EITHER", address, first, second)
@@ -1234,10 +1237,11 @@ def run_ahb(case):
     case.note("register map")
     case.read("ID")
     case.check(["CTRL", "STATUS", "LLR_SHIFT", "CORR_GATE", "RESULT_TIMEOUT"] + rm.COUNTERS)
+    # 0x018 is unlisted before release 1.2, which reads REVISION there
     for address in (0x018, 0x01C, 0x048, 0x100, 0x7FC, 0xC00, 0xFFC):
-        case.read_address(address, 0)
+        case.read_at(address)
         case.op("AHB_WRITE", address, 0xFFFFFFFF)
-        case.read_address(address, 0)
+        case.read_at(address)
     for name in ["ID", "STATUS"] + rm.COUNTERS:
         case.op("AHB_WRITE", REGISTERS[name], 0x5A5A5A5A)
     case.check(["ID", "STATUS"] + rm.COUNTERS)
@@ -1287,6 +1291,67 @@ def run_ahb(case):
         case.idle()
         case.table(slot.number)
     case.check()
+
+
+def run_revision(case):
+    """The ahb script, where 0x018 reads REVISION from release 1.2 on, then REVISION around both resets."""
+    run_ahb(case)
+    revision = REGISTERS["REVISION"]
+
+    case.note("REVISION first after both resets, then between its neighbours")
+    case.core_reset(10)
+    case.op("FABRIC_RESET", 3, 0, 0, 0)
+    case.read("REVISION")
+    for address in (0x014, 0x018, 0x01C, 0x018, 0x000, 0x018, 0x010, 0x018, 0x020, 0x018):
+        case.read_at(address)
+
+    case.note("writes to REVISION and beside it")
+    for value in (0xFFFFFFFF, 0x00000000, 0x5A5A5A5A, 0x000000DE):
+        case.write("REVISION", value)
+        case.read("REVISION")
+    for address in (0x014, 0x01C):
+        case.op("AHB_WRITE", address, 0xFFFFFFFF)
+        case.read("REVISION")
+        case.read_at(address)
+    case.clear_counters()
+    case.read("REVISION")
+    for name, value in (("LLR_SHIFT", 0x1F), ("CORR_GATE", 0xF), ("RESULT_TIMEOUT", 0xFFFF)):
+        case.write(name, value)
+        case.read("REVISION")
+        case.read(name)
+    for name, value in rm.CONFIG_RESET.items():
+        case.write(name, value)
+
+    case.note("REVISION after transfers that end in ERROR")
+    for size in (0, 1, 3):
+        case.op("AHB_ERROR", size, 0, revision, 0)
+        case.op("AHB_ERROR", size, 1, revision, 0xFF)
+        case.read("REVISION")
+
+    case.note("REVISION beside a stored slot and an open entry")
+    job = case.burst(group_replica(0, 0), 0xA000, copies=1)
+    case.done(job)
+    for address in (0x014, 0x018, 0x01C, 0x020, 0x018):
+        case.read_at(address)
+    case.result(job, True)
+    case.idle()
+    case.check(["STATUS", "REVISION"] + rm.COUNTERS)
+
+    case.note("REVISION through the core reset")
+    case.core_reset(40, 8)
+    case.read("REVISION")
+    case.core_reset(12, 2)
+    case.read("REVISION")
+    for delay in range(10):
+        case.core_reset(10, 0, delay, "REVISION")
+        case.read("REVISION")
+    case.read("ID")
+
+    case.note("REVISION through the fabric reset")
+    for delay in range(1, 10):
+        case.op("FABRIC_RESET", 0, 8 | 2, revision, delay << 16 | case.block.read("REVISION"))
+        case.read("REVISION")
+    case.read("ID")
 
 
 # Sustained workload
@@ -1434,6 +1499,15 @@ SCENARIOS = [
     ("workload", run_workload),
 ]
 
+# Runs whose script depends on the release, with the REVISION word it expects. They come last and send only
+# jobs that earlier scripts send too, so llr.hex and every earlier file stay as they were. The revision run
+# takes the place of ahb from release 1.2 on. Its script with release 1.1's zero is not a run of any level:
+# it gives the release 1.1 side of the port comparison.
+RELEASE_SCENARIOS = [
+    ("revision", run_revision, rm.REVISIONS["1.2"]),
+    ("revision_eco", run_revision, rm.REVISIONS["1.1"]),
+]
+
 
 # Files
 
@@ -1518,8 +1592,9 @@ def generate(out):
     replicas = make_library()
     library = LlrLibrary(replicas)
     summary = []
-    for name, scenario in SCENARIOS:
-        case = Case(name, replicas)
+    scenarios = [(name, scenario, rm.REVISIONS["1.1"]) for name, scenario in SCENARIOS] + RELEASE_SCENARIOS
+    for name, scenario, revision in scenarios:
+        case = Case(name, replicas, revision)
         scenario(case)
         case.finish()
         visible = [job for job in case.block.jobs if not job.cancelled]

@@ -13,6 +13,10 @@ BURST_BEATS = 137
 
 ID_VALUE = 0x52434431
 
+# REVISION of each release. Releases 1.0 and 1.1 have no register at 0x018 and read zero there, as at any
+# unlisted offset, so a model of them reads zero too.
+REVISIONS = {"1.0": 0x00, "1.1": 0x00, "1.2": 0x21}
+
 REGISTERS = {
     "ID": 0x000,
     "CTRL": 0x004,
@@ -20,6 +24,7 @@ REGISTERS = {
     "CORR_GATE": 0x00C,
     "RESULT_TIMEOUT": 0x010,
     "STATUS": 0x014,
+    "REVISION": 0x018,
     "BURSTS": 0x020,
     "MALFORMED": 0x024,
     "EVICTED": 0x028,
@@ -31,6 +36,7 @@ REGISTERS = {
     "TIMEOUTS": 0x040,
     "GIVEUPS": 0x044,
 }
+NAMES = {offset: name for name, offset in REGISTERS.items()}
 COUNTERS = ["BURSTS", "MALFORMED", "EVICTED", "JOBS", "COMBINES", "PASSES",
             "FAILS", "DROPPED", "TIMEOUTS", "GIVEUPS"]
 CONFIG_RESET = {"LLR_SHIFT": 8, "CORR_GATE": 4, "RESULT_TIMEOUT": 256}
@@ -246,7 +252,8 @@ class Job:
 class Block:
     """Packet-level model of the slot and job rules, driven in the order events reach the block."""
 
-    def __init__(self):
+    def __init__(self, revision=REVISIONS["1.1"]):
+        self.revision = revision
         self.table = [None] * 256
         self.jobs = []
         self.reset()
@@ -532,6 +539,8 @@ class Block:
     def read(self, name):
         if name == "ID":
             return ID_VALUE
+        if name == "REVISION":
+            return self.revision
         if name == "CTRL":
             return 0
         if name in self.config:
@@ -544,3 +553,7 @@ class Block:
             mask = sum(1 << slot.number for slot in self.slots if slot.state != "free")
             return mask | len(self.open_jobs()) << 16
         return self.counters[name] & 0xFFFFFFFF
+
+    def read_at(self, address):
+        """A read of any offset below the table, where an unlisted one reads zero."""
+        return self.read(NAMES[address]) if address in NAMES else 0

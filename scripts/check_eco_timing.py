@@ -54,6 +54,9 @@ def main():
     parser.add_argument("release", type=Path, help="the sign-off's output folder of the release level")
     parser.add_argument("eco", type=Path, help="the sign-off's output folder of the ECO level")
     parser.add_argument("--paths", type=Path, required=True, help="worst_paths.json of the ECO level")
+    parser.add_argument("--release-paths", type=Path,
+                        help="worst_paths.json of the release level: paths from m_llr_ready must then keep the "
+                        "release's slack within the margin, in place of the fixed target")
     args = parser.parse_args()
 
     failed = 0
@@ -62,9 +65,18 @@ def main():
     ready = json.loads(args.paths.read_text()).get(READY_GROUP, {}).get("setup")
     if ready is None:
         fail(f"{args.paths} has no setup slack for paths from {READY}")
-    verdict = "ok" if ready >= READY_MIN_NS else "MISS"
+    if args.release_paths:
+        if not args.release_paths.is_file():
+            fail(f"{args.release_paths} is missing")
+        released = json.loads(args.release_paths.read_text()).get(READY_GROUP, {}).get("setup")
+        if released is None:
+            fail(f"{args.release_paths} has no setup slack for paths from {READY}")
+        target = released - MARGIN_NS
+    else:
+        target = READY_MIN_NS
+    verdict = "ok" if ready >= target else "MISS"
     failed += verdict != "ok"
-    print(f"{verdict:4} worst setup path from {READY}, func, ss_100C_1v60: {ready:+.3f} ns (at least {READY_MIN_NS:+.3f})")
+    print(f"{verdict:4} worst setup path from {READY}, func, ss_100C_1v60: {ready:+.3f} ns (at least {target:+.3f})")
 
     for mode, side, corner in RUNS:
         before = groups(args.release, mode, side, corner)

@@ -16,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default="rtl/files_sky130.f")
     parser.add_argument("--patch", help="a patch to apply to a copy of rtl/ first")
+    parser.add_argument("--cells", default="tb/kit_cells.sv", help="models of the kit cells that the RTL instantiates")
     parser.add_argument("--test", default="workload", help="a bench run that holds m_llr_ready high")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -23,7 +24,7 @@ def main():
 
     started = time.time()
     out = Path(args.out)
-    files = (sky130_rams(out / "models") + [Path("tb/kit_cells.sv")] + rtl_files(TAG, args.rtl, out, args.patch)
+    files = (sky130_rams(out / "models") + [Path(args.cells)] + rtl_files(TAG, args.rtl, out, args.patch)
              + BENCH + [Path(__file__).with_name("latency_probe.sv")])
     binary = build(TAG, out, "rcd_latency_probe", files, args.threads)
 

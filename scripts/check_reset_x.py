@@ -16,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default="rtl/files_sky130.f")
     parser.add_argument("--patch", help="a patch to apply to a copy of rtl/ first")
+    parser.add_argument("--cells", default="tb/kit_cells.sv", help="models of the kit cells that the RTL instantiates")
     parser.add_argument("--simulator", required=True,
                         help="four-state simulator command, with {files} and {top} in place of its inputs")
     parser.add_argument("--out", required=True)
@@ -24,7 +25,7 @@ def main():
     started = time.time()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    files = (sky130_rams(out / "models") + [Path("tb/kit_cells.sv")] + rtl_files(TAG, args.rtl, out, args.patch)
+    files = (sky130_rams(out / "models") + [Path(args.cells)] + rtl_files(TAG, args.rtl, out, args.patch)
              + [Path(__file__).with_name("reset_x_tb.sv")])
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))

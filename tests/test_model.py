@@ -1,4 +1,4 @@
-"""Hand-worked cases of the interface specification (Arithmetic, Slots, Jobs) against the model."""
+"""Hand-worked cases of the interface specification (Arithmetic, Slots, Jobs, Register file) against the model."""
 
 import sys
 from pathlib import Path
@@ -339,3 +339,22 @@ def test_table_word_is_written_when_the_descriptor_is_taken():
     assert block.descriptor(rm.descriptor(10, replica=3), 0) is None
     block.store()
     assert block.table[:5] == [rm.descriptor(9), rm.descriptor(10), None, None, rm.descriptor(10)]
+
+
+# Register file
+
+@pytest.mark.parametrize("release, value", [("1.0", 0x00), ("1.1", 0x00), ("1.2", 0x21)])
+def test_revision_of_each_release(release, value):
+    block = Block(rm.REVISIONS[release])
+    assert block.read("REVISION") == value and block.read_at(0x018) == value
+    assert block.read("ID") == 0x52434431 and block.read_at(0x01C) == 0
+    assert Block().read_at(0x018) == 0
+
+
+def test_revision_ignores_writes_and_resets():
+    block = Block(rm.REVISIONS["1.2"])
+    block.write("REVISION", 0xFFFFFFFF)
+    block.write("CTRL", 1)
+    block.reset()
+    assert block.read("REVISION") == 0x21
+    assert block.read_at(0x014) == 0 and block.read_at(0x020) == 0
