@@ -55,6 +55,47 @@ eco-metal-equivalence: $(STAMPS)/metal_trial.done $(METAL_NETLIST)
 	$(call EQUIV_INPUTS,$(EQUIV_METAL_DIR))
 	cd $(EQUIV_METAL_DIR) && eqcheck --config job.yaml
 
+# The spare-cell patches of flow/eco2_patch.mk before any routing: the ECO 1 layout's netlist with the patch
+# applied, against the changed RTL. The jobs keep to 4 threads.
+EQUIV_PATCH_DIR = $(realpath build)/eco2/patch_equivalence
+EQUIV_PATCH_TRIAL_DIR = $(realpath build)/eco2/patch_trial_equivalence
+EQUIV_PATCH_BAD_DIR = $(realpath build)/eco2/patch_equivalence_bad
+EQUIV_PATCH_THREADS = sed -i 's/^threads:.*/threads: 4/' $(1)/job.yaml
+.PHONY: eco2-patch-equivalence eco2-patch-trial-equivalence eco2-patch-equivalence-bad
+eco2-patch-equivalence: private SYNTH_DIR = $(ECO2_SYNTH_DIR)
+eco2-patch-equivalence: private FILES_sky130hd = $(ECO2_DIR)/files_sky130.f
+eco2-patch-equivalence: private PLACED_NETLIST = $(ECO2_PATCH_DIR)/patched.v
+eco2-patch-equivalence: eco2-patch
+	$(call EQUIV_INPUTS,$(EQUIV_PATCH_DIR))
+	$(call EQUIV_PATCH_THREADS,$(EQUIV_PATCH_DIR))
+	cd $(EQUIV_PATCH_DIR) && eqcheck --config job.yaml
+
+eco2-patch-trial-equivalence: private SYNTH_DIR = $(METAL_SYNTH_DIR)
+eco2-patch-trial-equivalence: private FILES_sky130hd = $(METAL_DIR)/files_sky130.f
+eco2-patch-trial-equivalence: private PLACED_NETLIST = $(ECO2_PATCH_TRIAL_DIR)/patched.v
+eco2-patch-trial-equivalence: eco2-patch-trial
+	$(call EQUIV_INPUTS,$(EQUIV_PATCH_TRIAL_DIR))
+	$(call EQUIV_PATCH_THREADS,$(EQUIV_PATCH_TRIAL_DIR))
+	cd $(EQUIV_PATCH_TRIAL_DIR) && eqcheck --config job.yaml
+
+# The 1.2 job with one revision bit's wire moved to the other pin of its tie. Only exit 1, a difference
+# found, passes. The difference shows only after a read of REVISION through the AHB handshake, which the
+# search reached 10 to 40 s before the end of a 600 s budget on 4 threads, so this job gets 1800 s (where
+# it was found after 1340 s).
+eco2-patch-equivalence-bad: private SYNTH_DIR = $(ECO2_SYNTH_DIR)
+eco2-patch-equivalence-bad: private FILES_sky130hd = $(ECO2_DIR)/files_sky130.f
+eco2-patch-equivalence-bad: private PLACED_NETLIST = $(ECO2_PATCH_DIR)/patched.v
+eco2-patch-equivalence-bad: eco2-patch
+	$(call EQUIV_INPUTS,$(EQUIV_PATCH_BAD_DIR))
+	$(call EQUIV_PATCH_THREADS,$(EQUIV_PATCH_BAD_DIR))
+	sed -i 's/^budget_wall_s:.*/budget_wall_s: 1800/' $(EQUIV_PATCH_BAD_DIR)/job.yaml
+	$(PYTHON) tests/cases/revision_bit_swapped.py $(EQUIV_PATCH_BAD_DIR)/in/net.v $(ECO2_PATCH_DIR)/report.txt 1 \
+	  $(EQUIV_PATCH_BAD_DIR)/in/net_bad.v
+	mv $(EQUIV_PATCH_BAD_DIR)/in/net_bad.v $(EQUIV_PATCH_BAD_DIR)/in/net.v
+	cd $(EQUIV_PATCH_BAD_DIR) || exit 1; eqcheck --config job.yaml; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "$@: the swapped revision bit was found"; \
+	  else echo "$@: the checker ended with exit $$status, not with a difference"; exit 1; fi
+
 # Layout hooks that use the placer's own commands; the flow sources each one only if it is named here.
 export RCD_ESTIMATE_TCL = $(CURDIR)/tools/estimates.tcl
 export RCD_METAL_ROUTE_TCL = $(CURDIR)/tools/metal_route.tcl
