@@ -177,3 +177,59 @@ eco2-mutants-bad: $(STAMPS)/eco2_tree.done
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(ECO2_DIR)/bench_release BENCH_RTL=$(ECO_DIR)/files_sky130.f \
 	  $(ECO2_BENCH_VARS)
 	@$(call EXPECT_FAIL,$(REVISION_MUTANTS) --out $(ECO2_DIR)/mutants_bad --harmless --only harmless,$(ECO2_DIR)/mutants_bad.log)
+
+# A metal revision on the 1.2 layout, in no release: REVISION reads 0x22. Its hand-written patch moves the tie
+# inputs of bits 0 and 1 to the other pins of their groups' ties (eco/eco2/bump/patch.tcl).
+BUMP_DIR = $(ECO2_DIR)/bump
+BUMP_TREE = $(BUMP_DIR)/tree
+BUMP_RTL_PATCH = eco/eco2/bump/rtl.patch
+BUMP_PATCH = eco/eco2/bump/patch.tcl
+BUMP_SYNTH_DIR = $(BUMP_DIR)/synth
+BUMP_NETLIST = $(BUMP_SYNTH_DIR)/sky130hd/maelstrom_rcd.v
+BUMP_VARIANT = eco2_bump
+BUMP_RESULTS = $(CURDIR)/$(FLOW_DIR)/results/sky130hd/maelstrom_rcd/$(BUMP_VARIANT)
+BUMP_ORFS = $(ORFS) FLOW_VARIANT=$(BUMP_VARIANT)
+
+.PHONY: eco2-bump-trial eco2-bump-check
+
+$(STAMPS)/bump_tree.sha: FORCE $(STAMPS)/eco2_tree.done
+	@$(STAMP) $@ $(BUMP_RTL_PATCH) $(shell find $(ECO2_TREE)/rtl -type f | sort)
+
+$(STAMPS)/bump_tree.done: $(STAMPS)/bump_tree.sha
+	rm -rf $(BUMP_TREE)
+	mkdir -p $(BUMP_TREE)
+	cp -r $(ECO2_TREE)/rtl $(BUMP_TREE)/
+	patch -s -d $(BUMP_TREE) -p1 --no-backup-if-mismatch < $(BUMP_RTL_PATCH)
+	sed 's|^\([a-z]\)|$(BUMP_TREE)/\1|' $(BUMP_TREE)/rtl/files_sky130.f > $(BUMP_DIR)/files_sky130.f
+	touch $@
+
+$(STAMPS)/bump_synth.sha: FORCE $(STAMPS)/bump_tree.done kit $(FLOW_DIR)/sdc/flow_sky130hd.sdc
+	@$(STAMP) $@ tools/synth.tcl $(BUMP_DIR)/files_sky130.f $(shell cat $(BUMP_DIR)/files_sky130.f 2>/dev/null) \
+	  $(FLOW_DIR)/sdc/flow_sky130hd.sdc
+
+$(BUMP_NETLIST): $(STAMPS)/bump_synth.sha
+	mkdir -p $(BUMP_SYNTH_DIR)/sky130hd
+	$(call SYNTHESIZE,sky130hd,$(BUMP_DIR)/files_sky130.f,$(FLOW_DIR)/sdc/flow_sky130hd.sdc,$(BUMP_SYNTH_DIR)/sky130hd)
+
+$(STAMPS)/bump.sha: FORCE $(STAMPS)/eco2.done $(STAMPS)/metal_parasitics.done
+	@$(STAMP) $@ $(ECO2_RESULTS)/6_final.odb $(BUMP_PATCH) flow/eco_metal.tcl $(RCD_METAL_ROUTE_TCL)
+
+$(STAMPS)/bump.done: $(STAMPS)/bump.sha
+	rm -rf $(BUMP_RESULTS) $(FLOW_DIR)/reports/sky130hd/maelstrom_rcd/$(BUMP_VARIANT) \
+	  $(FLOW_DIR)/logs/sky130hd/maelstrom_rcd/$(BUMP_VARIANT)
+	mkdir -p $(BUMP_RESULTS)
+	cp $(ECO2_RESULTS)/6_final.odb $(BUMP_RESULTS)/5_route_release.odb
+	cp $(ECO2_RESULTS)/6_final.sdc $(BUMP_RESULTS)/5_route_release.sdc
+	RCD_ECO_PATCH=$(CURDIR)/$(BUMP_PATCH) RCD_ECO_SPEF="$(METAL_SPEF)" \
+	  $(BUMP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_eco
+	$(BUMP_ORFS) do-6_final.sdc do-6_report
+	$(BUMP_ORFS) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $(BUMP_RESULTS)/6_final.gds
+	touch $@
+
+eco2-bump-trial: $(STAMPS)/bump.done $(BUMP_NETLIST)
+	$(MAKE) --no-print-directory eco2-bump-check
+
+eco2-bump-check:
+	$(CHECK_METAL_ONLY) --before $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL_GDS) \
+	  --after $(BUMP_RESULTS)/6_final.def $(BUMP_RESULTS)/6_final.gds --out $(BUMP_DIR)/check
