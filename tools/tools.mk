@@ -96,6 +96,17 @@ eco2-patch-equivalence-bad: eco2-patch
 	  if [ $$status -eq 1 ]; then echo "$@: the swapped revision bit was found"; \
 	  else echo "$@: the checker ended with exit $$status, not with a difference"; exit 1; fi
 
+# The metal revision trial on the 1.2 layout against its RTL (REVISION 0x22)
+EQUIV_BUMP_DIR = $(realpath build)/eco2/bump_equivalence
+.PHONY: eco2-bump-equivalence
+eco2-bump-equivalence: private SYNTH_DIR = $(BUMP_SYNTH_DIR)
+eco2-bump-equivalence: private FILES_sky130hd = $(BUMP_DIR)/files_sky130.f
+eco2-bump-equivalence: private PLACED_NETLIST = $(BUMP_RESULTS)/6_final.v
+eco2-bump-equivalence: $(STAMPS)/bump.done $(BUMP_NETLIST)
+	$(call EQUIV_INPUTS,$(EQUIV_BUMP_DIR))
+	$(call EQUIV_PATCH_THREADS,$(EQUIV_BUMP_DIR))
+	cd $(EQUIV_BUMP_DIR) && eqcheck --config job.yaml
+
 # Layout hooks that use the placer's own commands; the flow sources each one only if it is named here.
 export RCD_ESTIMATE_TCL = $(CURDIR)/tools/estimates.tcl
 export RCD_METAL_ROUTE_TCL = $(CURDIR)/tools/metal_route.tcl
