@@ -115,8 +115,10 @@ ECO2_OWN_CHECKS = eco2-metal-check eco2-check-floorplan eco2-check-clocks eco2-c
 eco2-check-floorplan:
 	$(CHECK_FLOORPLAN) $(ECO2_RESULTS)/6_final.def
 
+# The chains are ECO 1's, which a metal-only change leaves as they are, so their lengths come from its report.
 eco2-check-scan:
-	$(MAKE) --no-print-directory check-scan CHECK_FINAL_NETLIST=$(ECO2_FINAL_NETLIST) CHECKS_DIR=$(ECO2_CHECKS_DIR)
+	$(MAKE) --no-print-directory check-scan CHECK_FINAL_NETLIST=$(ECO2_FINAL_NETLIST) \
+	  CHECK_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt CHECKS_DIR=$(ECO2_CHECKS_DIR)
 
 eco2-check-reset-x: $(STAMPS)/eco2_tree.done
 	$(CHECK_RESET_X) --rtl $(ECO2_DIR)/files_sky130.f --cells $(ECO2_CELLS) --out $(ECO2_CHECKS_DIR)/reset_x

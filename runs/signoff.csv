@@ -27,3 +27,17 @@ maelstrom_rcd_eco,setup_slack_ns,0.644725
 maelstrom_rcd_eco,synth_cells,40832
 maelstrom_rcd_eco,timed_endpoints,39912
 maelstrom_rcd_eco,wire_length_um,3.45917e+06
+maelstrom_rcd_eco2,bench_combine_cycles,287
+maelstrom_rcd_eco2,cell_area_um2,606399
+maelstrom_rcd_eco2,core_area_um2,6.61454e+06
+maelstrom_rcd_eco2,die_area_um2,6.7298e+06
+maelstrom_rcd_eco2,excepted_endpoints,1696
+maelstrom_rcd_eco2,exceptions,10
+maelstrom_rcd_eco2,hold_slack_ns,0.114841
+maelstrom_rcd_eco2,max_delays_ns,53.333
+maelstrom_rcd_eco2,period_ns,13.333
+maelstrom_rcd_eco2,power_mw,130.009
+maelstrom_rcd_eco2,setup_slack_ns,0.642808
+maelstrom_rcd_eco2,synth_cells,40892
+maelstrom_rcd_eco2,timed_endpoints,39912
+maelstrom_rcd_eco2,wire_length_um,3.46561e+06
