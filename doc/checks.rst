@@ -5,8 +5,8 @@ Some properties of the block are not judged by sign-off and need a check of
 their own: the scan chains, the outputs after reset, the agreement of the
 two kits' netlists, the read-to-LLR latency, metal density, the LEF
 abstract's free notch, the IHP reference's timing, the targets of ECO 1
-that sign-off does not measure, and the layers that a metal-only change
-touched. We run each as a
+and ECO 2 that sign-off does not measure, and the layers that a metal-only
+change touched. We run each as a
 short script in ``scripts/``, with a make target and a ``-bad`` target that
 passes only when the check fails on a bad input kept in ``tests/cases/`` or
 made by the target. Every script ends with one ``PASS`` or ``FAIL`` line
@@ -139,11 +139,65 @@ Checks
      - Release 1.0 against the ECO 1 layout, which added and removed cells
        and changed li1 (``make eco-metal-check-bad``).
      - Run 023 (the metal-only trial): PASS
+   * - ``eco2-metal-check``
+     - The same comparison, the release 1.2 layout against release 1.1's.
+     - As ``eco-metal-check``.
+     - Run 024: PASS, 470,311 cells in place, only met1 to met4 and their
+       vias differ
+   * - ``eco2-bench-release``
+     - The 1.2 bench on the 1.1 RTL: every run but ``revision`` must pass,
+       and ``revision`` must stop at its first read of ``0x018`` with zero
+       read where ``0x21`` is expected.
+     - The 1.2 RTL, where ``revision`` passes.
+     - Run 024: PASS, 11 runs pass and ``revision`` stops at step 1
+   * - ``eco2-ports``
+     - Every port in every cycle of every run, the 1.1 RTL against the 1.2
+       RTL under the 1.2 bench. The 1.1 side plays ``revision`` with the
+       zero that 1.1 reads at ``0x018``. ``ahb_hrdata`` may differ only
+       while it holds the word of a read of ``0x018``, from the end of that
+       read to the end of the next transfer, which the trace's address
+       column shows.
+     - ``eco2_revision_alias.patch``: the 1.2 RTL with ``0x01C`` decoded as
+       ``REVISION`` too (``make eco2-ports-bad``).
+     - Run 024: PASS, 12 runs equal but for the reads allowed; ``revision``
+       differs in ``ahb_hrdata`` in 1,533 of 6,638 cycles
+   * - ``eco2-mutants``
+     - Every mutant of the revision logic (each value bit, four bits of the
+       word address, the write guard inverted and lost, the read width, the
+       tie pins swapped) in the 1.2 RTL, each judged by the ``revision`` run
+       and the port comparison with 1.1. Every one must be caught.
+     - A change of a comment, which must survive (``make eco2-mutants-bad``).
+     - Run 024: PASS, 16 of 16 caught
+   * - ``eco2-patch-bad``
+     - The spare-cell patch tool on three changes that no metal-only patch
+       can make. Each must stop with its own reason.
+     - The changes themselves: ECO 1's change on the release 1.0 layout (a
+       register), the 1.2 change with a latch (``revision_latch.py``), and
+       with every counter's input inverted (``counters_inverted.py``).
+     - Run 024: all three refused, each with its reason
+   * - ``eco2-patch-equivalence``
+     - The ECO 1 layout's netlist with the spare-cell patch applied, proved
+       against the 1.2 RTL before any routing (its trial twin for run 023's
+       change).
+     - The same netlist with revision bit 1 wired to the other pin of its
+       tie (``revision_bit_swapped.py``, ``make
+       eco2-patch-equivalence-bad``).
+     - Run 024: EQUIVALENT (the trial's too); the bad input NOT-EQUIVALENT
+   * - ``eco2-check-timing``
+     - As ``eco-check-timing``, release 1.1 against release 1.2, with the
+       worst setup path from ``m_llr_ready`` held within 50 ps of 1.1's in
+       place of the fixed +3.0 ns.
+     - Release 1.0's sign-off in place of 1.2's, whose ``m_llr_ready``
+       path has +1.032 ns (``make eco2-check-timing-bad``).
+     - Run 024: PASS, every group within 50 ps of release 1.1 or better;
+       ``m_llr_ready`` +3.595 ns against +3.599 ns
 
-The ECO runs the release's own checks on its layout and on the patched RTL
-as well (``make signoff-own``): scan shift with the new chain lengths,
-four-state reset, the two kits, latency, density, floorplan, clocks and the
-abstract.
+ECO 1 ran the release's own checks on its layout and on the patched RTL as
+well: scan shift with the new chain lengths, four-state reset, the two
+kits, latency, density, floorplan, clocks and the abstract. From release
+1.2 on, ``make signoff-own`` runs them, with ECO 1's and ECO 2's, on the 1.2
+layout and RTL (the ``eco2-`` targets); the reset and latency checks take
+the 1.2 bench's cell models, which have the tie cell.
 The floorplan check reads the routed ECO layout as well as the placed
 release: there it leaves fill and decap cells out of the utilization, and
 it traces each chain through buffers, hold buffers and the inverter pairs

@@ -443,3 +443,92 @@ A cycle-exact comparison against the release also holds the first claim of
 the plan, that no port changes: ``make eco-ports`` runs all 14 bench runs on
 the release RTL and on the patched RTL under the patched bench, and found
 every port equal in every cycle.
+
+Review of ECO 2
+---------------
+
+The ECO 2 part of the plan (ECO 2: the revision register), with the new
+register in the interface specification, was reviewed against the
+requirements, the release RTL of the register file and AHB slave, the ECO 1
+layout's DEF and the kit's slow Liberty, after a first draft of the RTL
+patch and before any patch for the layout existed. The offsets and values,
+reset, table reads and read clashes, ERROR transfers, the handshake, the
+``rdata`` flops' load enable, scan, the path groups and the layers held.
+These faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A write to ``0x018`` loads ``read_value`` into ``rdata`` as a read
+       does, and the slave copies ``rdata`` to ``ahb_hrdata`` at the end of
+       every OKAY transfer. The draft loaded the revision on a write too,
+       so ``ahb_hrdata`` showed ``0x21`` after a write where release 1.1
+       shows zero, a difference outside the reads of ``0x018``
+     - Serious
+     - The revision term is taken only when ``req_write`` is low, in the RTL
+       and in the layout's select
+     - ``make eco2-ports`` (the ``revision`` run writes ``0x018`` four
+       times); ``make eco2-mutants`` (write guard lost or inverted)
+   * - M2
+     - Equivalence against a fresh synthesis could leave points undecided,
+       and a metal-only change cannot copy a cone to settle them as ECO 1
+       did. The fresh 1.2 synthesis does build unchanged logic otherwise
+       (it keeps seven unread scheduler registers that ECO 1's synthesis
+       dropped, and sizes cells otherwise)
+     - Serious
+     - The sign-off's equiv was run on the ECO 1 layout against the 1.2
+       synthesis before any patch: only ``rdata[0]`` and ``rdata[5]``
+       differed, every other register was proved, and the seven registers
+       were only noted as without a partner. No change of synthesis was
+       needed
+     - The level's equiv check
+   * - M3
+     - The plan relied on a patch tool that maps onto the spare kinds, which
+       did not exist: ECO 1's tool gives cells of 53 kinds and a register
+       for the trial change
+     - Serious
+     - ``scripts/spare_patch.py`` maps a patch onto the spare kinds, picks
+       the spares and stops on a register, a kind the spares lack, or too
+       few spares in reach
+     - ``make eco2-patch-bad`` (three changes it must refuse);
+       ``make eco2-patch-equivalence``
+   * - M4
+     - The nearest spares stand 130 to 200 um from ``rdata``, and the gates
+       that drive its D inputs are mostly of strength 1. A multiplexer on
+       each D input, and one select gate for all eight, would break the
+       0.75 ns slew limit (seen in the first layout round: 28 pins over,
+       2.4 ns at the select)
+     - Serious
+     - The tool estimates slews from the Liberty tables, places each
+       multiplexer upstream of D where the net it reads can take the wire,
+       and buffers the select with spare ``buf_4`` cells
+     - The level's electrical check
+   * - M5
+     - A bit taken from the nearest tie hangs on a net shared with other
+       groups, so a later change of the bit would cut a routed tree away
+       from the tie
+     - Moderate
+     - Each bit reads the tie of its own multiplexer's group, and the
+       integration notes list the tie and pin of every bit
+     - Integration notes (*Revision bits*); ``make eco2-metal-check``
+   * - M6
+     - The frozen check's base layers compare cells and places, not li1
+       geometry, while the ties' pins are on li1
+     - Moderate
+     - ``make eco2-metal-check`` compares every layer below met1 of the
+       merged layout and is one of the level's own checks
+     - ``make eco2-metal-check``, ``make eco-metal-check-bad``
+   * - M7
+     - The bench's cell models lack ``conb_1``, and the plan did not say
+       that the IHP reference follows the 1.2 RTL
+     - Minor
+     - The 1.2 bench patch adds the model; the IHP level is synthesized
+       from the 1.2 RTL
+     - ``make eco2-bench``; IHP sign-off and ``make eco2-compare-kits``

@@ -12,7 +12,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views under ``build/views/`` from the
-final layout, each file named after its kit. None of them is committed, so
+final layout, which is release 1.2's (the ECO 2 database), each file named
+after its kit. None of them is committed, so
 they always match the commit they were built from.
 
 .. list-table::
@@ -413,25 +414,99 @@ There are no spare flops. The ECO layout has 79 groups with 711 gates, and
 no standard cell lies more than 340 um from a group's centre in a straight
 line, or 462 um along the rows and columns (``make eco-spare-reach``).
 
-A metal-only change uses them through the same stage: with
-``RCD_ECO_METAL_ONLY=1`` each gate of the patch is taken from the nearest
-free spare of its kind, its inputs are cut from the tie net, and only the
-nets whose pins changed are routed again. In that mode the stage adds,
-moves and removes no cell, inserts no buffer or diode and places no fill,
-and it stops if the patch needs a register or a gate kind that no free
-spare offers. The patch tool keeps the cells that synthesis chose and does
-not map them onto the six spare kinds, so the patch of a metal-only change
-must be mapped onto them by hand before the stage runs, and the result
-proved against the changed RTL. The router's own antenna cure is held to
-metal bridges in this mode, since a diode would take a filler's place.
-The mode has run once, on a trial change in no release (the ID word read
-as 'RCD2', 13 gates from seven groups; ``make eco-metal-trial``), and
-``make eco-metal-check`` then found every cell in its place and every
-layer below met1 unchanged. Such a change may touch met1 to met4 and the vias mcon, via,
-via2 and via3. Everything up to li1, and the met5 grid, stays. The layout
-routes no signal on li1; a rerouted pin's mcon via may move, but its li1 pad
-stays within the cell's own li1 shape, so the li1 mask is unchanged, which
-``make eco-metal-check`` tests on the merged layer.
+A metal-only change is made in two steps. The patch tool
+(``scripts/spare_patch.py``, ``make eco2-patch``) compares the synthesis
+that the layout took with that of the changed RTL, maps the change onto
+the spare kinds, picks the spares and writes the patch. It stops if the
+change needs a register, a cell kind that the spares cannot build, or more
+spares than stand within 500 um of the logic that they join
+(``make eco2-patch-bad`` shows all three). The patched netlist is proved
+against the changed RTL before any routing (``make eco2-patch-equivalence``).
+The metal-only stage (``flow/eco_metal.tcl``) then wires up the spares,
+cuts their inputs from the tie net, and routes only the nets whose pins
+changed, on met1 to met4. It adds, moves and removes no cell, and the
+router's antenna cure is held to metal bridges, since a diode would take a
+filler's place. Such a change may touch met1 to met4 and the vias mcon,
+via, via2 and via3. Everything up to li1, and the met5 grid, stays. The
+layout routes no signal on li1; a rerouted pin's mcon via may move, but its
+li1 pad stays within the cell's own li1 shape, so the li1 mask is
+unchanged, which ``make eco2-metal-check`` tests on the merged layer.
+
+Release 1.2 is such a change (ECO 2). It took 23 spares from eight groups
+(52 to 54 and 56 to 60): eight ``mux2_2``, five ``nand2_2``, five ``nor2_2``
+and five ``buf_4``. The tie nets of those groups now also carry revision
+bits.
+
+Revision bits
+~~~~~~~~~~~~~
+
+``REVISION`` (``0x018``) is wired on the layout. Each bit is the ``A0``
+input of one spare ``mux2_2`` (its select is active low), wired to the
+``HI`` or ``LO`` pin of the tie cell of the same group. The multiplexer's
+output drives an input of the register file's read logic ahead of the
+``rdata`` register, and where that logic inverts, the pin reads the inverse
+of the bit. On the release 1.2 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Multiplexer
+     - Tie and pin
+     - Multiplexer output goes to
+   * - 0
+     - 1
+     - ``spare_60_mux2_2_7``
+     - ``spare_60_tie`` ``LO``
+     - ``_42283_/D``
+   * - 1
+     - 0
+     - ``spare_58_mux2_2_7``
+     - ``spare_58_tie`` ``HI``
+     - ``_42322_/B1``
+   * - 2
+     - 0
+     - ``spare_54_mux2_2_7``
+     - ``spare_54_tie`` ``HI``
+     - ``_42337_/B1``
+   * - 3
+     - 0
+     - ``spare_56_mux2_2_7``
+     - ``spare_56_tie`` ``LO``
+     - ``_42344_/C1``
+   * - 4
+     - 0
+     - ``spare_57_mux2_2_7``
+     - ``spare_57_tie`` ``LO``
+     - ``_42360_/B1``
+   * - 5
+     - 1
+     - ``spare_52_mux2_2_7``
+     - ``spare_52_tie`` ``LO``
+     - ``_42384_/B1``
+   * - 6
+     - 0
+     - ``spare_53_mux2_2_7``
+     - ``spare_53_tie`` ``LO``
+     - ``_42396_/B1``
+   * - 7
+     - 0
+     - ``spare_59_mux2_2_7``
+     - ``spare_59_tie`` ``LO``
+     - ``_42417_/C1``
+
+To change a bit in a later metal revision, move its ``A0`` wire to the
+tie's other pin. A pin read from ``HI`` is a net of its own
+(``spare_N_tie_hi``). A pin read from ``LO`` hangs on the group's tie net
+``spare_N_low``, which also ties the group's unused spares, so the branch
+to ``A0`` is cut there and ``A0`` is routed to ``HI``. Either way the
+change stays inside one group, on met1 to met4 and their vias. A metal
+revision raises bits ``[3:0]``: from ``0x21`` to ``0x22``, bits 0 and 1
+change, and in the stage's patch format that is one line for each bit,
+naming the multiplexer and its ``A0`` with the other pin, for example
+``{spare_60_mux2_2_7 {A0 {tie spare_60_tie HI}}}``
+(``eco/eco2/bump/patch.tcl``, ``make eco2-bump-trial``).
 
 IHP reference
 -------------

@@ -655,8 +655,9 @@ layout, so it reads the same from power-up and through every reset.
      - 1
      - ``0x00000021``
 
-Releases 1.0 and 1.1 have no ``REVISION`` register, so offset ``0x018``
-reads zero there like any unlisted address. Software should take a zero as
+The IHP reference netlist is built from the same RTL as each release and
+reads the same value. Releases 1.0 and 1.1 have no ``REVISION`` register,
+so offset ``0x018`` reads zero there like any unlisted address. Software should take a zero as
 release 1.0 or 1.1 and read ``ID`` for the block itself, which stays
 ``0x52434431`` ('RCD1') in every release. A later metal-only change raises
 the metal revision, and a change of the base layers raises the base-layer

@@ -616,9 +616,135 @@ spare's inputs from the tie net, joins them and the output to the nets of
 the patch, and reroutes only those nets. It may touch met1 to met4 and the
 vias between li1 and met4 (mcon, via, via2, via3). The base layers up to
 li1, the cells and their places, and the met5 grid stay as they are. The
-spares' kinds are few, so the patch of such a change is mapped onto them by
-hand and proved against the changed RTL; a trial after release 1.1 (the ID
-word read as 'RCD2', run 023) took 13 spares from seven groups this way.
+patch tool maps the patch of such a change onto the spare kinds and picks
+the spares (see ECO 2 below), and the result is proved against the changed
+RTL. A trial after release 1.1 (the ID word read as 'RCD2', run 023) took
+13 spares mapped by hand; the tool maps the same change onto three.
+
+ECO 2: the revision register
+----------------------------
+
+Releases 1.0 and 1.1 both read ``ID`` as 'RCD1', so software and production
+test cannot tell them apart, although ECO 1 changed the base layers. Release
+1.2 adds a read-only ``REVISION`` register at offset ``0x018``, which was
+unlisted and so reads zero in 1.0 and 1.1. Bits ``[7:4]`` give the base-layer
+revision and bits ``[3:0]`` the metal revision. Release 1.0's base layers are
+revision 1 and ECO 1's are revision 2, and this is the first metal revision,
+so release 1.2 reads ``0x00000021``. ``ID`` stays 'RCD1'.
+
+The change is made in metal only on the release 1.1 layout. No cell is added,
+removed, moved or resized, including fill, taps and spares, and li1 and the
+layers below it stay as they are. Only met1 to met4 and the vias up to via3
+(mcon included, to reach a cell's pin) change.
+
+RTL
+~~~
+
+Each revision bit comes from its own tie cell, through a small kit wrapper
+``rcd_tie_bit`` with a ``VALUE`` parameter: on sky130hd one ``conb_1`` whose
+``HI`` or ``LO`` output is taken, on ihp-sg13g2 a ``sg13g2_tiehi`` or
+``sg13g2_tielo``. The register file instantiates eight of them
+(``g_revision[i].u_bit``) and reads them at word ``0x006``:
+
+.. code-block:: systemverilog
+
+   WORD_REVISION: if (!req_write) read_value[7:0] = revision;
+
+The read data register also loads ``read_value`` on a write, so a write to
+``0x018`` must load zero as before, or ``ahb_hrdata`` would show the revision
+after a write where release 1.1 shows zero. We use a cell rather than a
+constant because synthesis would fold a constant
+into the read multiplexer, and a bit that reads zero would then have no gate
+at all. With a cell each bit stays an input of the read logic, so a later
+build from RTL also has eight tie cells whose outputs can be swapped in
+metal. The RTL change and its bench change are a third patch set,
+``eco/eco2/``, applied on top of ECO 1's patches in a copy under the build
+folder.
+
+Layout
+~~~~~~
+
+On the layout the read path of ``0x018`` is built from spare gates. The
+register file's read data register ``rdata`` loads ``read_value`` when a
+request is taken (``take``), and ``read_value`` is zero for word ``0x006`` in
+release 1.1. So for bits 0 to 7 the change is
+
+.. code-block:: none
+
+   revision_read = take & ~req_write & (req_addr[11:2] == 10'h006)
+   rdata[i] D    = revision_read ? revision[i] : (release 1.1 D of rdata[i])
+
+and nothing else in the design changes. ``take``, ``req_write`` and ``req_addr`` already
+exist as nets and registers of the layout. Each revision bit is a wire from
+the ``HI`` or ``LO`` pin of the ``conb_1`` in the spare group of the gate
+that selects it, so the wire stays inside that group.
+
+The nearest spare groups stand 130 to 200 um from the ``rdata`` registers,
+in rows above and below them, and the gates that drive the registers' D
+inputs are mostly of drive strength 1. A first round with each multiplexer
+on a D input led those nets out to the spares, and the sign-off found 28
+pins over the 0.75 ns slew limit, the select net at 2.4 ns and six D nets at
+up to 1.4 ns. So the multiplexer of a bit may go in further upstream: on an
+input of the gate that drives D, or of a gate before it, wherever the
+outputs between it and D drive nothing else. There the data is the tie's
+value or its inverse, whichever makes D read the revision bit, and the net
+that the multiplexer reads is one whose driver can take the wire out to the
+spare. A bit whose multiplexer reads the inverse is wired to the tie's
+other pin, so its pin reads opposite to its value. Spare ``buf_4`` cells
+drive the select net to the eight multiplexers.
+
+The patch is not written by hand. The patch tool compares the synthesized
+netlists of 1.1 and 1.2, takes the cones of the endpoints that changed
+(the eight ``rdata`` inputs), reuses every net that the layout already has,
+maps what is left onto the spare kinds (``inv_2``, ``nand2_2``, ``nor2_2``,
+``mux2_2``, ``a21oi_2``, ``buf_4`` and the ties), and picks free spares near
+the logic that each gate joins. It estimates each touched net's slew at the
+slow corner from the Liberty tables and the distance to the spares, picks
+the place of each multiplexer by that estimate, and adds buffers on new
+nets. It stops, saying why, when the patch needs a register, a kind that
+the spares lack, or more spares than stand within reach (500 um along the
+rows and columns, which the spare grid gives for any cell). The tool also
+writes the layout's netlist with the patch applied, which is proved
+equivalent to the 1.2 synthesis before any routing.
+
+The ECO stage then connects the chosen spares, cuts their inputs from their
+group's tie net, destroys the wires of every touched net, and routes those
+nets again on met1 to met4. Antennas must be cured in metal (the router
+bridges to a higher layer), since a diode would be a new cell.
+
+Changing the value later
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later metal-only change bumps the metal revision by moving the wires of the
+bits that change from a tie's ``LO`` pin to its ``HI`` pin or back. A set bit
+has a net of its own from ``HI``. A clear bit hangs on the ``LO`` net, which
+also ties the group's unused spares, so the change cuts that branch and
+routes the gate pin to ``HI`` instead. Either way the work stays inside one
+spare group, a few tens of microns across, on met1 to met4. The integration
+notes list which tie and which wire set each bit on the 1.2 layout.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+The new gates sit in front of ``rdata``, in the ``clk`` domain, behind the
+AHB request registers and ``take``. ``req_addr`` and ``req_write`` are
+``hclk`` registers held while the request is high, and ``take`` qualifies
+them, so the new paths from them are part of the existing qualified
+crossing and its one-period maximum delay. ``rdata`` crosses to ``hclk`` as
+held data under the acknowledge handshake, as before. The new loads on ``take`` and ``req_addr`` are small, and every
+path group must keep its release 1.1 slack within 50 ps, ``m_llr_ready``
+included.
+
+The level ``maelstrom_rcd_eco2`` judges the result. Its frozen check starts
+from the 1.1 layout and keeps ports, pins, pin order, outline and base
+layers. equiv compares the layout's netlist with a fresh synthesis of the 1.2
+RTL, so that synthesis must build the unchanged logic as it did for ECO 1.
+The IHP reference netlist is synthesized from the 1.2 RTL as well and reads
+``0x00000021`` there too, and its level ``maelstrom_rcd_ihp`` follows the 1.2
+RTL from this change on. The bench gains a run that reads ``REVISION`` and
+the words around it against the model. It fails on the 1.1 RTL, and a port comparison of every
+run against the 1.1 RTL may differ only in ``ahb_hrdata`` on reads of
+``0x018``.
 
 Sign-off levels
 ---------------
@@ -632,6 +758,14 @@ Sign-off levels
    * - ``maelstrom_rcd``
      - sky130hd
      - A whole sign-off run, flat, from RTL to GDS
+   * - ``maelstrom_rcd_eco``
+     - sky130hd
+     - A whole sign-off run of the ECO 1 layout (release 1.1), with its
+       frozen check against release 1.0
+   * - ``maelstrom_rcd_eco2``
+     - sky130hd
+     - A whole sign-off run of the ECO 2 layout (release 1.2), with its
+       frozen check of the base layers against release 1.1
    * - ``maelstrom_rcd_ihp``
      - ihp-sg13g2
      - The sign-off checks that a synthesized netlist can pass (lock, design,

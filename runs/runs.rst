@@ -270,3 +270,29 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - \-
      - ``023-metal-only-trial.rst``
+   * - 024
+     - ECO 2 (release 1.2) on the ECO 1 layout: the revision register in
+       metal only, three rounds of the spare-cell patch (13, 18 and 23
+       spares)
+     - Round 3 to GDS; SIGNOFF PASS for ``maelstrom_rcd_eco2`` (31 checks,
+       after its figures were first recorded); own checks on the 1.2 layout
+       pass; IHP level passes
+     - +0.643 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 0
+     - 0
+     - \-
+     - ``024-eco2.rst``
+   * - 025
+     - Metal revision trial on the 1.2 layout (``REVISION`` read as
+       ``0x22``, in no release): two tie wires moved
+     - Metal-only stage to GDS; only met1 to met4 and their vias changed,
+       netlist equivalent to its RTL
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``024-eco2.rst``

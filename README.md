@@ -31,6 +31,11 @@ byte-identical, and run 022 rebuilt its layout with every figure the same.
 Run 021, the first run of the same commit, was cut off by the machine's
 shutdown during the own checks.
 
+Release 1.2 (ECO 2, the `REVISION` register in metal only) is built and
+judged as the level `maelstrom_rcd_eco2` (run 024, section *ECO 2* below);
+its release run, `make signoff` from a clean clone, is still to be made, so
+the status above stays release 1.1.
+
 ![What ECO 1 changed](doc/figures/eco.png)
 
 *ECO 1 on the release layout (runs 021 and 022, commit `d1675fc`, `make picture-eco`; both runs drew the same picture): cells of release 1.0 that the ECO kept in grey, new cells in red (the patch, its registers, repair buffers and diodes), the 79 spare groups in blue, the 1,387 removed cells in orange at their old places, macros in tan. The new logic lies in the scheduler's region south of the logic, at the combiner's output stage by the `m_llr_` pins at the notch, and in the solver at the west, where the product register's cone was copied whole.*
@@ -95,6 +100,37 @@ start database that the sign-off's frozen check could not read, and a
 multiplier whose proof the sign-off could not decide; `runs/008-eco1.rst`
 tells each, and `runs/022-release-1.1.rst` gives run 022.
 
+## ECO 2: the revision register
+
+Releases 1.0 and 1.1 both read `ID` as 'RCD1'. ECO 2 adds a read-only
+`REVISION` register at `0x018` (bits `[7:4]` the base-layer revision,
+`[3:0]` the metal revision), which reads `0x00000021` in release 1.2 and
+zero in 1.0 and 1.1, and makes it in metal only on the ECO 1 layout: every
+cell, fill and spare stays where it is, and only met1 to met4 and their vias
+change (*Maelstrom-RCD design plan*, ECO 2). Each bit comes from one tie
+cell in the RTL and from a spare group's tie on the layout, so a later
+metal change can set a new value; the integration notes list the tie and
+pin of each bit. The RTL and bench changes are the patches in `eco/eco2/`,
+applied on top of ECO 1's in a copy under `build/eco2/`. The spare-cell
+patch tool (`scripts/spare_patch.py`) maps the change onto the spare kinds
+and picks the spares, `flow/eco_metal.tcl` is the metal-only stage, and the
+level `maelstrom_rcd_eco2` judges the result. The runs are in
+`runs/024-eco2.rst`.
+
+| Target of ECO 2 | Measured | Run |
+|---|---|---|
+| `ID` unchanged, `REVISION` reads `0x00000021`, zero in 1.0 and 1.1 | The `revision` run passes on the 1.2 RTL and stops at its first read of `0x018` on the 1.1 RTL (`make eco2-bench-release`) | run 024 |
+| Ports differ from release 1.1 only in `ahb_hrdata` on reads of `0x018` | All 12 runs equal in every port and cycle but while `ahb_hrdata` holds a read of `0x018` (`make eco2-ports`) | run 024 |
+| Every bit metal-programmable | Each bit is a spare multiplexer's input wired to its own group's tie; a trial on the 1.2 layout that moves two of those wires reads `0x22`, changes only met1 to met4 and their vias, and is proved equal to its RTL (`make eco2-bump-trial`, `make eco2-bump-equivalence`) | run 025 |
+| Patch mapped onto the spares by the tool | 23 spares (8 `mux2_2`, 5 `nand2_2`, 5 `nor2_2`, 5 `buf_4`) of eight groups; the patched netlist proved against the 1.2 RTL before routing; run 023's trial change takes 3 spares against 13 by hand; three changes refused, each with its reason (`make eco2-patch`, `make eco2-patch-bad`) | run 024 |
+| SIGNOFF PASS of `maelstrom_rcd_eco2`, frozen base layers | SIGNOFF PASS, 31 checks (`runs/024-excerpts/eco2/`); frozen: 0 cells added, removed, moved or resized, 55 nets rerouted, ports, pins, pin order and outline unchanged | run 024 |
+| Equivalence with the resynthesized 1.2 RTL without copied cones, rtl check against the 1.2 RTL | Both pass, and no cone was copied; synthesis of the 1.2 RTL builds unchanged logic otherwise than ECO 1's (sizes, and an unread scheduler register), which the proof does not need to match | run 024 |
+| Every path group within 50 ps of release 1.1, `m_llr_ready` included | All 28 groups within 50 ps or better: setup +0.643 ns, hold +0.115 ns, `m_llr_ready` +3.595 ns against +3.599 ns (`make eco2-check-timing`) | run 024 |
+| DRC, LVS, antenna clean, no cell placed | All pass; the router cured antennas in metal (0 violations after routing) | run 024 |
+| Only met1 to met4 and their vias changed | `make eco2-metal-check`: 470,311 cells in place, every other layer as in release 1.1 | run 024 |
+| Release 1.1's own checks on the 1.2 layout | All pass: floorplan, clocks, scan shift, four-state reset, latency 8 cycles, kits comparison (22,788 cycles), density, abstract, `m_llr_ready` fan-out | run 024 |
+| IHP reference from the 1.2 RTL | 11 sign-off checks pass (28 of 30 and 20 of 20 mutants), the early run and `make time-ihp` (+4.257 ns setup, +0.051 ns hold) | run 024 |
+
 ## RTL freeze
 
 The RTL was frozen at commit `fe6665e`, and the outline was then fixed at
@@ -154,18 +190,21 @@ local parameter (review rows I3 and I4, run 006).
   more in rounds 10 and 11); the stage repairs slew and load on the new
   routes, and the sign-off's timing passes, but those nets' wires differ
   from release 1.0's.
-- The ECO stage's metal-only mode (`RCD_ECO_METAL_ONLY=1`, spare cells
-  only) has run once, after release 1.1, on a trial change that is in no
-  release: the ID word read as 'RCD2', 13 spare gates of seven groups and 34
-  rerouted nets, with every cell, its place and every layer below met1 as
-  on the ECO 1 layout (`make eco-metal-trial`, `make eco-metal-check`) and
-  the netlist proved equal to the trial's RTL (`make
-  eco-metal-equivalence`; run 023). The sign-off was not run on it. The
-  patch tool (`scripts/eco_patch.py`) keeps the cells that synthesis chose
-  and does not map them onto the spares' six kinds (`inv_2`, `nand2_2`,
-  `nor2_2`, `mux2_2`, `a21oi_2`, `buf_4`): for this trial it proposed 219
-  cells of 53 kinds and a register, and the 13-gate patch was written by
-  hand. A later metal-only change needs the same, and its proof.
+- ECO 2's patch had to go in upstream of the read data register: the
+  nearest spare groups stand 130 to 200 um from it, and the gates that drive
+  its D inputs are mostly of drive strength 1, which a multiplexer on each D
+  input overloaded (round 1 of run 024, 28 pins over the slew limit). The
+  patch tool now estimates slews from the Liberty tables and a wire of
+  0.22 fF/um, which ran 15 to 20% above the sign-off's on the nets of run
+  024; a later change near weak logic may still need a round more. A
+  denser spare grid round the register file would leave more room.
+- The spare-cell patch tool's placement is greedy, and it refuses a change
+  whose gates find no free spare in reach although a different assignment
+  might exist. It reads the layout's nets by function, so a change whose
+  logic the layout has nowhere near the spares needs more gates.
+- The sign-off's own mutant draw on the 1.2 level holds no mutant in the
+  revision logic; `make eco2-mutants` covers it with every mutant of the 12
+  new lines (16, all caught).
 - The sign-off's frozen check cannot read the release database (its reader
   takes an older schema), so it starts from the release's final DEF, which
   the ECO stage keeps beside the database.
@@ -198,15 +237,20 @@ environment of their own). Other targets:
 | `make eco-bench`, `make eco-ports` | The bench on the patched RTL; every port in every cycle of every run, release RTL against patched RTL |
 | `make eco-check-ready`, `make eco-check-timing` | `m_llr_ready` reaches only the output register; the ECO's own timing targets against the release |
 | `make eco-metal-trial`, `make eco-metal-check`, `make eco-metal-check-bad`, `make eco-metal-equivalence` | The metal-only trial on the ECO layout (spare cells only; in no release), the check that only met1 to met4 and their vias changed, that check on a layout that added cells, and the trial's proof against its RTL |
+| `make eco2-patch`, `make eco2-patch-trial`, `make eco2-patch-bad` | The metal-only patch on the ECO layout's spare cells, mapped by `scripts/spare_patch.py`: release 1.2's revision register and the 'RCD2' trial change, and three changes it must refuse (a new register, a latch, more spares than stand within reach) |
+| `make eco2-patch-equivalence`, `make eco2-patch-trial-equivalence`, `make eco2-patch-equivalence-bad` | Each patched netlist proved against its RTL before routing, and the proof on a copy with one revision bit on the wrong tie pin |
+| `make eco2`, `make eco2-metal-check` | ECO 2 to GDS: the patch tool's patch wired up by the metal-only stage on a copy of the ECO 1 database (flow variant `eco2`), and the check that only met1 to met4 and their vias changed |
+| `make eco2-bench`, `make eco2-bench-release`, `make eco2-ports`, `make eco2-mutants` | The 1.2 bench on the 1.2 RTL, the same on the 1.1 RTL (the revision run must fail there), every port in every cycle against 1.1, and every mutant of the revision logic |
+| `make eco2-bump-trial`, `make eco2-bump-equivalence` | A metal revision on the 1.2 layout in no release (`REVISION` reads `0x22`), its layer check and its proof |
 | `make picture-eco`, `make eco-spare-reach` | `doc/figures/eco.png` (what the ECO changed); how far the farthest cell lies from a spare group |
-| `make views` | Hand-off views in `build/views/` from the ECO database: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, scan order, and the IHP netlist with its SDC |
+| `make views` | Hand-off views in `build/views/` from the 1.2 database: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, scan order, and the IHP netlist with its SDC |
 | `make check-floorplan`, `make check-clocks`, `make check-abstract` | Floorplan and scan targets, clock skew and SRAM capture lag, the LEF abstract's free notch |
 | `make check-scan`, `make check-reset-x`, `make compare-kits`, `make check-latency` | Scan shift, four-state reset, IHP against sky130 LLR stream, read-to-LLR latency |
 | `make check-density`, `make scan-order` | Metal density by the kit's density deck, the scan chains in shift order |
 | `make time-ihp` | Timing of the IHP reference netlist before layout |
 | `make early` | Early sign-off of both levels |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
-| `make -j3 signoff` | Every level from a clean checkout: the release layout to GDS and its sign-off, the ECO and its sign-off and the IHP level side by side, then the project's own checks on the ECO layout |
+| `make -j3 signoff` | Every level from a clean checkout: release 1.0 to GDS, ECO 1 and ECO 2 on it, the sign-off of the three sky130 levels and the IHP level, then the project's own checks on the 1.2 layout |
 | `make worst-paths SIGNOFF_OUT=...` | The worst paths and the groups at risk of a sign-off run, for its record |
 | `make picture-units`, `make picture` | `doc/figures/units.png` (cells by unit), `doc/figures/layout.png` (the routed GDS) |
 
@@ -215,8 +259,9 @@ fails on a bad input (*Maelstrom-RCD checks beside sign-off*).
 
 The project needs the machine's `signoff` command (the sign-off; its
 configurations are `signoff/maelstrom_rcd.toml` for release 1.0,
-`signoff/maelstrom_rcd_eco.toml` for the layout after ECO 1 and
-`signoff/maelstrom_rcd_ihp.toml`), OpenROAD-flow-scripts at `$FLOW_HOME`, the
+`signoff/maelstrom_rcd_eco.toml` for the layout after ECO 1 (release 1.1),
+`signoff/maelstrom_rcd_eco2.toml` for the layout after ECO 2 (release 1.2)
+and `signoff/maelstrom_rcd_ihp.toml`), OpenROAD-flow-scripts at `$FLOW_HOME`, the
 sky130A and ihp-sg13g2 kits at `$PDK_ROOT`, Verilator, Yosys, KLayout with
 its Python module at `$PYTHON_EXE`, Python 3 with NumPy and pytest, and
 Debian's rumur for `make model`. The synthesis, placement and routing,
@@ -228,7 +273,7 @@ runs, are listed in `tools/README.rst`. The build folder is `build/`.
 | Folder | Content |
 |---|---|
 | `rtl/` | The RTL of release 1.0, one module per file, with the kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
-| `eco/` | ECO 1 as patches to the RTL and the testbench, applied by make to a copy under `build/eco/`; `eco/metal_trial/` holds the metal-only trial's RTL change and its hand-written patch (in no release) |
+| `eco/` | ECO 1 as patches to the RTL and the testbench, applied by make to a copy under `build/eco/`; `eco/eco2/` holds ECO 2's patches, applied on top of them under `build/eco2/`, and the metal revision trial in `eco/eco2/bump/`; `eco/metal_trial/` holds run 023's trial change and its hand-written patch (in no release) |
 | `tb/`, `tests/` | The self-checking testbench and its test plan, the model's unit tests, the generated vectors and the checks' bad inputs |
 | `model/` | The Python reference model, bit-exact at the LLR port |
 | `formal/` | Murphi models of the slot and job protocol |
