@@ -197,7 +197,10 @@ well: scan shift with the new chain lengths, four-state reset, the two
 kits, latency, density, floorplan, clocks and the abstract. From release
 1.2 on, ``make signoff-own`` runs them, with ECO 1's and ECO 2's, on the 1.2
 layout and RTL (the ``eco2-`` targets); the reset and latency checks take
-the 1.2 bench's cell models, which have the tie cell.
+the 1.2 bench's cell models, which have the tie cell. Within ``make
+signoff`` the same checks run as ``signoff-own-layout`` once release 1.1's
+sign-off has ended, and ``eco2-check-timing``, which reads both ECO levels'
+sign-off reports, runs last.
 The floorplan check reads the routed ECO layout as well as the placed
 release: there it leaves fill and decap cells out of the utilization, and
 it traces each chain through buffers, hold buffers and the inverter pairs

@@ -296,3 +296,29 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - \-
      - ``024-eco2.rst``
+   * - 026
+     - Clean clone of ``3145807``, first release 1.2 run (releases 1.0,
+       1.1 and 1.2)
+     - ``make signoff``: SIGNOFF PASS for ``maelstrom_rcd`` and
+       ``maelstrom_rcd_eco2``, IHP level passes, 11 own checks pass;
+       release 1.1's sign-off stopped by the OOM killer (three sky130
+       levels at once), so ``eco2-check-timing`` could not run
+     - +0.643 (sign-off, 1.2 layout)
+     - 0
+     - +0.115 (sign-off, 1.2 layout)
+     - 0
+     - 0
+     - \-
+     - ``026-release-run-out-of-memory.rst``
+   * - 027
+     - Clean clone of ``e338f51``, release 1.2 (releases 1.0, 1.1 and 1.2)
+     - ``make signoff``: SIGNOFF PASS for ``maelstrom_rcd``,
+       ``maelstrom_rcd_eco`` and ``maelstrom_rcd_eco2``, IHP level passes,
+       all 12 own checks on the 1.2 layout pass; exit status 0
+     - +0.643 (sign-off, 1.2 layout)
+     - 0
+     - +0.115 (sign-off, 1.2 layout)
+     - 0
+     - 0
+     - \-
+     - ``027-release-1.2.rst``

@@ -13,28 +13,29 @@ from the same RTL.
 
 *Placed standard cells coloured by unit, macros named and pins by interface, without routing (run 006, layout of commit `42b03f8`, which run 007 rebuilt unchanged). Banks 0 and 1 lie along the south edge, bank 2 and the replica table in the upper arm, the channel-estimate RAM at the west, and the notch for the decoder's interleaver memory at the northeast. The routed GDS is drawn in `doc/figures/layout.png`.*
 
-**Status: release 1.1, signed off at commit `d1675fc` (tag `release-1.1`).**
-Release 1.1 is release 1.0 plus ECO 1 (next sections). `make -j3 signoff`
-from a clean clone of that commit with an empty build folder (run 022) gave
-SIGNOFF PASS for the release 1.0 layout `maelstrom_rcd` (30 checks passed)
-and for the layout after ECO 1, `maelstrom_rcd_eco` (31 checks passed, the
-frozen check among them). The IHP level `maelstrom_rcd_ihp`, now
-synthesized from the patched RTL, passed every sign-off check that a
-netlist without layout can take (11 checks; SIGNOFF PARTIAL is the best
-verdict such a run gives), its early sign-off and `make time-ihp`. Of the
-eleven own checks on the ECO layout ten pass; `make eco-check-timing` misses
-one of ECO 1's own targets, so `make signoff` ends with a failure: the clock
-gates' enables have +1.228 ns against release 1.0's +2.012 ns (see
-`signoff/pending` and the open items below). Release 1.0 (commit `ef8dafc`,
-run 007) is unchanged: its RTL, bench, constraints and flow scripts are
-byte-identical, and run 022 rebuilt its layout with every figure the same.
-Run 021, the first run of the same commit, was cut off by the machine's
-shutdown during the own checks.
+**Status: release 1.2, signed off at commit `e338f51` (tag `release-1.2`).**
+Release 1.2 is release 1.1 plus ECO 2, the `REVISION` register in metal
+only (next sections). `make -j3 signoff` from a clean clone of that commit
+with an empty build folder (run 027) gave SIGNOFF PASS for the release 1.0
+layout `maelstrom_rcd` (30 checks passed), for the layout after ECO 1,
+`maelstrom_rcd_eco` (release 1.1, 31 checks passed) and for the layout
+after ECO 2, `maelstrom_rcd_eco2` (release 1.2, 31 checks passed, the
+frozen check with its base layers among them). The IHP level
+`maelstrom_rcd_ihp`, synthesized from the 1.2 RTL, passed every sign-off
+check that a netlist without layout can take (11 checks; SIGNOFF PARTIAL is
+the best verdict such a run gives), its early sign-off and `make time-ihp`.
+All twelve own checks on the 1.2 layout passed, and `make signoff` ended
+with exit status 0. Release 1.1's own miss against release 1.0, the clock
+gates' enables (+1.228 ns against +2.012 ns), is unchanged in 1.2 and stays
+in `signoff/pending` (see the open items below).
 
-Release 1.2 (ECO 2, the `REVISION` register in metal only) is built and
-judged as the level `maelstrom_rcd_eco2` (run 024, section *ECO 2* below);
-its release run, `make signoff` from a clean clone, is still to be made, so
-the status above stays release 1.1.
+Releases 1.0 (commit `ef8dafc`, tag `release-1.0`, run 007) and 1.1 (commit
+`d1675fc`, tag `release-1.1`, run 022) are unchanged: their RTL, bench,
+patches, constraints and flow scripts are byte-identical, and run 027
+rebuilt both layouts with every sign-off figure the same. Run 026, the
+first release run of the commit before (`3145807`), was stopped by the
+machine's OOM killer while three sky130 levels' sign-off ran at once;
+`make signoff` now runs at most two of them side by side.
 
 ![What ECO 1 changed](doc/figures/eco.png)
 
@@ -42,32 +43,35 @@ the status above stays release 1.1.
 
 ## Targets and results
 
-Release 1.0 is the level `maelstrom_rcd` (run 007, commit `ef8dafc`; run
-022 rebuilt it with every figure the same). Release 1.1 is the level
-`maelstrom_rcd_eco`, the layout after ECO 1 (run 022, commit `d1675fc`).
-Every figure is from the sign-off unless its row names a check of ours.
+Release 1.0 is the level `maelstrom_rcd` (run 007, commit `ef8dafc`).
+Release 1.1 is the level `maelstrom_rcd_eco`, the layout after ECO 1 (run
+022, commit `d1675fc`). Release 1.2 is the level `maelstrom_rcd_eco2`, the
+layout after ECO 2 (run 027, commit `e338f51`). Run 027 also rebuilt and
+signed off releases 1.0 and 1.1, with every sign-off figure in their
+columns the same. Every figure is from the sign-off unless its row names a
+check of ours.
 
-| Target | Specification | Release 1.0 (`maelstrom_rcd`, run 007) | Release 1.1 (`maelstrom_rcd_eco`, run 022) |
-|---|---|---|---|
-| Core clock | 75 MHz (13.333 ns) at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | Setup slack +0.645 ns | Setup slack +0.643 ns |
-| Hold | Met at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | Hold slack +0.117 ns (ff_n40C_1v95) | Hold slack +0.115 ns (ff_n40C_1v95) |
-| Fabric clock and scan shift | 50 MHz; both clocks 25 MHz in `shift` | All 48 slack items pass in `func` and `shift` | All 48 slack items pass |
-| `m_llr_ready` | The port with the least slack in release 1.0; ECO 1's target at least +3.0 ns | +1.032 ns, through the FIFO's count and pointers | +3.599 ns in the sign-off's report, +3.561 ns over every endpoint by our own run of OpenSTA on the sign-off's files; through the output register's load enable only (`make eco-check-timing`, `make eco-check-ready`) |
-| Two-replica combine, different banks, four lanes | Under 300 cycles (sign-off holds at most 299) | 287 cycles | 287 cycles |
-| Read address to LLR | At most 8 cycles | 8 cycles, counting both ends (`make check-latency`) | 8 cycles (`make eco-check-latency`) |
-| Size | About 37,000 cells planned; corrected to the measured count at four lanes | `synth_cells` 40,596 (40,150 logic cells) | `synth_cells` 40,832 from the patched RTL; the layout keeps release 1.0's cells and adds 3,782, removes 1,387 |
-| Starting utilization | 45% of the L | 45.0% at the floorplan (run 004) | Unchanged: the outline and every kept cell's place are frozen |
-| Outline | L, notch about a third of width and height; die box at most 6,730,000 um2 | 3220 x 2090 um, notch 1073 x 697 um; box 6,729,800 um2 | The same; the frozen check holds ports, pins, pin order and outline |
-| Edges and layers | Pins by interface; signals li1, met1 to met4; grid met4 and met5 | `make check-floorplan` passes | `make eco-check-floorplan` passes on the routed layout |
-| Static IR drop | At most 3% per rail, 6 mW per SRAM | 0.34% (estimate: SRAM power) | 0.34% (estimate: SRAM power) |
-| Power | None stated | 129.8 mW on the sustained workload (estimate) | 130.0 mW (estimate) |
-| DRC, LVS, antenna | Clean | Clean (SRAM macros as black boxes) | Clean (SRAM macros as black boxes) |
-| Metal density | Kit's rules | No marker from the kit's density deck (metal 5.8 to 20.8% per layer); no fill inserted (`make check-density`) | No marker from the kit's density deck; no fill inserted (`make eco-check-density`) |
-| Verification | Self-checking bench from the specification; coverage and mutants | 12 runs pass; 99.8% of lines and 98.7% of branches; 28 of 30 mutants caught, 20 of 20 in control logic | 12 runs pass on the patched RTL; 99.8% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants |
-| Equivalence | Netlist equal to the RTL | The sign-off's equiv and rtl checks pass; `make equivalence` EQUIVALENT at `5fa14e3` | The sign-off's equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass |
-| Frozen | A functional ECO keeps ports, pins, pin order, outline and every kept cell's place | \- | The frozen check passes: 3,782 cells added, 1,387 removed (the exceptions, listed), none resized or moved, 8,597 nets rerouted |
-| IHP reference timing | 75 MHz at slow_1p08V_125C, hold at fast_1p32V_m40C, IHP constraints | Setup +4.152 ns (`clk`), +9.336 ns (`hclk`); hold +0.051 ns; no wires, ideal clocks (`make time-ihp`) | From the patched RTL: setup +4.521 ns (`clk`), +9.388 ns (`hclk`); hold +0.051 ns (`clk`), +0.053 ns (`hclk`) |
-| IHP reference proof | Same RTL, only wrappers changed | 11 sign-off checks pass (27 of 30 and 20 of 20 mutants); LLR ports equal to sky130's in all 22,788 cycles (`make compare-kits`) | From the patched RTL: 11 sign-off checks pass (28 of 30 and 20 of 20 mutants); LLR ports equal to the ECO netlist's in all 22,788 cycles (`make eco-compare-kits`) |
+| Target | Specification | Release 1.0 (`maelstrom_rcd`, runs 007 and 027) | Release 1.1 (`maelstrom_rcd_eco`, runs 022 and 027) | Release 1.2 (`maelstrom_rcd_eco2`, run 027) |
+|---|---|---|---|---|
+| Core clock | 75 MHz (13.333 ns) at ss_100C_1v60, 5% OCV, 0.4 ns setup uncertainty | Setup slack +0.645 ns | Setup slack +0.643 ns | Setup slack +0.643 ns |
+| Hold | Met at ss_100C_1v60 and ff_n40C_1v95, 50 ps uncertainty | Hold slack +0.117 ns (ff_n40C_1v95) | Hold slack +0.115 ns (ff_n40C_1v95) | Hold slack +0.115 ns (ff_n40C_1v95) |
+| Fabric clock and scan shift | 50 MHz; both clocks 25 MHz in `shift` | All 48 slack items pass in `func` and `shift` | All 48 slack items pass | All 48 slack items pass |
+| `m_llr_ready` | The port with the least slack in release 1.0; ECO 1's target at least +3.0 ns, ECO 2's within 50 ps of release 1.1 | +1.032 ns, through the FIFO's count and pointers | +3.599 ns in the sign-off's report, +3.561 ns over every endpoint by our own run of OpenSTA on the sign-off's files; through the output register's load enable only (`make eco-check-timing`, `make eco-check-ready`) | +3.595 ns in the sign-off's report (`make eco2-check-timing`); through the output register's load enable only (`make eco2-check-ready`) |
+| Two-replica combine, different banks, four lanes | Under 300 cycles (sign-off holds at most 299) | 287 cycles | 287 cycles | 287 cycles |
+| Read address to LLR | At most 8 cycles | 8 cycles, counting both ends (`make check-latency`) | 8 cycles (`make eco-check-latency`) | 8 cycles (`make eco2-check-latency`) |
+| Size | About 37,000 cells planned; corrected to the measured count at four lanes | `synth_cells` 40,596 (40,150 logic cells) | `synth_cells` 40,832 from the patched RTL; the layout keeps release 1.0's cells and adds 3,782, removes 1,387 | `synth_cells` 40,892 from the 1.2 RTL; the layout keeps every cell of release 1.1 and wires 23 of its spare gates |
+| Starting utilization | 45% of the L | 45.0% at the floorplan (run 004) | Unchanged: the outline and every kept cell's place are frozen | Unchanged: every cell's place is frozen |
+| Outline | L, notch about a third of width and height; die box at most 6,730,000 um2 | 3220 x 2090 um, notch 1073 x 697 um; box 6,729,800 um2 | The same; the frozen check holds ports, pins, pin order and outline | The same; the frozen check holds ports, pins, pin order, outline and base layers |
+| Edges and layers | Pins by interface; signals li1, met1 to met4; grid met4 and met5 | `make check-floorplan` passes | `make eco-check-floorplan` passes on the routed layout | `make eco2-check-floorplan` passes; only met1 to met4 and their vias differ from release 1.1 (`make eco2-metal-check`) |
+| Static IR drop | At most 3% per rail, 6 mW per SRAM | 0.34% (estimate: SRAM power) | 0.34% (estimate: SRAM power) | 0.34% (estimate: SRAM power) |
+| Power | None stated | 129.8 mW on the sustained workload (estimate) | 130.0 mW (estimate) | 130.0 mW (estimate) |
+| DRC, LVS, antenna | Clean | Clean (SRAM macros as black boxes) | Clean (SRAM macros as black boxes) | Clean (SRAM macros as black boxes); no diode or other cell placed |
+| Metal density | Kit's rules | No marker from the kit's density deck (metal 5.8 to 20.8% per layer); no fill inserted (`make check-density`) | No marker from the kit's density deck; no fill inserted (`make eco-check-density`) | No marker from the kit's density deck; no fill inserted (`make eco2-check-density`) |
+| Verification | Self-checking bench from the specification; coverage and mutants | 12 runs pass; 99.8% of lines and 98.7% of branches; 28 of 30 mutants caught, 20 of 20 in control logic | 12 runs pass on the patched RTL; 99.8% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants | 12 runs pass on the 1.2 RTL (`revision` in place of `ahb`); 99.8% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants; the revision logic's 16 mutants all caught (`make eco2-mutants`, run 024) |
+| Equivalence | Netlist equal to the RTL | The sign-off's equiv and rtl checks pass; `make equivalence` EQUIVALENT at `5fa14e3` | The sign-off's equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | The sign-off's equiv (against the 1.2 RTL's synthesis, no cone copied) and rtl (against the 1.2 RTL) pass |
+| Frozen | A functional ECO keeps ports, pins, pin order, outline and every kept cell's place | \- | The frozen check passes: 3,782 cells added, 1,387 removed (the exceptions, listed), none resized or moved, 8,597 nets rerouted | The frozen check passes with base layers frozen and no exception: 0 cells added, removed, resized or moved, 55 nets rerouted |
+| IHP reference timing | 75 MHz at slow_1p08V_125C, hold at fast_1p32V_m40C, IHP constraints | Setup +4.152 ns (`clk`), +9.336 ns (`hclk`); hold +0.051 ns; no wires, ideal clocks (`make time-ihp`) | From the patched RTL (run 022): setup +4.521 ns (`clk`), +9.388 ns (`hclk`); hold +0.051 ns (`clk`), +0.053 ns (`hclk`) | From the 1.2 RTL: setup +4.257 ns (`clk`), +9.126 ns (`hclk`); hold +0.051 ns (`clk`), +0.053 ns (`hclk`) |
+| IHP reference proof | Same RTL, only wrappers changed | 11 sign-off checks pass (27 of 30 and 20 of 20 mutants); LLR ports equal to sky130's in all 22,788 cycles (`make compare-kits`) | From the patched RTL (run 022): 11 sign-off checks pass (28 of 30 and 20 of 20 mutants); LLR ports equal to the ECO netlist's in all 22,788 cycles (`make eco-compare-kits`) | From the 1.2 RTL: 11 sign-off checks pass (28 of 30 and 20 of 20 mutants); LLR ports equal to the 1.2 netlist's in all 22,788 cycles (`make eco2-compare-kits`) |
 
 ## ECO 1: the LLR ready path
 
@@ -115,21 +119,21 @@ applied on top of ECO 1's in a copy under `build/eco2/`. The spare-cell
 patch tool (`scripts/spare_patch.py`) maps the change onto the spare kinds
 and picks the spares, `flow/eco_metal.tcl` is the metal-only stage, and the
 level `maelstrom_rcd_eco2` judges the result. The runs are in
-`runs/024-eco2.rst`.
+`runs/024-eco2.rst`, and the release run in `runs/027-release-1.2.rst`.
 
 | Target of ECO 2 | Measured | Run |
 |---|---|---|
-| `ID` unchanged, `REVISION` reads `0x00000021`, zero in 1.0 and 1.1 | The `revision` run passes on the 1.2 RTL and stops at its first read of `0x018` on the 1.1 RTL (`make eco2-bench-release`) | run 024 |
-| Ports differ from release 1.1 only in `ahb_hrdata` on reads of `0x018` | All 12 runs equal in every port and cycle but while `ahb_hrdata` holds a read of `0x018` (`make eco2-ports`) | run 024 |
+| `ID` unchanged, `REVISION` reads `0x00000021`, zero in 1.0 and 1.1 | The `revision` run passes on the 1.2 RTL and stops at its first read of `0x018` on the 1.1 RTL (`make eco2-bench-release`) | runs 024 and 027 |
+| Ports differ from release 1.1 only in `ahb_hrdata` on reads of `0x018` | All 12 runs equal in every port and cycle but while `ahb_hrdata` holds a read of `0x018` (`make eco2-ports`) | runs 024 and 027 |
 | Every bit metal-programmable | Each bit is a spare multiplexer's input wired to its own group's tie; a trial on the 1.2 layout that moves two of those wires reads `0x22`, changes only met1 to met4 and their vias, and is proved equal to its RTL (`make eco2-bump-trial`, `make eco2-bump-equivalence`) | run 025 |
-| Patch mapped onto the spares by the tool | 23 spares (8 `mux2_2`, 5 `nand2_2`, 5 `nor2_2`, 5 `buf_4`) of eight groups; the patched netlist proved against the 1.2 RTL before routing; run 023's trial change takes 3 spares against 13 by hand; three changes refused, each with its reason (`make eco2-patch`, `make eco2-patch-bad`) | run 024 |
-| SIGNOFF PASS of `maelstrom_rcd_eco2`, frozen base layers | SIGNOFF PASS, 31 checks (`runs/024-excerpts/eco2/`); frozen: 0 cells added, removed, moved or resized, 55 nets rerouted, ports, pins, pin order and outline unchanged | run 024 |
-| Equivalence with the resynthesized 1.2 RTL without copied cones, rtl check against the 1.2 RTL | Both pass, and no cone was copied; synthesis of the 1.2 RTL builds unchanged logic otherwise than ECO 1's (sizes, and an unread scheduler register), which the proof does not need to match | run 024 |
-| Every path group within 50 ps of release 1.1, `m_llr_ready` included | All 28 groups within 50 ps or better: setup +0.643 ns, hold +0.115 ns, `m_llr_ready` +3.595 ns against +3.599 ns (`make eco2-check-timing`) | run 024 |
-| DRC, LVS, antenna clean, no cell placed | All pass; the router cured antennas in metal (0 violations after routing) | run 024 |
-| Only met1 to met4 and their vias changed | `make eco2-metal-check`: 470,311 cells in place, every other layer as in release 1.1 | run 024 |
-| Release 1.1's own checks on the 1.2 layout | All pass: floorplan, clocks, scan shift, four-state reset, latency 8 cycles, kits comparison (22,788 cycles), density, abstract, `m_llr_ready` fan-out | run 024 |
-| IHP reference from the 1.2 RTL | 11 sign-off checks pass (28 of 30 and 20 of 20 mutants), the early run and `make time-ihp` (+4.257 ns setup, +0.051 ns hold) | run 024 |
+| Patch mapped onto the spares by the tool | 23 spares (8 `mux2_2`, 5 `nand2_2`, 5 `nor2_2`, 5 `buf_4`) of eight groups; the patched netlist proved against the 1.2 RTL before routing; run 023's trial change takes 3 spares against 13 by hand; three changes refused, each with its reason (`make eco2-patch`, `make eco2-patch-bad`) | run 024 (the 1.2 patch again in run 027) |
+| SIGNOFF PASS of `maelstrom_rcd_eco2`, frozen base layers | SIGNOFF PASS, 31 checks (`runs/027-excerpts/eco2/`); frozen: 0 cells added, removed, moved or resized, 55 nets rerouted, ports, pins, pin order and outline unchanged | runs 024 and 027 |
+| Equivalence with the resynthesized 1.2 RTL without copied cones, rtl check against the 1.2 RTL | Both pass, and no cone was copied; synthesis of the 1.2 RTL builds unchanged logic otherwise than ECO 1's (sizes, and an unread scheduler register), which the proof does not need to match | runs 024 and 027 |
+| Every path group within 50 ps of release 1.1, `m_llr_ready` included | All 28 groups within 50 ps or better: setup +0.643 ns, hold +0.115 ns, `m_llr_ready` +3.595 ns against +3.599 ns (`make eco2-check-timing`) | runs 024 and 027 |
+| DRC, LVS, antenna clean, no cell placed | All pass; the router cured antennas in metal (0 violations after routing) | runs 024 and 027 |
+| Only met1 to met4 and their vias changed | `make eco2-metal-check`: 470,311 cells in place, every other layer as in release 1.1 | runs 024 and 027 |
+| Release 1.1's own checks on the 1.2 layout | All pass: floorplan, clocks, scan shift, four-state reset, latency 8 cycles, kits comparison (22,788 cycles), density, abstract, `m_llr_ready` fan-out | runs 024 and 027 |
+| IHP reference from the 1.2 RTL | 11 sign-off checks pass (28 of 30 and 20 of 20 mutants), the early run and `make time-ihp` (+4.257 ns setup, +0.051 ns hold) | runs 024 and 027 |
 
 ## RTL freeze
 
@@ -205,6 +209,11 @@ local parameter (review rows I3 and I4, run 006).
 - The sign-off's own mutant draw on the 1.2 level holds no mutant in the
   revision logic; `make eco2-mutants` covers it with every mutant of the 12
   new lines (16, all caught).
+- `make signoff` runs at most two sky130 levels' sign-off side by side,
+  since each sign-off process holds up to 12 GB: with three, the OOM killer
+  stopped one (run 026). Even with two, run 027 used up to 42.5 GB of the
+  machine's 47 GB, so a machine with less memory needs `make -j1 signoff`
+  or a smaller `SIGNOFF_JOBS`, which we have not tried.
 - The sign-off's frozen check cannot read the release database (its reader
   takes an older schema), so it starts from the release's final DEF, which
   the ECO stage keeps beside the database.
@@ -250,7 +259,7 @@ environment of their own). Other targets:
 | `make time-ihp` | Timing of the IHP reference netlist before layout |
 | `make early` | Early sign-off of both levels |
 | `make equivalence` | Equivalence of the placed netlist with the RTL |
-| `make -j3 signoff` | Every level from a clean checkout: release 1.0 to GDS, ECO 1 and ECO 2 on it, the sign-off of the three sky130 levels and the IHP level, then the project's own checks on the 1.2 layout |
+| `make -j3 signoff` | Every level from a clean checkout: release 1.0 to GDS, ECO 1 and ECO 2 on it, the sign-off of the three sky130 levels and the IHP level, and the project's own checks on the 1.2 layout. At most two sky130 levels' sign-off run side by side (each holds up to 12 GB): 1.2's waits for release 1.0's, the own checks for release 1.1's, and `eco2-check-timing` comes last. About 2.5 hours on this machine |
 | `make worst-paths SIGNOFF_OUT=...` | The worst paths and the groups at risk of a sign-off run, for its record |
 | `make picture-units`, `make picture` | `doc/figures/units.png` (cells by unit), `doc/figures/layout.png` (the routed GDS) |
 
