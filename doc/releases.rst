@@ -6,6 +6,55 @@ layout, and release 2.0 is a low-power derivative on new base layers. This
 document gives each change and its own targets. The status and the targets of
 the specification, release by release, are in the README.
 
+Known weaknesses of every release
+---------------------------------
+
+These hold for every release; each release's own weaknesses follow its
+section.
+
+- The SRAM macros have typical-only views, so every timing, power and drop
+  figure that passes through them is an estimate (10% derate on their
+  delays; their Liberty power and 6 mW per macro from the specification).
+  The integration notes list those figures.
+- DRC and LVS treat the SRAM macros as black boxes. The sign-off's DRC deck
+  does not code the density rules, and no metal fill is inserted; our own
+  run of the kit's density deck found no marker.
+- Pins on the notch's inner edges stand 1 um inside the die, because the
+  router took pins flush with the notch for obstructions. The LEF abstract
+  keeps a lane open from each to the notch (``make check-abstract``). No
+  top-level route into them was tried.
+- The sign-off command reports die and core areas of the L's bounding box
+  (6.73 mm2 for the die); the L's own areas are in the plan.
+- Two mutants survive the bench, and no reachable state shows them at a
+  port: the weight index without a reset and the solver's ``corr_seen``
+  term. The test plan (``tb/README.rst``) gives the reason and the check
+  that holds each. The IHP level's own draw of release 1.0 left a third,
+  one step of the ingest writer's search for the oldest evictable slot
+  (``rtl/rcd_ingest.sv:257``). It can only mark slot 5 when an older
+  candidate in slots 0 to 4 is marked too, and the lowest-numbered mark
+  wins, so the evicted slot never changes; the test plan gives the
+  argument. One run uses a 15 ns ``hclk``, faster than the specification's
+  20 ns, because only that ratio shows the AHB slave's short settle count.
+- The pairs run holds an isolated combine to exactly 287 cycles, so any
+  intended change to the combine pipeline must update the bench and the
+  plan together.
+- ``make signoff`` runs at most two sky130 levels' sign-off side by side,
+  since each sign-off process holds up to 12 GB: with three, the OOM killer
+  stopped one (run 026). Even with two, run 027 used up to 42.5 GB of the
+  machine's 47 GB, so a machine with less memory needs ``make -j1 signoff``
+  or a smaller ``SIGNOFF_JOBS``, which has not been tried.
+- Same-bank combines read a word's two halves in successive cycles, so from
+  the first of those reads the LLR beat comes 9 cycles later; the
+  specification's limit of 8 holds without contention, as it states.
+- The block keeps up with a full symbol stream only while few packets need
+  a combine, because one job reads the banks at a time (review row A1).
+- The IHP reference is not laid out. Its reset buffer tree and memory hold
+  buffers are added without placement, and its timing has no wires. Its
+  memories' fast view is at -55 C, the kit's only one.
+- The planned 37,000 cells were an estimate; four lanes are the only count
+  that meets the combine time and the read-to-LLR latency, and the plan's
+  size section derives why. The measured count stands as the planned size.
+
 Release 1.0: RTL freeze
 -----------------------
 
@@ -15,6 +64,16 @@ The RTL was frozen at commit ``fe6665e``, and the outline was then fixed at
 of 5,981,919 um2. One change followed, at ``42b03f8``: the ingest writer no
 longer reads past the end of its evictable mask, and the lane count is a
 local parameter (review rows I3 and I4, run 006).
+
+.. figure:: figures/units.png
+
+   Release 1.0's placed standard cells coloured by unit, macros named and
+   pins by interface, without routing (run 006, layout of commit
+   ``42b03f8``, which run 007 rebuilt unchanged). Banks 0 and 1 lie along
+   the south edge, bank 2 and the replica table in the upper arm, the
+   channel-estimate RAM at the west, and the notch for the decoder's
+   interleaver memory at the northeast. The routed GDS is drawn in
+   ``figures/layout.png``.
 
 Release 1.1: ECO 1, the LLR ready path
 --------------------------------------

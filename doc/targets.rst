@@ -68,7 +68,7 @@ The project needs the machine's ``signoff`` command (the sign-off; its
 configurations are ``signoff/maelstrom_rcd.toml`` for release 1.0,
 ``signoff/maelstrom_rcd_eco.toml`` for the layout after ECO 1 (release 1.1),
 ``signoff/maelstrom_rcd_eco2.toml`` for the layout after ECO 2 (release 1.2)
-and ``signoff/maelstrom_rcd_ihp.toml``), OpenROAD-flow-scripts at ``$FLOW_HOME``, the
+``signoff/maelstrom_rcd_lp.toml`` for release 2.0 and ``signoff/maelstrom_rcd_ihp.toml``), OpenROAD-flow-scripts at ``$FLOW_HOME``, the
 sky130A and ihp-sg13g2 kits at ``$PDK_ROOT``, Verilator, Yosys, KLayout with
 its Python module at ``$PYTHON_EXE``, Python 3 with NumPy and pytest, and
 Debian's rumur for ``make model``. The synthesis, placement and routing,
