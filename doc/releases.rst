@@ -262,43 +262,44 @@ for release 2.0 (``tests/cases/revision_2_0``). The runs are recorded in
        release 1.2's 130.0 mW (both estimates: the SRAM views are
        typical-only); the breakdown beside release 1.2's is in the run
        record
-     - run 031
+     - runs 031 and 033
    * - Frozen against release 1.2's final layout: ports, pins, pin order,
        outline
      - The sign-off's frozen check passes, 4 of 4, no change
-     - run 031
+     - runs 031 and 033
    * - Every port in every cycle equal to release 1.2's RTL but
        ``ahb_hrdata`` on reads of ``0x018``
      - All 12 runs equal (``make lp-ports``)
-     - run 031
+     - runs 031 and 033
    * - The locked bench on the RTL and final netlist; coverage and mutants
        at least release 1.2's
      - 12 runs pass on both; 99.81% of lines, 97.23% of branches against
        98.7% (**missed**, listed in ``signoff/pending``); 28 of 30 and 20 of
        20 mutants, as release 1.2
-     - run 031
+     - runs 031 and 033
    * - Setup at least +0.2 ns at ss_100C_1v60, hold at ff_n40C_1v95, IR drop
        within 3%
      - +0.362 ns, +0.133 ns, 0.24% (``make lp-check-timing``)
-     - run 031
+     - runs 031 and 033
    * - Unit gates' enables at least +1.962 ns; every new gate reported
      - +5.444 ns; the 44 other gates +6.320 to +10.619 ns
-     - run 031
+     - runs 031 and 033
    * - Release 1.2's own checks on the 2.0 layout
      - All 11 pass (``make signoff-own-lp-layout``)
-     - run 031's layout
+     - layouts of runs 031 and 033
    * - IHP reference from the 2.0 RTL, only the wrappers changed
      - 11 sign-off checks pass, the early run, ``make time-ihp`` (+4.544 ns
        setup, +0.051 ns hold) and the kits comparison in 22,788 cycles
-     - run 031's netlists
+     - netlists of runs 031 and 033
    * - ``REVISION`` 0x00000030, one tie cell a bit; spare groups at least
        release 1.1's, denser round the register file
      - Revision run passes; 8 named tie cells kept out of the tie repair;
        89 spare groups against 79, farthest cell 376 um
-     - run 031
+     - runs 031 and 033
    * - Released by ``make signoff`` from a clean clone
-     - Not yet run
-     - \-
+     - Every level passed, with release 2.0's figures equal to run 031's;
+       tag ``release-2.0`` at ``340935e`` (``runs/033-release-2.0.rst``)
+     - run 033
 
 Known weaknesses of release 2.0:
 
@@ -315,4 +316,5 @@ Known weaknesses of release 2.0:
   resizer's own recovery changed no cell; its share of the saving was not
   measured apart from the gates'.
 - Run 031's sign-off folder was lost with its machine before its reports
-  were excerpted; the figures above are from its summary and record rows.
+  were excerpted; run 033, the release run, gave the same figures, and its
+  excerpts are in ``runs/033-excerpts/``.

@@ -193,6 +193,7 @@ the new machine for the picture (run 032, flow only, no sign-off).
 What was not run
 ----------------
 
-``make signoff`` from a clean clone (the release run of 2.0) has not been
-run, so release 2.0 is not released. The power recovery's own share of the
+``make signoff`` from a clean clone (the release run of 2.0) was not part
+of these rounds; it is run 033 (``033-release-2.0.rst``), which released
+2.0 at ``340935e``. The power recovery's own share of the
 saving was not measured apart from the gates'.

@@ -367,3 +367,23 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 41.4%
      - ``028-release-2.0.rst``
+   * - 032
+     - ``lp/rtl`` at ``1277ec7`` (round 5)
+     - Flow only, GDS: the layout of run 031 rebuilt on a new machine for the README's picture; no sign-off
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 41.4%
+     - ``028-release-2.0.rst``
+   * - 033
+     - Clean clone of ``340935e``, every level
+     - Release run of release 2.0, ``make -j3 signoff``: SIGNOFF PASS for ``maelstrom_rcd`` (30 checks), ``maelstrom_rcd_eco`` (31), ``maelstrom_rcd_eco2`` (31) and ``maelstrom_rcd_lp`` (31); the IHP level's 11 checks, early run and timing; 12 own checks on each of the 1.2 and 2.0 layouts; exit status 0. Release 2.0's figures equal run 031's: power 91.997 mW, hold +0.133 ns, IR 0.24%
+     - +0.362 (sign-off, 2.0)
+     - 0
+     - +0.133 (sign-off, 2.0)
+     - 0
+     - 0
+     - 41.4%
+     - ``033-release-2.0.rst``

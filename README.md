@@ -16,15 +16,18 @@ layout of commit `1277ec7` rebuilt by the flow as run 031 signed it off).*
 
 ## Status
 
-- **Release 1.2** (`maelstrom_rcd_eco2`) is signed off at commit `e338f51`,
-  tag `release-1.2`: `make -j3 signoff` from a clean clone with an empty
-  build folder gave SIGNOFF PASS for it and for releases 1.0 and 1.1 (run
-  027). Releases 1.0 (`ef8dafc`, tag `release-1.0`) and 1.1 (`d1675fc`, tag
-  `release-1.1`) are unchanged.
-- **Release 2.0** (`maelstrom_rcd_lp`), the low-power derivative on new base
-  layers, got SIGNOFF PASS at 91.997 mW in run 031 (commit `1277ec7`), but
-  it is not released yet: its release run, `make -j3 signoff` from a clean
-  clone, has not been recorded.
+**Release 2.0, signed off at commit `340935e` (tag `release-2.0`).**
+Release 2.0 (`maelstrom_rcd_lp`) is the low-power derivative of release
+1.2 on new base layers: the same function, pins and outline at 91.997 mW
+against 130.0 mW. `make -j3 signoff` from a clean clone of that commit with
+an empty build folder (run 033) gave SIGNOFF PASS for it (31 checks) and
+again for releases 1.0, 1.1 and 1.2, the IHP level's checks from the 2.0
+RTL, and all own checks on the 1.2 and 2.0 layouts, with exit status 0.
+Branch coverage is its one missed target (open items below).
+
+Releases 1.0 (`ef8dafc`, tag `release-1.0`), 1.1 (`d1675fc`, tag
+`release-1.1`) and 1.2 (`e338f51`, tag `release-1.2`, run 027) are
+unchanged, and run 033 rebuilt each with the same figures.
 
 Each release's change, its own targets and its weaknesses are in
 *Maelstrom-RCD releases* (`doc/releases.rst`); the runs are in `runs/`.
@@ -37,7 +40,7 @@ layout), 1.2 `maelstrom_rcd_eco2` (ECO 2 in metal only) and 2.0
 `maelstrom_rcd_lp`. Power, IR drop and SRAM timing are estimates: the SRAM
 views are typical-only.
 
-| Target | Specification or release goal | 1.0 (runs 007, 027) | 1.1 (runs 022, 027) | 1.2 (run 027) | 2.0 (run 031) |
+| Target | Specification or release goal | 1.0 (runs 007, 027) | 1.1 (runs 022, 027) | 1.2 (run 027) | 2.0 (runs 031, 033) |
 |---|---|---|---|---|---|
 | Setup at ss_100C_1v60 | 75 MHz, 5% OCV, 0.4 ns uncertainty; 2.0 at least +0.2 ns | +0.645 ns | +0.643 ns | +0.643 ns | +0.362 ns |
 | Hold at ff_n40C_1v95 | Met, 50 ps uncertainty | +0.117 ns | +0.115 ns | +0.115 ns | +0.133 ns |
@@ -54,7 +57,7 @@ views are typical-only.
 | Equivalence, rtl | Netlist equal to RTL | Pass | Pass | Pass | Pass |
 | Bench and coverage | Self-checking bench; 2.0 at least 1.2's | 12 runs; 99.8% lines, 98.7% branches | The same | The same | 12 runs; 99.81% lines, 97.23% branches (**missed**) |
 | Mutants | Sign-off's draw | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 11 of 11 |
+| Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 12 of 12 |
 | Spare groups | 2.0 at least 1.1's | \- | 79 | 79 | 89 |
 | `REVISION` | 1.2 `0x21`, 2.0 `0x30` | 0 | 0 | `0x21` | `0x30` |
 | IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns |
