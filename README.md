@@ -21,13 +21,16 @@ Release 2.0 (`maelstrom_rcd_lp`) is the low-power derivative of release
 1.2 on new base layers: the same function, pins and outline at 91.997 mW
 against 130.0 mW. `make -j3 signoff` from a clean clone of that commit with
 an empty build folder (run 033) gave SIGNOFF PASS for it (31 checks) and
-again for releases 1.0, 1.1 and 1.2, the IHP level's checks from the 2.0
-RTL, and all own checks on the 1.2 and 2.0 layouts, with exit status 0.
+again for releases 1.0, 1.1 and 1.2; the IHP level from the 2.0 RTL passed
+its 11 checks (SIGNOFF PARTIAL, the best verdict a netlist without layout
+gets), its early run and its timing; all own checks on the 1.2 and 2.0
+layouts passed, and `make signoff` ended with exit status 0.
 Branch coverage is its one missed target (open items below).
 
 Releases 1.0 (`ef8dafc`, tag `release-1.0`), 1.1 (`d1675fc`, tag
 `release-1.1`) and 1.2 (`e338f51`, tag `release-1.2`, run 027) are
-unchanged, and run 033 rebuilt each with the same figures.
+unchanged, and run 033 rebuilt each with run 027's setup, hold, power,
+IR drop and cell figures.
 
 Each release's change, its own targets and its weaknesses are in
 *Maelstrom-RCD releases* (`doc/releases.rst`); the runs are in `runs/`.
