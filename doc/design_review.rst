@@ -281,7 +281,7 @@ Architecture changes
        reservations. One job now reads the banks at a time, and the next job
        issues as soon as the previous one has issued its last read. The
        two-replica combine time is unchanged (287 cycles). A single holds
-       the read ports for 128 cycles against the 145 of a burst
+       the read ports for 128 cycles against the 146 of a burst
      - Serious
      - The scheduler issues only while no job reads. The interface
        specification says so (Jobs)

@@ -41,7 +41,9 @@ Every data port is registered next to its pin, in both directions.
      - in
      - 1
      -
-     - Fabric clock for the AHB-Lite port, 50 MHz, asynchronous to ``clk``
+     - Fabric clock for the AHB-Lite port, at most 50 MHz, at any phase to
+       ``clk``. It may stop while no transfer is in progress or while
+       ``hresetn`` is low, and the core's streams run without it
    * - ``hresetn``
      - in
      - 1
@@ -255,15 +257,22 @@ Flow control on the symbol stream:
   ``clk`` after ``rst_n`` rises, and high from it (``s_sym_ready`` while the
   writer is idle).
 * The descriptor beat is taken when the writer is idle. The writer then needs
-  a slot (see *Slots*). While none can be had, ``s_sym_ready`` stays low.
-* The writer takes one channel-estimate beat every second cycle, so
-  ``s_sym_ready`` is low in alternate cycles during beats 1 to 8.
+  a slot (see *Slots*). ``s_sym_ready`` can stay high in the next cycle, so
+  beat 1 may be taken before the writer has a slot, and after that cycle it
+  stays low while none can be had. Nothing is lost, and every burst has its
+  slot before its beat 1 is used.
+* After that cycle ``s_sym_ready`` is low for at least two cycles while the
+  slot is chosen, then low in every second cycle up to beat 9, including the
+  cycle after beat 8, because the writer takes one channel-estimate beat
+  every second cycle. A burst with ``s_sym_valid`` held high therefore takes
+  146 cycles.
 * Symbol beats are taken one a cycle.
 
 A burst is malformed when ``s_sym_last`` is not high on beat 136, when it is
 high on an earlier beat, or when ``s_sym_first`` is high on any beat but beat
 0. A malformed burst is dropped: its slot returns to free, no job is queued
-and ``MALFORMED`` counts it. A beat with ``s_sym_first`` high that cuts a
+and ``MALFORMED`` counts it. A descriptor beat with ``s_sym_last`` high takes
+no slot. No slot is chosen or evicted for it, and no table word is written. A beat with ``s_sym_first`` high that cuts a
 burst short is then taken as the descriptor of a new burst. Beats outside a
 burst without ``s_sym_first`` are taken and discarded.
 
@@ -431,11 +440,14 @@ Choice of a slot for a new burst, once its descriptor has been taken:
    are dropped, ``EVICTED`` counts it, and it is written with the new burst.
    Eviction names no job, because an unpinned slot has none, so the jobs of
    the evicted slot's siblings go on.
-4. Otherwise ``s_sym_ready`` stays low until one of the above can be had.
+4. Otherwise ``s_sym_ready`` stays low until one of the above can be had,
+   and the burst gets it at most 8 cycles after one can be had.
 
 A burst of a packet that already has three stored slots is taken and
 discarded, and ``MALFORMED`` counts it. Finished slots do not count here.
-The beats of a discarded burst may be taken one a cycle.
+A discarded burst needs no slot and never waits for one. ``MALFORMED``
+counts it once, when its descriptor is taken, whatever its later beats. The
+beats of a discarded burst may be taken one a cycle.
 
 A slot is written from its descriptor beat to its last symbol beat, and it is
 never read in that time. It is stored when its last beat has been taken.
@@ -481,7 +493,8 @@ Issue and tags:
 
 * A job issues when no other job is reading the banks. Among the queued jobs,
   the oldest (by queue order) issues. One job reads at a time, so two jobs
-  never share a bank read port, the correlator or the lanes.
+  never share a bank read port, the correlator or the lanes. A queued job
+  issues at most 8 cycles after no job reads the banks.
 * A new job takes the first entry that is not open, searching upwards
   (modulo 32) from the entry after the one taken last. After a core reset the
   search starts at entry 0. The first job that an entry holds after a core
@@ -557,7 +570,8 @@ performed, except in the one reset case below that allows either outcome.
      - RO
      - 0
      - Bit ``s`` (0 to 11) is set while slot ``s`` is stored or being
-       written. Bits ``[21:16]``: open pending entries
+       written. Bits ``[21:16]``: open pending entries. The slot bits and
+       the open-entry count may come from different cycles of the read
    * - ``0x018``
      - ``REVISION``
      - RO
@@ -626,7 +640,10 @@ performed, except in the one reset case below that allows either outcome.
        words read as stored, undefined after power-up
 
 Counters are 32 bits and wrap. A counter that counts and is cleared in the
-same cycle reads zero afterwards. Configuration registers are read by the
+same cycle reads zero afterwards. A clear acts on every counter in one cycle,
+but the counts that one event makes can land in different cycles, so a clear
+can fall between them. An example is a failure counted in ``FAILS`` and the
+give-up that it causes, counted in ``GIVEUPS`` later. Configuration registers are read by the
 datapath when a job issues, so a write takes effect from the next job on.
 
 Revisions
@@ -754,7 +771,8 @@ Where requests meet
      - It is stored and gets its single. If the combine fails, a new combine
        is queued over all stored slots once no single of the packet is open
    * - A burst arrives while every slot is pinned or finished
-     - ``s_sym_ready`` stays low after the descriptor until a slot is freed
+     - ``s_sym_ready`` stays low, after the cycle that follows the
+       descriptor, until a slot is freed
    * - An AHB write of a configuration register while a job runs
      - The running job keeps the value it took at issue
    * - ``CTRL`` clears the counters while a counter counts

@@ -131,8 +131,10 @@ last flag, the LLR shift and the weight buffer travel down the pipeline with
 each read, and the weights are double-buffered. The correlator and the
 solver serve one job at a time, and no resource has to be reserved ahead.
 
-A burst takes at least 145 cycles on the port (one descriptor beat, eight
-channel-estimate beats at half rate and 128 symbol beats), and a single
+A burst takes at least 146 cycles on the port (its descriptor beat, at least
+two cycles of slot choice, eight channel-estimate beats in alternate cycles
+and 128 symbol beats, in the pattern that the interface specification gives
+under *Symbol stream*), and a single
 takes 141 cycles from issue to its last beat, of which 128 hold the bank
 read ports. The block therefore keeps up with a
 full symbol stream while few packets need a combine. A busier mix backs up
