@@ -23,10 +23,9 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# testbench, design description, lock and mutants, judged by the sign-off command
+# release 1.0: testbench, design description and lock, judged by the sign-off command
 function:
-	signoff run signoff/maelstrom_rcd.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+	signoff run signoff/maelstrom_rcd.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function
 
 # the ECO level: the patches applied to a copy of the checkout, its lock, design and bench
 function-eco: eco-tree
@@ -36,10 +35,11 @@ function-eco: eco-tree
 function-eco2: eco2-tree
 	signoff run signoff/maelstrom_rcd_eco2.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_eco2
 
-# release 2.0: the RTL of lp/rtl under release 1.2's bench, which the 1.2 tree holds; its lock, design and bench,
-# once the design description names the files of lp/rtl's list
+# The release handed off: the RTL of lp/rtl under release 1.2's bench, which the 1.2 tree holds. Its lock, design,
+# bench, coverage and mutants, once the design description names the files of lp/rtl's list.
 function-lp: eco2-tree lp-check-files
-	signoff run signoff/maelstrom_rcd_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_lp
+	signoff run signoff/maelstrom_rcd_lp.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/function_lp
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the IHP reference level: its bench on the 2.0 RTL with the IHP wrappers, and its size
 function-ihp: eco2-tree lp-check-files-ihp lp-synth-ihp
