@@ -362,20 +362,23 @@ For each replica ``k`` other than the reference:
    zero in every segment) otherwise. ``CORR_GATE`` is a register.
 2. Quadrant. The front end resolves each replica's carrier phase only to a
    multiple of 90 degrees, so the channel estimates of two replicas can
-   disagree by such a step. The correlation finds the step. The sum is
-   first cut to 10 bits by ``e = max(0, msb(cmag) - 8)``:
+   disagree by such a step. The correlation finds the step, and the
+   estimates are compared over all 16 segments, so that the step is still
+   found when one segment has faded. The correlation sum is first cut to 10
+   bits by ``e = max(0, msb(cmag) - 8)``:
 
    .. code-block:: none
 
       c.I = C_ak.I >>> e,  c.Q = C_ak.Q >>> e             (10 bits each)
-      t.I = g_a[0].I * g_k[0].I + g_a[0].Q * g_k[0].Q
-      t.Q = g_a[0].I * g_k[0].Q - g_a[0].Q * g_k[0].I     (t = conj(g_a[0]) * g_k[0])
+      t.I = sum over s = 0..15 of ( g_a[s].I * g_k[s].I + g_a[s].Q * g_k[s].Q )
+      t.Q = sum over s = 0..15 of ( g_a[s].I * g_k[s].Q - g_a[s].Q * g_k[s].I )
+            (t = sum over s of conj(g_a[s]) * g_k[s], 23 bits each)
       d.I = c.I * t.I - c.Q * t.Q
-      d.Q = c.I * t.Q + c.Q * t.I                          (d = c * t)
+      d.Q = c.I * t.Q + c.Q * t.I                          (d = c * t, 33 bits each)
 
    ``m_k = 0`` when ``|d.I| >= |d.Q|`` and ``d.I >= 0``; ``m_k = 2`` when
    ``|d.I| >= |d.Q|`` and ``d.I < 0``; ``m_k = 1`` when ``|d.I| < |d.Q|`` and
-   ``d.Q > 0``; ``m_k = 3`` otherwise. All products are exact.
+   ``d.Q > 0``; ``m_k = 3`` otherwise. All sums and products are exact.
 
 The reference has ``m_a = 0`` and is always used. A one-replica job has no
 correlation pass, and its only replica is the reference.

@@ -1,10 +1,11 @@
-// Alignment solver. At job start it reads every replica's first channel
-// estimate and, for a combine, forms t = conj(g_a[0]) * g_k[0] on one shared
-// multiplier while the correlation pass runs. Once the correlator is done it
-// forms d = c * t on the same multiplier, picks each replica's quadrant and
-// applies the gate, then writes one weight per replica and segment into a
-// four-entry ring that the lanes read at the weight-fetch stage. An entry is
-// refilled with a later segment as soon as the lanes have taken its last word.
+// Alignment solver. For a combine it reads the channel estimates of every
+// replica in all 16 segments while the correlation pass runs, and sums
+// t = conj(g_a[s]) * g_k[s] over them, two products a cycle on the two halves
+// of one multiplier. Once the correlator is done it forms d = c * t on the
+// same multiplier, picks each replica's quadrant and applies the gate, then
+// writes one weight per replica and segment into a four-entry ring that the
+// lanes read at the weight-fetch stage. An entry is refilled with a later
+// segment as soon as the lanes have taken its last word.
 
 module rcd_solver (
   input  logic        clk,
@@ -85,23 +86,31 @@ module rcd_solver (
   read_token_t read_3;
   logic [17:0] g_new;
 
-  logic [17:0] g0 [3];
+  logic [17:0] estimate [3];
+  logic [2:0]  sum_step;
+  logic [3:0]  sum_period;
+  logic        sum_issue;
+  logic        sum_second;
+  logic        sum_quadrature;
+  logic [17:0] sum_g;
   logic [3:0]  mul_step;
   logic [3:0]  mul_steps;
   logic        mul_issue;
   logic        mul_second;
   logic [1:0]  mul_which;
+  logic signed [22:0] mul_t;
   logic signed [9:0]  mul_x;
-  logic signed [18:0] mul_y;
+  logic signed [11:0] mul_low;
+  logic signed [11:0] mul_high;
   mul_token_t         mul_1;
   mul_token_t         mul_2;
-  logic signed [20:0] prod_low;
-  logic signed [18:0] prod_high;
-  logic signed [28:0] product;
-  logic signed [18:0] t_i [2];
-  logic signed [18:0] t_q [2];
-  logic signed [28:0] d_i [2];
-  logic signed [28:0] d_q [2];
+  logic signed [21:0] prod_low;
+  logic signed [21:0] prod_high;
+  logic signed [32:0] product;
+  logic signed [22:0] t_i [2];
+  logic signed [22:0] t_q [2];
+  logic signed [32:0] d_i [2];
+  logic signed [32:0] d_q [2];
   logic [2:0]  drain;
 
   logic [24:0] mag_i [2];
@@ -113,8 +122,8 @@ module rcd_solver (
   logic signed [9:0]  c_i [2];
   logic signed [9:0]  c_q [2];
   logic [1:0]  used;
-  logic [27:0] mag_di [2];
-  logic [27:0] mag_dq [2];
+  logic [31:0] mag_di [2];
+  logic [31:0] mag_dq [2];
   logic [1:0]  d_sign;
   logic [1:0]  dq_positive;
   logic [1:0]  quadrant [2];
@@ -146,12 +155,12 @@ module rcd_solver (
   // Accumulators of t and d, cleared in FETCH and WAIT_CORR
   rcd_clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (mul_2.valid | state == FETCH | state == WAIT_CORR),
+    .enable      (mul_1.valid | mul_2.valid | state == FETCH | state == WAIT_CORR),
     .test_enable (test_mode),
     .gated_clk   (accumulator_clk)
   );
 
-  // First estimates, ring and ring segments
+  // Estimates, ring and ring segments
   // The enable is wider than the writes. It takes the segment 0 fill and
   // the zeroing of unused replicas as any WEIGHTS cycle with segment 0 or a
   // read under way, to keep it a short decode.
@@ -230,12 +239,16 @@ module rcd_solver (
       end
       case (state)
         FETCH: begin
-          if (read_3.valid && read_3.last) begin
-            state <= count[1] ? TERMS : WEIGHTS;
+          if (count[1]) begin
+            if (sum_step == 3'd4) begin
+              state <= TERMS;
+            end
+          end else if (read_3.valid && read_3.last) begin
+            state <= WEIGHTS;
           end
         end
         TERMS: begin
-          if (mul_2.valid && !mul_1.valid) begin
+          if (sum_step == 3'd4 && sum_period == 4'd15) begin
             state <= WAIT_CORR;
           end
         end
@@ -245,7 +258,7 @@ module rcd_solver (
           end
         end
         DTERMS: begin
-          if (mul_2.valid && !mul_1.valid) begin
+          if (mul_2.valid && mul_2.for_d && !mul_1.valid) begin
             state <= QUAD;
             drain <= '0;
           end
@@ -331,7 +344,11 @@ module rcd_solver (
       end else if (job_valid) begin
         reading <= 1'b1;
         read_next <= '0;
-        read_segment <= '0;
+        read_segment <= {3'd0, job_count[1]};
+      end else if (state == TERMS && sum_step == 3'd0 && sum_period != 4'd15) begin
+        reading <= 1'b1;
+        read_next <= '0;
+        read_segment <= read_segment + 4'd1;
       end else if (state == WEIGHTS && segment != 4'd0 && !weight_valid[fill_entry] && !read_1.valid && !read_2.valid && !read_3.valid && read_segment != segment) begin
         reading <= 1'b1;
         read_next <= '0;
@@ -342,37 +359,63 @@ module rcd_solver (
     end
   end
 
-  // Multiplier operands
-  // Both products use the same pattern: x is the I part for steps 0 and 2
-  // and the Q part for 1 and 3, y is I, Q, Q, I.
-  assign mul_steps = pair_only ? 4'd4 : 4'd8;
-  assign mul_issue = (state == TERMS || state == DTERMS) && mul_step != mul_steps;
-  assign mul_second = mul_step[2];
-  assign mul_which = mul_step[1:0];
-
-  always_comb begin
-    if (state == TERMS) begin
-      mul_x = mul_which[0] ? 10'($signed(g0[0][17:9])) : 10'($signed(g0[0][8:0]));
-      if (mul_which == 2'd0 || mul_which == 2'd3) begin
-        mul_y = 19'($signed(g0[mul_second ? 2 : 1][8:0]));
-      end else begin
-        mul_y = 19'($signed(g0[mul_second ? 2 : 1][17:9]));
-      end
-    end else begin
-      mul_x = mul_which[0] ? c_q[mul_second] : c_i[mul_second];
-      if (mul_which == 2'd0 || mul_which == 2'd3) begin
-        mul_y = t_i[mul_second];
-      end else begin
-        mul_y = t_q[mul_second];
+  // Segment periods of the sum
+  // A period is five cycles. At step 0 the reads of the next segment's
+  // estimates start, and steps 1 to 4 take the products of the segment
+  // already held, two steps per replica. The first reference estimate of the
+  // next segment lands at the edge that takes the last product, so the held
+  // estimates are never overwritten early. FETCH is the period before the
+  // first, with reads only. Segment 0 is read last, so that its estimates are
+  // still held when the ring is filled.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_step <= '0;
+      sum_period <= '0;
+    end else if (job_valid) begin
+      sum_step <= 3'd1;
+      sum_period <= '0;
+    end else if (state == FETCH || state == TERMS) begin
+      sum_step <= sum_step == 3'd4 ? 3'd0 : sum_step + 3'd1;
+      if (state == TERMS && sum_step == 3'd4) begin
+        sum_period <= sum_period + 4'd1;
       end
     end
   end
 
-  // Multiplier, split at bit 10 of y over two cycles
+  assign sum_issue = state == TERMS && sum_step != 3'd0 && (!pair_only || sum_step <= 3'd2);
+  assign sum_second = sum_step >= 3'd3;
+  assign sum_quadrature = !sum_step[0];
+  assign sum_g = estimate[sum_second ? 2 : 1];
+
+  // Products of d
+  // Both use the same pattern: x is the I part for steps 0 and 2 and the Q
+  // part for 1 and 3, t is I, Q, Q, I.
+  assign mul_steps = pair_only ? 4'd4 : 4'd8;
+  assign mul_issue = state == DTERMS && mul_step != mul_steps;
+  assign mul_second = mul_step[2];
+  assign mul_which = mul_step[1:0];
+  assign mul_t = mul_which == 2'd0 || mul_which == 2'd3 ? t_i[mul_second] : t_q[mul_second];
+
+  // Multiplier operands
+  // For d, the two halves take t below and from bit 11. For t, they take
+  // g_a.I * g_k.I and g_a.I * g_k.Q, then g_a.Q * g_k.Q and g_a.Q * g_k.I.
+  always_comb begin
+    if (state != DTERMS) begin
+      mul_x = 10'($signed(sum_quadrature ? estimate[0][17:9] : estimate[0][8:0]));
+      mul_low = 12'($signed(sum_quadrature ? sum_g[17:9] : sum_g[8:0]));
+      mul_high = 12'($signed(sum_quadrature ? sum_g[8:0] : sum_g[17:9]));
+    end else begin
+      mul_x = mul_which[0] ? c_q[mul_second] : c_i[mul_second];
+      mul_low = $signed({1'b0, mul_t[10:0]});
+      mul_high = mul_t[22:11];
+    end
+  end
+
+  // Multiplier, 10 by 23 bits in two halves over two cycles
   always_ff @(posedge gclk) begin
-    prod_low <= mul_x * $signed({1'b0, mul_y[9:0]});
-    prod_high <= mul_x * $signed(mul_y[18:10]);
-    product <= (29'(prod_high) <<< 10) + 29'(prod_low);
+    prod_low <= mul_x * mul_low;
+    prod_high <= mul_x * mul_high;
+    product <= (33'(prod_high) <<< 11) + 33'(prod_low);
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -381,21 +424,23 @@ module rcd_solver (
       mul_1 <= '0;
       mul_2 <= '0;
     end else begin
-      mul_1.valid <= mul_issue;
-      mul_1.second <= mul_second;
+      mul_1.valid <= mul_issue | sum_issue;
+      mul_1.second <= state == TERMS ? sum_second : mul_second;
       mul_1.quad <= mul_which[1];
-      mul_1.negate <= state == TERMS ? mul_which == 2'd3 : mul_which == 2'd1;
+      mul_1.negate <= state == TERMS ? sum_quadrature : mul_which == 2'd1;
       mul_1.for_d <= state == DTERMS;
       mul_2 <= mul_1;
       if (mul_issue) begin
         mul_step <= mul_step + 4'd1;
-      end else if (state != TERMS && state != DTERMS) begin
+      end else if (state != DTERMS) begin
         mul_step <= '0;
       end
     end
   end
 
   // Accumulation of t and d
+  // The halves of t are summed straight from the multiplier, a cycle before
+  // the products of d.
   always_ff @(posedge accumulator_clk) begin
     if (state == FETCH) begin
       for (int k = 0; k < 2; k++) begin
@@ -409,19 +454,15 @@ module rcd_solver (
         d_q[k] <= '0;
       end
     end
-    if (mul_2.valid) begin
-      if (mul_2.for_d) begin
-        if (mul_2.quad) begin
-          d_q[mul_2.second] <= mul_2.negate ? d_q[mul_2.second] - product : d_q[mul_2.second] + product;
-        end else begin
-          d_i[mul_2.second] <= mul_2.negate ? d_i[mul_2.second] - product : d_i[mul_2.second] + product;
-        end
+    if (mul_1.valid && !mul_1.for_d) begin
+      t_i[mul_1.second] <= t_i[mul_1.second] + 23'(prod_low);
+      t_q[mul_1.second] <= mul_1.negate ? t_q[mul_1.second] - 23'(prod_high) : t_q[mul_1.second] + 23'(prod_high);
+    end
+    if (mul_2.valid && mul_2.for_d) begin
+      if (mul_2.quad) begin
+        d_q[mul_2.second] <= mul_2.negate ? d_q[mul_2.second] - product : d_q[mul_2.second] + product;
       end else begin
-        if (mul_2.quad) begin
-          t_q[mul_2.second] <= mul_2.negate ? t_q[mul_2.second] - 19'(product) : t_q[mul_2.second] + 19'(product);
-        end else begin
-          t_i[mul_2.second] <= mul_2.negate ? t_i[mul_2.second] - 19'(product) : t_i[mul_2.second] + 19'(product);
-        end
+        d_i[mul_2.second] <= mul_2.negate ? d_i[mul_2.second] - product : d_i[mul_2.second] + product;
       end
     end
   end
@@ -462,10 +503,10 @@ module rcd_solver (
   // Quadrant
   always_ff @(posedge gclk) begin
     for (int k = 0; k < 2; k++) begin
-      mag_di[k] <= d_i[k][28] ? 28'(-d_i[k]) : 28'(d_i[k]);
-      mag_dq[k] <= d_q[k][28] ? 28'(-d_q[k]) : 28'(d_q[k]);
-      d_sign[k] <= d_i[k][28];
-      dq_positive[k] <= !d_q[k][28] && d_q[k] != '0;
+      mag_di[k] <= d_i[k][32] ? 32'(-d_i[k]) : 32'(d_i[k]);
+      mag_dq[k] <= d_q[k][32] ? 32'(-d_q[k]) : 32'(d_q[k]);
+      d_sign[k] <= d_i[k][32];
+      dq_positive[k] <= !d_q[k][32] && d_q[k] != '0;
       if (mag_di[k] >= mag_dq[k]) begin
         quadrant[k] <= d_sign[k] ? 2'd2 : 2'd0;
       end else begin
@@ -477,8 +518,8 @@ module rcd_solver (
   // Weight ring
   always_ff @(posedge ring_clk) begin
     if (read_3.valid) begin
-      if (state == FETCH) begin
-        g0[read_3.replica] <= g_new;
+      if (state == FETCH || state == TERMS) begin
+        estimate[read_3.replica] <= g_new;
       end else begin
         case (read_3.replica)
           2'd0: ring[fill_entry][0] <= rotate(g_new, 2'd0, 1'b1);
@@ -488,9 +529,9 @@ module rcd_solver (
       end
     end
     if (state == WEIGHTS && segment == 4'd0 && !weight_valid[0]) begin
-      ring[0][0] <= rotate(g0[0], 2'd0, 1'b1);
-      ring[0][1] <= rotate(g0[1], quadrant[0], count[1] && used[0]);
-      ring[0][2] <= rotate(g0[2], quadrant[1], count == 2'd3 && used[1]);
+      ring[0][0] <= rotate(estimate[0], 2'd0, 1'b1);
+      ring[0][1] <= rotate(estimate[1], quadrant[0], count[1] && used[0]);
+      ring[0][2] <= rotate(estimate[2], quadrant[1], count == 2'd3 && used[1]);
     end
     if (reading && read_next == 2'd0 && state == WEIGHTS) begin
       for (int r = 0; r < 3; r++) begin
