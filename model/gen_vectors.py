@@ -22,6 +22,12 @@ QUEUE_WINDOWS = (11, 27)
 REUSE_TIMEOUT = 16
 WRAP_ENTRIES = (18, 1)
 WRAP_WAITING = 8
+FADE_SEED = 20260921
+FADE_REFERENCE = 20 * np.exp(0.7j)
+FADE_OTHER = 20 * np.exp(2.1j)
+FADE_NOISE = 15.4
+FADE_DEPTH = 16
+FADE_TURNS = (1, 2, 3)
 
 # Opcodes of the bench's script
 OP = {
@@ -75,6 +81,35 @@ def make_library(seed=20260612):
         for index in range(3):
             loud = replicas[group_replica(group, index)]
             replicas.append(rm.Replica(loud.chest, loud.symbols >> QUIET_SHIFT))
+    replicas.extend(faded_replicas())
+    return replicas
+
+
+def faded_channel(bits, h, estimate, noise, fade=False):
+    """round(h * x + n) for QPSK x = bits.I + j bits.Q, with the estimate in every segment. A fade puts
+    segment 0 at 1/FADE_DEPTH of its level and its estimate at zero."""
+    x = bits[:, 0] + 1j * bits[:, 1]
+    r = h * x + noise
+    chest = np.tile((np.round(128 * estimate.real), np.round(128 * estimate.imag)), (rm.SEGMENTS, 1))
+    if fade:
+        r[:32] /= FADE_DEPTH
+        chest[0] = 0
+    symbols = np.clip(np.round(np.stack([r.real, r.imag], axis=1)), -128, 127).astype(np.int64)
+    return rm.Replica(chest.astype(np.int64), symbols)
+
+
+def channel_noise(rng):
+    return FADE_NOISE * (rng.standard_normal(rm.SYMBOLS) + 1j * rng.standard_normal(rm.SYMBOLS))
+
+
+def faded_replicas():
+    """One reference, then a second replica with segment 0 faded for each quarter turn of its estimates,
+    h * j^-turns, all of the same bits."""
+    rng = np.random.default_rng(FADE_SEED)
+    bits = rng.choice([-1, 1], size=(rm.SYMBOLS, 2))
+    replicas = [faded_channel(bits, FADE_REFERENCE, FADE_REFERENCE, channel_noise(rng))]
+    for turns in FADE_TURNS:
+        replicas.append(faded_channel(bits, FADE_OTHER, FADE_OTHER * 1j ** -turns, channel_noise(rng), fade=True))
     return replicas
 
 
@@ -91,10 +126,9 @@ def quadrant_pair(rng):
             return [a, k]
 
 
-def fixed_cut_quadrant(c_ak, g_a0, g_k0):
+def fixed_cut_quadrant(c_ak, g_a, g_k):
     """The quadrant decision with the sum cut by a fixed 16 bits, as an earlier plan had it."""
-    t_i = int(g_a0[0]) * int(g_k0[0]) + int(g_a0[1]) * int(g_k0[1])
-    t_q = int(g_a0[0]) * int(g_k0[1]) - int(g_a0[1]) * int(g_k0[0])
+    t_i, t_q = rm.estimate_product(g_a, g_k)
     c_i, c_q = c_ak[0] >> 16, c_ak[1] >> 16
     d_i, d_q = c_i * t_i - c_q * t_q, c_i * t_q + c_q * t_i
     if abs(d_i) >= abs(d_q):
@@ -118,6 +152,11 @@ def quiet_replica(group, index):
     return 3 * GROUPS + STRANGERS + 2 + 3 * QUIET_GROUPS.index(group) + index
 
 
+def faded_replica(turns):
+    """The reference for turns 0, otherwise the faded second replica with that quarter turn."""
+    return 3 * GROUPS + STRANGERS + 2 + 3 * len(QUIET_GROUPS) + turns
+
+
 def gate_edge(replicas, reference, other):
     """The largest CORR_GATE that excludes the other replica."""
     a, k = replicas[reference], replicas[other]
@@ -130,16 +169,24 @@ def used(case, job, corr_gate):
     return [weight.used for weight in rm.job_weights([case.library[i] for i in job.data], corr_gate)]
 
 
+def quadrants(case, job, corr_gate=4, segments=None):
+    replicas = [case.library[i] for i in job.data]
+    return [weight.quadrant for weight in rm.job_weights(replicas, corr_gate, segments or case.segments)]
+
+
 class LlrLibrary:
     def __init__(self, replicas):
         self.replicas = replicas
         self.keys = {}
         self.beats = []
 
-    def index(self, data, config):
-        key = (tuple(data), config["LLR_SHIFT"], config["CORR_GATE"])
+    def index(self, data, config, segments=1):
+        """A job's vector. Jobs of either quadrant rule share it when the rules give the same quadrants."""
+        replicas = [self.replicas[i] for i in data]
+        steps = tuple(weight.quadrant for weight in rm.job_weights(replicas, config["CORR_GATE"], segments))
+        key = (tuple(data), config["LLR_SHIFT"], config["CORR_GATE"], steps)
         if key not in self.keys:
-            llrs = rm.job_llrs([self.replicas[i] for i in data], config["LLR_SHIFT"], config["CORR_GATE"])
+            llrs = rm.job_llrs(replicas, config["LLR_SHIFT"], config["CORR_GATE"], segments)
             self.keys[key] = len(self.beats)
             self.beats.append(rm.llr_beats(llrs))
         return self.keys[key]
@@ -148,9 +195,10 @@ class LlrLibrary:
 # A case: the bench's script with the model following it
 
 class Case:
-    def __init__(self, name, library, revision=rm.REVISIONS["1.1"]):
+    def __init__(self, name, library, revision=rm.REVISIONS["1.1"], segments=1):
         self.name = name
         self.library = library
+        self.segments = segments
         self.block = Block(revision)
         self.ops = []
         self.send_mode = None
@@ -424,8 +472,8 @@ def run_pairs(case):
     combine = case.result(b, False)
     replicas = [case.library[i] for i in combine.data]
     c_ak = rm.correlate(*replicas)
-    g_a0, g_k0 = (rm.cut_chest(replica)[0] for replica in replicas)
-    assert rm.quadrant(c_ak, g_a0, g_k0) == 0 and fixed_cut_quadrant(c_ak, g_a0, g_k0) == 3
+    g_a, g_k = (rm.cut_chest(replica)[:case.segments] for replica in replicas)
+    assert rm.quadrant(c_ak, g_a, g_k) == 0 and fixed_cut_quadrant(c_ak, g_a, g_k) == 3
     case.result(combine, True)
     case.idle()
 
@@ -558,6 +606,29 @@ def run_pairs(case):
         case.result(first, False)
         case.result(second, number == 1)
         case.idle()
+    case.check()
+
+
+def run_pairs_2_1(case):
+    """The pairs script under release 2.1's quadrant rule, then pairs with a faded first segment."""
+    run_pairs(case)
+
+    # Release 2.0's rule takes t from segment 0 alone, which is zero here, so it leaves every m at 0.
+    case.note("pairs whose second replica has segment 0 in a deep fade, one for each quarter turn")
+    case.write("LLR_SHIFT", 6)
+    case.write("CORR_GATE", 4)
+    for turns in FADE_TURNS:
+        a = case.burst(faded_replica(0), 0x1800 + turns, copies=2)
+        b = case.burst(faded_replica(turns), 0x1800 + turns, replica=1, copies=2)
+        case.result(a, False)
+        case.idle()
+        combine = case.result(b, False, RESULT_MEASURE | RESULT_PAIR_LIMIT | RESULT_EXACT)
+        assert not combine.same_bank and used(case, combine, 4) == [True, True]
+        assert quadrants(case, combine) == [0, -turns % 4] and quadrants(case, combine, segments=1) == [0, 0]
+        case.idle()
+        case.result(combine, True)
+        case.idle()
+    case.write("LLR_SHIFT", 8)
     case.check()
 
 
@@ -1509,6 +1580,12 @@ RELEASE_SCENARIOS = [
     ("revision_2_0", run_revision, rm.REVISIONS["2.0"]),
 ]
 
+# Runs of release 2.1 alone, under its quadrant rule. They come after every other run, so that the vectors
+# only they need go at the end of llr.hex.
+RELEASE_2_1_SCENARIOS = [
+    ("pairs_2_1", run_pairs_2_1),
+]
+
 
 # Files
 
@@ -1593,9 +1670,13 @@ def generate(out):
     replicas = make_library()
     library = LlrLibrary(replicas)
     summary = []
-    scenarios = [(name, scenario, rm.REVISIONS["1.1"]) for name, scenario in SCENARIOS] + RELEASE_SCENARIOS
-    for name, scenario, revision in scenarios:
-        case = Case(name, replicas, revision)
+    segments = rm.QUADRANT_SEGMENTS["1.1"]
+    scenarios = [(name, scenario, rm.REVISIONS["1.1"], segments) for name, scenario in SCENARIOS]
+    scenarios += [(name, scenario, revision, segments) for name, scenario, revision in RELEASE_SCENARIOS]
+    scenarios += [(name, scenario, rm.REVISIONS["1.1"], rm.QUADRANT_SEGMENTS["2.1"])
+                  for name, scenario in RELEASE_2_1_SCENARIOS]
+    for name, scenario, revision, segments in scenarios:
+        case = Case(name, replicas, revision, segments)
         scenario(case)
         case.finish()
         visible = [job for job in case.block.jobs if not job.cancelled]
@@ -1603,7 +1684,7 @@ def generate(out):
         job_words = []
         for job in visible:
             config = job.config or case.block.config
-            job_words.append(job_word(job, library.index(job.data, config)))
+            job_words.append(job_word(job, library.index(job.data, config, segments)))
         write_hex(out / f"{name}.jobs.hex", job_words, 16, f"{len(job_words)} jobs in order of issue")
         ops = encode(case, index_of)
         write_hex(out / f"{name}.ops.hex", ops, 16, f"{len(ops)} script words")

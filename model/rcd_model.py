@@ -18,6 +18,10 @@ ID_VALUE = 0x52434431
 # of base-layer revision 3.
 REVISIONS = {"1.0": 0x00, "1.1": 0x00, "1.2": 0x21, "2.0": 0x30}
 
+# Segments whose estimates the quadrant step sums, by release. Up to release 2.0 it takes segment 0 alone,
+# so a fade of that segment in either replica leaves the step at zero.
+QUADRANT_SEGMENTS = {"1.0": 1, "1.1": 1, "1.2": 1, "2.0": 1, "2.1": SEGMENTS}
+
 REGISTERS = {
     "ID": 0x000,
     "CTRL": 0x004,
@@ -88,12 +92,20 @@ def cut_chest(replica):
     return replica.chest >> 7
 
 
-def quadrant(c_ak, g_a0, g_k0):
+def estimate_product(g_a, g_k):
+    """t = sum of conj(g_a[s]) * g_k[s] over the segments given (one row, or one per segment), exact."""
+    g_a = np.asarray(g_a, dtype=np.int64).reshape(-1, 2)
+    g_k = np.asarray(g_k, dtype=np.int64).reshape(-1, 2)
+    t_i = int(np.sum(g_a[:, 0] * g_k[:, 0] + g_a[:, 1] * g_k[:, 1]))
+    t_q = int(np.sum(g_a[:, 0] * g_k[:, 1] - g_a[:, 1] * g_k[:, 0]))
+    return t_i, t_q
+
+
+def quadrant(c_ak, g_a, g_k):
     cut = max(0, msb(max(abs(c_ak[0]), abs(c_ak[1]))) - 8)
     c_i = c_ak[0] >> cut
     c_q = c_ak[1] >> cut
-    t_i = int(g_a0[0]) * int(g_k0[0]) + int(g_a0[1]) * int(g_k0[1])
-    t_q = int(g_a0[0]) * int(g_k0[1]) - int(g_a0[1]) * int(g_k0[0])
+    t_i, t_q = estimate_product(g_a, g_k)
     d_i = c_i * t_i - c_q * t_q
     d_q = c_i * t_q + c_q * t_i
     if abs(d_i) >= abs(d_q):
@@ -118,8 +130,9 @@ class ReplicaWeights:
     weights: np.ndarray  # SEGMENTS x 2
 
 
-def job_weights(replicas, corr_gate):
-    """Weights of every replica of a job, the oldest (reference) first."""
+def job_weights(replicas, corr_gate, segments=1):
+    """Weights of every replica of a job, the oldest (reference) first. The quadrant step sums the estimates
+    of the first segments given."""
     reference = replicas[0]
     g_a = cut_chest(reference)
     e_a = energy(reference)
@@ -131,7 +144,7 @@ def job_weights(replicas, corr_gate):
         else:
             c_ak = correlate(reference, replica)
             used = gate(c_ak, e_a, energy(replica), corr_gate)
-            m = quadrant(c_ak, g_a[0], g_k[0])
+            m = quadrant(c_ak, g_a[:segments], g_k[:segments])
         weights = np.zeros((SEGMENTS, 2), dtype=np.int64)
         if used:
             for s in range(SEGMENTS):
@@ -145,9 +158,9 @@ def scale(y, shift):
     return np.clip(v, -31, 31)
 
 
-def job_llrs(replicas, llr_shift, corr_gate):
+def job_llrs(replicas, llr_shift, corr_gate, segments=1):
     """L_I and L_Q of every symbol (512 x 2) for a job over the given replicas."""
-    weights = job_weights(replicas, corr_gate)
+    weights = job_weights(replicas, corr_gate, segments)
     segment = np.arange(SYMBOLS) // 32
     y_i = np.zeros(SYMBOLS, dtype=np.int64)
     y_q = np.zeros(SYMBOLS, dtype=np.int64)

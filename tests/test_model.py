@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
+import gen_vectors as gv  # noqa: E402
 import rcd_model as rm  # noqa: E402
 from rcd_model import Block, ModelError  # noqa: E402
 
@@ -125,6 +126,52 @@ def test_excluded_replica_has_no_weight():
     assert not weights[1].used
     assert not weights[1].weights.any()
     assert (rm.job_llrs([a, k], 8, 0) == rm.job_llrs([a], 8, 0)).all()
+
+
+def test_quadrant_sums_the_estimates_of_every_segment():
+    # segment 0 of k is faded to zero, the others carry k = j a with k's estimate a quarter turn behind
+    a = flat((2, 0), (12800, 0))
+    k = flat((0, 2), (12800, 0))
+    k.chest[0] = 0
+    c_ak = rm.correlate(a, k)
+    g_a, g_k = rm.cut_chest(a), rm.cut_chest(k)
+    assert rm.estimate_product(g_a[:1], g_k[:1]) == (0, 0)
+    assert rm.estimate_product(g_a, g_k) == (15 * 100 * 100, 0)
+    assert rm.quadrant(c_ak, g_a[:1], g_k[:1]) == 0
+    assert rm.quadrant(c_ak, g_a, g_k) == 3
+    assert [w.quadrant for w in rm.job_weights([a, k], 4)] == [0, 0]
+    assert [w.quadrant for w in rm.job_weights([a, k], 4, rm.QUADRANT_SEGMENTS["2.1"])] == [0, 3]
+    assert [rm.QUADRANT_SEGMENTS[release] for release in ("1.0", "1.1", "1.2", "2.0")] == [1, 1, 1, 1]
+
+
+def wrong_decisions(llrs, bits):
+    """Share of hard decisions that miss the sent bit, a zero LLR counted as a miss."""
+    return float(np.mean(llrs * bits <= 0))
+
+
+@pytest.mark.parametrize("seed", range(4))
+@pytest.mark.parametrize("turns", gv.FADE_TURNS)
+def test_combine_with_a_faded_first_segment(seed, turns):
+    # the second replica's estimates miss a quarter turn, and its segment 0 is in a deep fade
+    rng = np.random.default_rng([seed, turns])
+    bits = rng.choice([-1, 1], size=(rm.SYMBOLS, 2))
+    reference = gv.faded_channel(bits, gv.FADE_REFERENCE, gv.FADE_REFERENCE, gv.channel_noise(rng))
+    noise = gv.channel_noise(rng)
+    estimate = gv.FADE_OTHER * 1j ** -turns
+    faded = gv.faded_channel(bits, gv.FADE_OTHER, estimate, noise, fade=True)
+    unfaded = gv.faded_channel(bits, gv.FADE_OTHER, estimate, noise)
+    summed = rm.QUADRANT_SEGMENTS["2.1"]
+
+    alone = wrong_decisions(rm.job_llrs([reference], 6, 4), bits)
+    pair = wrong_decisions(rm.job_llrs([reference, unfaded], 6, 4, summed), bits)
+    combine = wrong_decisions(rm.job_llrs([reference, faded], 6, 4, summed), bits)
+    first_segment = wrong_decisions(rm.job_llrs([reference, faded], 6, 4), bits)
+    assert rm.job_weights([reference, faded], 4, summed)[1].quadrant == -turns % 4
+    assert 0.08 < alone < 0.15 and pair < 0.06
+    assert combine < pair + 0.02 and combine < alone - 0.04
+    # Release 2.0's rule finds no turn here, so the combine is worse than the reference alone
+    assert rm.job_weights([reference, faded], 4)[1].quadrant == 0
+    assert first_segment > alone + 0.1
 
 
 def test_burst_words():
