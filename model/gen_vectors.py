@@ -1354,6 +1354,27 @@ def run_revision(case):
     case.read("ID")
 
 
+def run_fabric_reset_2_1(case):
+    """The fabric_reset script, then transfers that start in a short core reset soon after a fabric reset."""
+    run_fabric_reset(case)
+
+    # Each case cuts a read with hresetn and at once runs a core reset whose transfer starts 4 ns after rst_n
+    # rises, while the core is still in reset, so it must end with ERROR and leave LLR_SHIFT at its reset value.
+    # The waits of the second round move each case to the other phase of hclk against clk, which makes its core
+    # reset half a clk period longer or shorter. The widths are those at the run's default hclk offset.
+    cases = [(0, 4, "a write", "1.7 to 2.2"), (2, 4, "a write", "3.2 to 3.7"), (3, 4, "a write", "4.7 to 5.2"),
+             (2, 2, "a read of ID", "3.2 to 3.7")]
+    for waits in ((0, 0, 0, 0), (3, 2, 3, 3)):
+        for (cycles, flags, transfer, width), wait in zip(cases, waits):
+            after = f", after a wait of {wait} clk cycles" if wait else ""
+            case.note(f"hresetn cuts a read, then {transfer} starts in a core reset of {width} clk periods{after}")
+            case.write("LLR_SHIFT", 3)
+            case.wait(wait)
+            case.op("FABRIC_RESET", 0, 8, REGISTERS["LLR_SHIFT"], 1 << 16 | 3)
+            case.core_reset(cycles, flags)
+            case.read("LLR_SHIFT")
+
+
 # Sustained workload
 
 SINGLE_CYCLES, PAIR_CYCLES, SAME_BANK_CYCLES, BURST_CYCLES = 136, 290, 540, 146
@@ -1503,10 +1524,12 @@ SCENARIOS = [
 # jobs that earlier scripts send too, so llr.hex and every earlier file stay as they were. The revision run
 # takes the place of ahb from release 1.2 on. Its script with release 1.1's zero is not a run of any level:
 # it gives the release 1.1 side of the port comparison. Release 2.0 runs the same script with its own word.
+# From release 2.1 on, fabric_reset_2_1 takes the place of fabric_reset at the default hclk.
 RELEASE_SCENARIOS = [
     ("revision", run_revision, rm.REVISIONS["1.2"]),
     ("revision_eco", run_revision, rm.REVISIONS["1.1"]),
     ("revision_2_0", run_revision, rm.REVISIONS["2.0"]),
+    ("fabric_reset_2_1", run_fabric_reset_2_1, rm.REVISIONS["2.0"]),
 ]
 
 
