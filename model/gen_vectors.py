@@ -22,6 +22,8 @@ QUEUE_WINDOWS = (11, 27)
 REUSE_TIMEOUT = 16
 WRAP_ENTRIES = (18, 1)
 WRAP_WAITING = 8
+EXPIRY_WAIT = 27
+GIVE_UP_OFFSET = 22
 
 # Opcodes of the bench's script
 OP = {
@@ -315,6 +317,29 @@ class Case:
 
     def finish(self):
         self.op("END")
+
+    def send_near_timeout(self, job, wait, data, packet_id, copies=1, reserved=0):
+        """Offer a burst wait cycles after the job's last beat, near the job's time-out, where the block may
+        take the time-out and the slot choice in either order. Returns a model for each order, the time-out
+        first, and goes on with that one."""
+        desc = rm.descriptor(packet_id, 0, copies, reserved)
+        self.block.reads_done(job)
+        orders = []
+        for timeout_first in (True, False):
+            block = copy.deepcopy(self.block)
+            twin = block.jobs[job.serial]
+            if timeout_first:
+                block.timeout(twin)
+            slot = block.descriptor(desc, data)
+            assert slot not in (None, "blocked")
+            if not timeout_first:
+                block.timeout(twin)
+            orders.append(block)
+        self.block = orders[0]
+        self.send_mode = "normal"
+        self.op("TIMEOUT", job, wait)
+        self.op("SEND", SEND_MODE["normal"], 0, data, desc)
+        return orders
 
 
 # Scenarios
@@ -1485,6 +1510,105 @@ def run_workload(case, packets=36, seed=7):
     return measured
 
 
+# Release 2.1 runs
+
+def run_results_2_1(case):
+    run_results(case)
+
+    # The bench takes a result in every second cycle at most, so the passes come two cycles apart.
+    case.note("eleven passes back to back, then STATUS at once")
+    case.write("RESULT_TIMEOUT", 0)
+    jobs = [case.burst(group_replica(index % GROUPS, index % 3), 0x4400 + index, copies=1)
+            for index in range(rm.SLOTS - 1)]
+    assert [job.slots[0].number for job in jobs] == list(range(rm.SLOTS - 1))
+    case.idle()
+    for job in jobs:
+        case.result(job, True)
+    case.read("STATUS")
+    case.check()
+
+    # Only time-outs can close entries in consecutive cycles. The singles wait with the time-out off, so
+    # writing 1 makes all eleven due at once. The read is taken at least 37 cycles after the write: the
+    # time-outs may come 32 cycles late, and the last one must be four cycles old.
+    case.note("eleven time-outs due at once, then STATUS")
+    jobs = [case.burst(group_replica(index % GROUPS, index % 3), 0x4480 + index, copies=1)
+            for index in range(rm.SLOTS - 1)]
+    assert [job.slots[0].number for job in jobs] == list(range(rm.SLOTS - 1))
+    case.idle()
+    case.write("RESULT_TIMEOUT", 1)
+    for job in jobs:
+        case.block.timeout(job)
+    case.wait(EXPIRY_WAIT)
+    case.read("STATUS")
+    case.write("RESULT_TIMEOUT", 256)
+    case.check()
+
+
+def read_orders(case, orders, names):
+    """Registers that may differ between the orders of events the block may take."""
+    for name in names:
+        values = sorted({block.read(name) for block in orders})
+        if len(values) == 1:
+            case.read(name, values[0])
+        else:
+            assert len(values) == 2
+            case.read_either(REGISTERS[name], *values)
+
+
+def run_evict_2_1(case):
+    run_evict(case)
+
+    # Packet P has copies 2 and three stored replicas in slots 0, 4 and 9, of which slot 0 is the oldest in
+    # the store. Its triple fails while the third replica's single is open, so that single alone pins a
+    # slot of P, and its time-out gives P up in either order of the events below.
+    case.note("a give-up and a slot choice close together")
+    case.core_reset(20)
+    packet = 0x5E00
+    first = case.burst(group_replica(0, 0), packet, copies=2)
+    case.result(first, False)
+    fill_store(case, 0x5E10, 3, start=1)
+    second = case.burst(group_replica(0, 1), packet, replica=1, copies=2)
+    fill_store(case, 0x5E10, 3, start=5)
+    case.llr_ready("low")
+    hold = case.burst(group_replica(4, 0), 0x5E20, copies=1)
+    combine = case.result(second, False)
+    third = case.burst(group_replica(0, 2), packet, replica=2, copies=2)
+    assert len(combine.slots) == 3
+    tail = [case.burst(group_replica(index % GROUPS, index % 3), 0x5E10 + index, replica=index % 3, copies=3)
+            for index in (10, 11)]
+    case.llr_ready("high")
+    case.result(hold, True)
+    assert case.result(combine, False) is None
+    for job in tail:
+        case.result(job, False)
+    fill_store(case, 0x5E10, 1, start=8)
+    case.done(third)
+    assert [slot.number for slot in case.block.slots if slot.packet is first.packet] == [0, 4, 9]
+    assert all(slot.state == "stored" for slot in case.block.slots)
+    assert oldest_waiting(case).number == 0
+    case.check()
+
+    # The descriptor comes 22 cycles after the time-out is due, within the 32 cycles by which the time-out
+    # may be late. With the give-up first the burst takes P's freed slot 0, and with the slot choice first
+    # it evicts slot 0, the oldest waiting one. Slot 1 holds the oldest replica of another packet.
+    orders = case.send_near_timeout(third, case.block.config["RESULT_TIMEOUT"] * 16 + GIVE_UP_OFFSET,
+                                     group_replica(9, 0), 0x5E30, reserved=0x2B1)
+    case.store()
+    newcomers = [block.store() for block in orders[1:]]
+    assert all(block.jobs[-1].slots[0].number == 0 for block in orders)
+    case.wait(40)
+    for slot in (0, 1):
+        case.table(slot)
+    read_orders(case, orders, ["STATUS", "EVICTED", "GIVEUPS"])
+    case.result(case.block.jobs[-1], True)
+    for block, job in zip(orders[1:], newcomers):
+        block.reads_done(job)
+        block.result(job.tag, True)
+    case.idle()
+    case.wait(40)
+    read_orders(case, orders, ["STATUS"] + rm.COUNTERS)
+
+
 SCENARIOS = [
     ("singles", run_singles),
     ("pairs", run_pairs),
@@ -1507,6 +1631,8 @@ RELEASE_SCENARIOS = [
     ("revision", run_revision, rm.REVISIONS["1.2"]),
     ("revision_eco", run_revision, rm.REVISIONS["1.1"]),
     ("revision_2_0", run_revision, rm.REVISIONS["2.0"]),
+    ("results_2_1", run_results_2_1, rm.REVISIONS["2.0"]),
+    ("evict_2_1", run_evict_2_1, rm.REVISIONS["2.0"]),
 ]
 
 

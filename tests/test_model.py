@@ -1,5 +1,6 @@
 """Hand-worked cases of the interface specification (Arithmetic, Slots, Jobs, Register file) against the model."""
 
+import copy
 import sys
 from pathlib import Path
 
@@ -291,6 +292,46 @@ def test_a_reading_job_pins_its_slot_after_an_early_pass():
     assert block.writer[0] == "write" and block.writer[3].number == 11
     assert block.store().slots[0].number == 11
     assert block.counters["EVICTED"] == 0
+
+
+def test_give_up_and_slot_choice_in_either_order_take_a_slot_of_the_packet():
+    # Packet 1 holds slots 0, 4 and 8 and its triple has failed, so the open single of slot 8 is its last
+    # job. Every other slot waits for a sibling and is younger than slot 0.
+    block = Block()
+    a = stored(block, 1)
+    others = [stored(block, 10 + index, copies=3) for index in range(3)]
+    b = stored(block, 1)
+    block.idle()
+    block.result(a.tag, False)
+    block.frozen = True
+    hold = stored(block, 20, copies=1)
+    _, combine = block.result(b.tag, False)
+    c = stored(block, 1)
+    assert [slot.number for slot in combine.slots] == [0, 4, 8]
+    others += [stored(block, 10 + index, copies=3) for index in range(3, 8)]
+    block.frozen = False
+    block.idle()
+    block.result(hold.tag, True)
+    assert block.result(combine.tag, False) == (True, None)
+    for job in others:
+        block.result(job.tag, False)
+    stored(block, 30, copies=3)
+    block.idle()
+    block.result(block.jobs[-1].tag, False)
+    assert block.read("STATUS") == 0xFFF | 1 << 16
+
+    outcomes = []
+    for timeout_first in (True, False):
+        twin = copy.deepcopy(block)
+        job = twin.jobs[c.serial]
+        if timeout_first:
+            twin.timeout(job)
+        slot = twin.descriptor(rm.descriptor(40), 0)
+        if not timeout_first:
+            twin.timeout(job)
+        outcomes.append((slot.number, twin.counters["EVICTED"], twin.counters["GIVEUPS"], twin.read("STATUS")))
+    status = 0xFFF & ~(1 << 4 | 1 << 8)
+    assert outcomes == [(0, 0, 1, status), (0, 1, 1, status)]
 
 
 def test_copies_is_the_largest_of_the_stored_slots():
