@@ -57,16 +57,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=singles +hclk_offset_ns=2.2",
-      "+test=pairs",
+      "+test=pairs_2_1",
       "+test=triples",
       "+test=backpressure",
-      "+test=results",
-      "+test=evict",
+      "+test=results_2_1",
+      "+test=evict_2_1",
       "+test=malformed",
       "+test=core_reset +hclk_offset_ns=5.9",
-      "+test=fabric_reset",
+      "+test=fabric_reset_2_1",
       "+test=fabric_reset +hclk_period_ns=15",
-      "+test=revision_2_0 +hclk_offset_ns=0.6",
+      "+test=revision_2_1 +hclk_offset_ns=0.6",
       "+test=workload"
     ]
   },

@@ -26,10 +26,15 @@ lp-check-files-bad:
 	{ cat $(LP_FILES_sky130hd); echo $(LP_RTL)/rcd_regfile.sv; } > $(LP_DIR)/files_one_more.f
 	@$(call EXPECT_FAIL,$(LP_CHECK_FILES) $(LP_DIR)/files_one_more.f,$(LP_DIR)/check_files_bad.log)
 
-# The 1.2 bench on the 2.0 RTL. Its revision run plays the script with release 2.0's word (tests/cases/revision_2_0),
-# since the bench takes its script by the run's name.
-LP_BENCH_TESTS = $(patsubst ahb,revision_2_0,$(BENCH_TESTS))
-BENCH_ARGS_revision_2_0 = +test=revision_2_0 +hclk_offset_ns=0.6
+# Release 1.2's bench on the lp/rtl tree. Where release 2.1 mends a fault, its run plays the release 1.2 script
+# followed by steps that release 2.0 fails (*_2_1 in tests/cases), and its revision run plays release 2.1's word.
+LP_RUN_pairs = pairs_2_1
+LP_RUN_results = results_2_1
+LP_RUN_evict = evict_2_1
+LP_RUN_fabric_reset = fabric_reset_2_1
+LP_RUN_ahb = revision_2_1
+LP_BENCH_TESTS = $(foreach run,$(BENCH_TESTS),$(or $(LP_RUN_$(run)),$(run)))
+BENCH_ARGS_revision_2_1 = +test=revision_2_1 +hclk_offset_ns=0.6
 LP_BENCH_VARS = BENCH_SOURCES="$(ECO2_TREE)/tb/rcd_tb_pkg.sv $(ECO2_TREE)/tb/maelstrom_rcd_tb.sv" \
   BENCH_CELLS=$(ECO2_TREE)/tb/kit_cells.sv BENCH_TESTS="$(LP_BENCH_TESTS)"
 LP_BENCH_DIR = $(LP_DIR)/bench
@@ -38,11 +43,13 @@ LP_RELEASE_DIR = $(LP_DIR)/bench_1_2
 lp-bench: $(STAMPS)/eco2_tree.done
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(LP_BENCH_DIR) BENCH_RTL=$(LP_FILES_sky130hd) $(LP_BENCH_VARS)
 
-# Every port in every cycle of every run, the 1.2 RTL against the 2.0 RTL under the 1.2 bench. The 1.2 side plays
-# the revision run where the 2.0 side plays revision_2_0, each with its own release's word, and ahb_hrdata may
+# Every port in every cycle of every run, the 1.2 RTL against the lp/rtl tree under the 1.2 bench. Both sides play
+# release 1.2's script where the lp level plays one with added steps, since release 1.2 fails those. The 1.2 side
+# plays the revision run where the other plays revision_2_1, each with its own release's word, and ahb_hrdata may
 # differ only while it holds the word of a read of 0x018. Both sides must pass.
 LP_COMPARE = $(PYTHON) scripts/compare_ports.py --design $(LP_DESIGN) --threads $(CHECK_THREADS) \
-  --before-test revision_2_0=revision --allow-read 0x018
+  --common-test pairs_2_1=pairs --common-test results_2_1=results --common-test evict_2_1=evict \
+  --common-test fabric_reset_2_1=fabric_reset --before-test revision_2_1=revision --allow-read 0x018
 
 lp-ports: $(STAMPS)/eco2_tree.done
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(LP_RELEASE_DIR) BENCH_RTL=$(ECO2_DIR)/files_sky130.f $(LP_BENCH_VARS)

@@ -14,9 +14,9 @@ BURST_BEATS = 137
 ID_VALUE = 0x52434431
 
 # REVISION of each release. Releases 1.0 and 1.1 have no register at 0x018 and read zero there, as at any
-# unlisted offset, so a model of them reads zero too. Release 2.0, on new base layers, starts metal revision 0
-# of base-layer revision 3.
-REVISIONS = {"1.0": 0x00, "1.1": 0x00, "1.2": 0x21, "2.0": 0x30}
+# unlisted offset, so a model of them reads zero too. Releases 2.0 and 2.1, each on new base layers, start
+# metal revision 0 of base-layer revisions 3 and 4.
+REVISIONS = {"1.0": 0x00, "1.1": 0x00, "1.2": 0x21, "2.0": 0x30, "2.1": 0x40}
 
 # Segments whose estimates the quadrant step sums, by release. Up to release 2.0 it takes segment 0 alone,
 # so a fade of that segment in either replica leaves the step at zero.

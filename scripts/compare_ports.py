@@ -82,11 +82,15 @@ def main():
     parser.add_argument("--before-test", action="append", default=[], metavar="AFTER=BEFORE",
                         help="the before build runs script BEFORE where the after build runs AFTER, the same "
                              "stimulus with the before release's expected values")
+    parser.add_argument("--common-test", action="append", default=[], metavar="RUN=SCRIPT",
+                        help="both builds play script SCRIPT where the design's run plays RUN, a script that adds "
+                             "steps which the before release fails")
     parser.add_argument("--allow-read", action="append", default=[], type=lambda text: int(text, 0),
                         metavar="ADDRESS", help="ahb_hrdata may differ while it holds the word of a read of "
                                                 "ADDRESS, from the end of that read to the end of the next transfer")
     args = parser.parse_args()
     renamed = dict(pair.split("=", 1) for pair in args.before_test)
+    common = dict(pair.split("=", 1) for pair in args.common_test)
     for binary in (args.before, args.after):
         if not binary.is_file():
             fail(f"{binary} is missing")
@@ -94,7 +98,8 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     def compare(plusargs):
-        words = shlex.split(plusargs)
+        words = [f"+test={common[word[6:]]}" if word.startswith("+test=") and word[6:] in common else word
+                 for word in shlex.split(plusargs)]
         name = "_".join(word.lstrip("+").replace("=", "-") for word in words)
         before_words = [f"+test={renamed[word[6:]]}" if word.startswith("+test=") and word[6:] in renamed else word
                         for word in words]
