@@ -82,6 +82,25 @@ lp-check-scan:
 lp-check-reset-x: $(STAMPS)/eco2_tree.done
 	$(CHECK_RESET_X) --rtl $(LP_FILES_sky130hd) --cells $(ECO2_CELLS) --out $(LP_CHECKS_DIR)/reset_x
 
+# A write of LLR_SHIFT cut by a pulse of rst_n (0.25 to 6 clk periods, in the first eight hclk cycles of its data
+# phase, at hclk 20 and 60 ns) must never take effect after the pulse, and every transfer must end. The bad input
+# is lp/rtl with the register file and request synchronizer of release 2.0.
+CHECK_RESET_PULSE = $(PYTHON) scripts/check_reset_pulse.py --threads $(CHECK_THREADS)
+LP_PULSE_BAD_DIR = $(LP_CHECKS_DIR)/reset_pulse_bad
+LP_PULSE_BAD_PATCH = tests/cases/reset_pulse_cleared_sync.patch
+
+.PHONY: lp-check-reset-pulse lp-check-reset-pulse-bad
+
+lp-check-reset-pulse: $(STAMPS)/eco2_tree.done
+	$(CHECK_RESET_PULSE) --rtl $(LP_FILES_sky130hd) --cells $(ECO2_CELLS) --out $(LP_CHECKS_DIR)/reset_pulse
+
+lp-check-reset-pulse-bad: $(STAMPS)/eco2_tree.done
+	rm -rf $(LP_PULSE_BAD_DIR)/tree && mkdir -p $(LP_PULSE_BAD_DIR)/tree && cp -r $(LP_RTL) $(LP_PULSE_BAD_DIR)/tree/rtl
+	patch -s -d $(LP_PULSE_BAD_DIR)/tree -p1 < $(LP_PULSE_BAD_PATCH)
+	sed 's|^$(LP_RTL)/|$(LP_PULSE_BAD_DIR)/tree/rtl/|' $(LP_FILES_sky130hd) > $(LP_PULSE_BAD_DIR)/files_sky130.f
+	@$(call EXPECT_FAIL,$(CHECK_RESET_PULSE) --rtl $(LP_PULSE_BAD_DIR)/files_sky130.f --cells $(ECO2_CELLS) \
+	  --out $(LP_PULSE_BAD_DIR),$(LP_PULSE_BAD_DIR).log)
+
 lp-check-latency: $(STAMPS)/eco2_tree.done
 	$(CHECK_LATENCY) --rtl $(LP_FILES_sky130hd) --cells $(ECO2_CELLS) --out $(LP_CHECKS_DIR)/latency
 

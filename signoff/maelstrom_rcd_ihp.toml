@@ -53,8 +53,8 @@ reason = "bits 15 to 9 of a decoder result are reserved and ignored"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_regfile.ack", "u_regfile.core_up"]
-reason = "request and acknowledge levels of the AHB handshake and the core's ready status, each through a two-flop synchronizer of the receiving clock"
+from = ["u_ahb.req", "u_regfile.ack", "u_regfile.core_up", "u_up_sync.q"]
+reason = "request and acknowledge levels of the AHB handshake, the core's ready status, and the slave's view of that status back into the core, each through a two-flop synchronizer of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"

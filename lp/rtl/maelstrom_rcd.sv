@@ -107,13 +107,35 @@ module maelstrom_rcd (
   logic [31:0] core_rdata;
   logic        fabric_ack;
   logic        fabric_core_up;
+  logic        view_synced;
+  logic        slave_view;
 
-  rcd_sync u_req_sync (
+  // The core reset clears neither synchronizer into the register file, so
+  // that after a reset of any width it sees true samples of the request and
+  // of the slave's view of core_up. The view passes one flop more than the
+  // request, so that a request raised on the edge where the slave first sees
+  // the core down is never seen later than that view.
+  rcd_sync #(
+    .CLEARED (1'b0)
+  ) u_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (ahb_req),
     .q     (core_req)
   );
+
+  rcd_sync #(
+    .CLEARED (1'b0)
+  ) u_view_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (fabric_core_up),
+    .q     (view_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    slave_view <= view_synced;
+  end
 
   rcd_sync u_ack_sync (
     .clk   (hclk),
@@ -350,6 +372,7 @@ module maelstrom_rcd (
     .req_wdata          (ahb_req_wdata),
     .ack                (core_ack),
     .core_up            (core_up),
+    .slave_view         (slave_view),
     .rdata              (core_rdata),
     .replica_wr_en      (replica_wr_en),
     .replica_wr_addr    (replica_wr_addr),

@@ -39,16 +39,22 @@ module rcd_ahb_slave (
   state_t     state;
   logic [2:0] settle;
   logic       settled;
+  logic       sampled;
   logic       start;
   logic       core_down;
 
   // After our reset the synchronizers read zero, and the core may still
   // acknowledge a request that was cut, up to about seven hclk cycles late.
-  // We therefore trust core_up and a low ack only once settle has run out.
+  // We therefore trust a low ack only once settle has run out.
   assign settled = &settle;
 
+  // core_up holds a sample taken after our reset from the second edge on.
+  // We trust it from then, so that a transfer meeting the core in reset
+  // during settle still ends with ERROR.
+  assign sampled = settle[2] | settle[1];
+
   assign start = hsel & hready & htrans[1];
-  assign core_down = settled & ~core_up;
+  assign core_down = sampled & ~core_up;
   assign busy = (state != IDLE) | hresp | ~settled;
 
   // Transfer control

@@ -1,8 +1,9 @@
 // Register file: configuration, status and event counters in the core
 // domain. The AHB slave hands each transfer over as a request level with the
-// address, direction and write data held in its own registers. We take a
-// request only after seeing the request low since our reset, perform it
-// once, and hold ack high with the read data until the request falls.
+// address, direction and write data held in its own registers. After our
+// reset we wait until the slave has seen us down and the request is low, then
+// report the core up, take each request once, and hold ack high with the read
+// data until the request falls.
 
 module rcd_regfile (
   input  logic        clk,
@@ -15,6 +16,7 @@ module rcd_regfile (
   input  logic [31:0] req_wdata,
   output logic        ack,
   output logic        core_up,
+  input  logic        slave_view,
   output logic [31:0] rdata,
 
   input  logic        replica_wr_en,
@@ -58,7 +60,6 @@ module rcd_regfile (
 
   localparam int COUNTERS = 10;
 
-  logic        armed;
   logic        take;
   logic [9:0]  word;
   logic        table_read;
@@ -74,8 +75,8 @@ module rcd_regfile (
                    count_combines, count_jobs, count_evicted, count_malformed, count_bursts};
 
   // The clock is gated, so we keep it running for every counter event and
-  // until the request has been seen low once after reset.
-  assign busy = ~armed | ack | replica_rd_en | (|table_step) | (|events);
+  // until we report the core up after reset.
+  assign busy = ~core_up | ack | replica_rd_en | (|table_step) | (|events);
 
   // One tie cell for each revision bit, so that a metal-only change can set a new value.
   for (genvar i = 0; i < 8; i++) begin : g_revision
@@ -86,7 +87,7 @@ module rcd_regfile (
 
   // Request decode
   assign word = req_addr[11:2];
-  assign take = req & armed & ~ack & ~replica_rd_en & ~(|table_step);
+  assign take = req & core_up & ~ack & ~replica_rd_en & ~(|table_step);
   assign table_read = ~req_write & (req_addr[11:10] == 2'b10);
   assign clear = take & req_write & (word == WORD_CTRL) & req_wdata[0];
 
@@ -98,14 +99,15 @@ module rcd_regfile (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_up <= 1'b0;
-      armed <= 1'b0;
       ack <= 1'b0;
       replica_rd_en <= 1'b0;
       table_step <= '0;
     end else begin
-      core_up <= 1'b1;
-      if (!req) begin
-        armed <= 1'b1;
+      // A request still held while the slave has not yet seen us down may
+      // have been raised after our reset began, so it is never taken. It keeps
+      // the core down until the slave ends it with ERROR and drops it.
+      if (!req && !slave_view) begin
+        core_up <= 1'b1;
       end
 
       replica_rd_en <= take & table_read | table_clash;
