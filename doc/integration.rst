@@ -8,13 +8,20 @@ what the chip team needs to place, feed, time and test the macro. The ports
 and their behaviour are in *Maelstrom-RCD interface specification*, and the
 reasons behind the floorplan and budgets in *Maelstrom-RCD design plan*.
 
+The release handed off is release 2.1, signed off at the level
+``maelstrom_rcd_lp``. It is laid out afresh from the RTL in ``lp/rtl/`` on
+new base layers, and ``REVISION`` reads ``0x00000040``. It drops into the
+hub where release 1.2 stands: its ports, pin shapes, pin order and outline
+are release 1.2's, which the sign-off's frozen check holds against the 1.2
+layout. Every figure below is of the release 2.1 layout.
+
 Views
 -----
 
 ``make views`` writes the hand-off views under ``build/views/`` from the
-final layout, which is release 1.2's (the ECO 2 database), each file named
-after its kit. None of them is committed, so
-they always match the commit they were built from.
+final layout of release 2.1 (flow variant ``lp``), each file named after
+its kit. None of them is committed, so they always match the commit they
+were built from.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +42,8 @@ they always match the commit they were built from.
    * - ``maelstrom_rcd_sky130hd.v``
      - The final netlist with scan flops, chains and the clock trees
    * - ``maelstrom_rcd_sky130hd_func.sdc``, ``_shift.sdc``
-     - The constraints of each mode
+     - The constraints of each mode, written from the final layout
+       (Constraints, below)
    * - ``maelstrom_rcd_sky130hd_scan_order.txt``
      - Each scan chain's flops in shift order (Scan, below)
    * - ``maelstrom_rcd_ihp_sg13g2.v``
@@ -58,12 +66,12 @@ estimates:
    * - The Liberty views' arcs through the macros' paths
      - The same delays, as seen at the block's ports
    * - Capture-clock lag behind the macros' read clocks
-       (``make check-clocks``)
+       (``make lp-check-clocks``)
      - The macros' clock pin capacitance
-   * - Power (129.8 mW in run 006, of which the macros take 78.8 mW)
+   * - Power (@POWER_MW@ mW, of which the macros take @MACRO_POWER_MW@ mW)
      - The macros' Liberty power and the specification's 6 mW per accessed
        macro
-   * - Static IR drop (0.34%)
+   * - Static IR drop (@IR_DROP_PCT@%)
      - The macros' share of the power above
 
 Outline and pins
@@ -97,7 +105,7 @@ Every data port is registered next to its pin inside the block, so the
 port budgets below hold only the pin's wire and one register. The one
 exception is ``m_llr_ready``, which drives the enables of the LLR output
 stage straight from its pin. Its path has the least margin of all port
-paths (1.0 ns at ss_100C_1v60 in run 006, against its 6.0 ns budget).
+paths (@M_LLR_READY_SLACK@ ns at ss_100C_1v60, against its 6.0 ns budget).
 
 LEF abstract
 ------------
@@ -156,7 +164,7 @@ the memory in the notch as an overlap.
 
 ``make views`` takes the layout tool's own abstract, which obstructs every
 layer over the whole box, notch included, and redraws its OBS section from
-the die area of the final DEF. ``make check-abstract`` fails when:
+the die area of the final DEF. ``make lp-check-abstract`` fails when:
 
 - an obstruction or a pin shape enters the notch,
 - a pin within 15 um of a notch edge has an obstruction between it and that
@@ -174,7 +182,7 @@ Clocks and resets
 
 ``clk`` runs at 75 MHz and ``hclk`` at 50 MHz, asynchronous to each other.
 Both run at 25 MHz in scan shift. The mean clock arrival at the block's
-registers, from the clock pins, on the final layout (sign-off, run 006):
+registers, from the clock pins, on the final layout (sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -183,19 +191,19 @@ registers, from the clock pins, on the final layout (sign-off, run 006):
      - ``clk`` (ns)
      - ``hclk`` (ns)
    * - ss_100C_1v60
-     - 3.144
-     - 0.924
+     - @CLK_ARRIVAL_SS@
+     - @HCLK_ARRIVAL_SS@
    * - tt_025C_1v80
-     - 1.754
-     - 0.493
+     - @CLK_ARRIVAL_TT@
+     - @HCLK_ARRIVAL_TT@
    * - ff_n40C_1v95
-     - 1.185
-     - 0.329
+     - @CLK_ARRIVAL_FF@
+     - @HCLK_ARRIVAL_FF@
 
-Port budgets count from these mean arrivals, so the top balances its own
-registers on these ports against them. Inside the block every ``clk`` sink,
+Port budgets count from the register nearest these means (Constraints,
+below), so the top balances its own registers on these ports against them. Inside the block every ``clk`` sink,
 the SRAM macros' clock pins included, lies within 0.5 ns of its tree's mean
-at every corner (``make check-clocks``).
+at every corner (``make lp-check-clocks``).
 
 ``rst_n`` asserts asynchronously and is released inside the block through a
 two-flop synchronizer. ``hresetn`` is the AHB-Lite reset and is timed as an
@@ -235,16 +243,82 @@ Port budgets
 Every input is assumed driven by a ``sky130_fd_sc_hd__buf_2`` and every
 output loaded by 10 fF.
 
+Constraints
+-----------
+
+``maelstrom_rcd_sky130hd_func.sdc`` and ``_shift.sdc`` are complete in
+themselves. Each holds the clocks, their uncertainty and propagation, the
+derates, drivers, loads and transition limit, the mode's case analysis,
+every port delay and the exceptions, all as plain SDC commands with
+numbers. They source no other file and call no procedure of ours, so no
+helper script is needed to read them.
+
+``make views`` writes them from the final layout. It loads the final
+database with the SPEF of all three corners, evaluates the project's
+constraints there with the clock trees built, and writes the result out.
+Each port delay counts from the clock arrival at one named register
+(``-reference_pin``), the ``clk`` or ``hclk`` register whose arrival lies
+nearest the tree's mean at all three corners. The budgets above therefore
+hold at every corner from the same file, and the timer finds the
+register's arrival for itself from the block's parasitics. For example,
+in ``func``:
+
+.. code-block:: text
+
+   set_input_delay 5.300000 -clock [get_clocks {clk}] -max -add_delay \
+     -reference_pin [get_pins {@CLK_REFERENCE_PIN@}] [get_ports {s_sym_valid}]
+
+The reference register changes with every layout, so the files are never
+edited by hand.
+
+To time the block on its own, read at one corner, in this order:
+
+1. the corner's cell Liberty (``sky130_fd_sc_hd__CORNER.lib`` of the PDK)
+   and the two SRAM macros' typical Liberty
+   (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib`` and
+   ``sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib``),
+2. ``maelstrom_rcd_sky130hd.v``, linked as ``maelstrom_rcd``,
+3. ``maelstrom_rcd_sky130hd_CORNER.spef``,
+4. ``maelstrom_rcd_sky130hd_MODE.sdc``.
+
+In OpenSTA that is:
+
+.. code-block:: text
+
+   read_liberty sky130_fd_sc_hd__ss_100C_1v60.lib
+   read_liberty sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+   read_liberty sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+   read_verilog maelstrom_rcd_sky130hd.v
+   link_design maelstrom_rcd
+   read_spef maelstrom_rcd_sky130hd_ss_100C_1v60.spef
+   read_sdc maelstrom_rcd_sky130hd_func.sdc
+
+The SDC names the memories' cells in any library (``*/sky130_sram_...``),
+so a copy of their Liberty under another library name takes the same
+10% derate. At the hub's top level the block is timed through its Liberty
+views, and these files are not read there. The IHP reference's files have
+no tree to count from, so their delays count from the clock ports.
+
+``make lp-check-handoff-sdc`` reads each mode's file alone in OpenSTA with
+the views' netlist and SPEF, one corner at a time as the sign-off does,
+and compares every port's budget and slack and the worst setup and hold
+slack with the project's own constraints read with the sign-off's helper.
+They must agree within 10 ps, because the sign-off picks the register
+nearest the mean at each corner alone, which can be a neighbour of the
+file's register a few picoseconds away. ``make lp-check-handoff-sdc-bad``
+writes the files without the built tree, whose budgets then count from
+the clock ports, and passes only when the check fails on them.
+
 Power
 -----
 
 The supplies are ``VPWR`` and ``VGND``. The block's met5 straps run east to
 west and end on the west edge, the east edge and the notch's west edge,
 where the hub's grid must join them. Fed at those ends, the block's own
-static drop on the sustained workload is 0.34% of the supply (6.1 mV,
-sign-off run 006). The specification's limit of 3% per rail is shared
-between the block and the hub's grid, so the hub's grid may drop at most
-2.6% at the straps' ends.
+static drop on the sustained workload is @IR_DROP_PCT@% of the supply
+(@IR_DROP_MV@ mV, sign-off). The specification's limit of 3% per rail is
+shared between the block and the hub's grid, so the hub's grid may drop at
+most @HUB_DROP_PCT@% at the straps' ends.
 
 The block routes signals on li1 and met1 to met4. Met5 carries the supply
 straps only.
@@ -273,10 +347,9 @@ met1 to met5 inside the kit's density window over the block, which the
 kit's density deck states as at least 40% free area on li1 and met1 to
 met4, and 24% on met5. The SRAM macros come with their own layout and are
 left as they are.
-``make check-density`` runs the kit's density deck on the final GDS. This
-is our own measurement, not part of the sign-off. On the layout of the
-release RTL it found no marker and these metal densities over the die's
-bounding box:
+``make lp-check-density`` runs the kit's density deck on the final GDS.
+This is our own measurement, not part of the sign-off. It found no marker
+and these metal densities over the die's bounding box:
 
 .. list-table::
    :header-rows: 1
@@ -289,12 +362,12 @@ bounding box:
      - met4
      - met5
    * - Metal density
-     - 14.4%
-     - 20.8%
-     - 10.6%
-     - 5.8%
-     - 10.7%
-     - 11.6%
+     - @DENSITY_LI1@%
+     - @DENSITY_M1@%
+     - @DENSITY_M2@%
+     - @DENSITY_M3@%
+     - @DENSITY_M4@%
+     - @DENSITY_M5@%
 
 The kit's minimum-density rules are not coded in either deck, and met2 and
 met3 are sparse over much of the logic, so the chip's fill will have work
@@ -303,210 +376,98 @@ to do there.
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no chain mixes
-clock domains. No chain ends on the first stage of a synchronizer, and no
-chain inverts its data.
-
-.. list-table:: Scan chains of the release 1.0 layout and of the ECO 1 layout
-   :header-rows: 1
-
-   * - Chain
-     - Clock
-     - Release 1.0
-     - ECO 1
-   * - 0, 1
-     - ``clk``
-     - 1,071 each
-     - 1,070 each
-   * - 2 to 5
-     - ``clk``
-     - 1,071 each
-     - 1,071 each
-   * - 6
-     - ``clk``
-     - 1,067
-     - 1,070
-   * - 7
-     - ``hclk``
-     - 71
-     - 71
-
-The ECO removed 15 flops that synthesis of the patched RTL drops and added
-16, each joining the shortest ``clk`` chain next to its nearest flop, so the
-order file of the ECO views differs from the release's at those places
-only.
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, with
+@SCAN_FLOPS@ flops in all. Chains 0 to 6 hold the ``clk`` flops, @SCAN_CHAIN_CLK@
+each@SCAN_CHAIN_CLK_OTHERS@, and chain 7 the @SCAN_CHAIN_HCLK@ ``hclk``
+flops, so no chain mixes clock domains. The chains are stitched by
+placement after the first global placement. No chain ends on the first
+stage of a synchronizer, and no chain inverts its data.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high and pulses
 ``clk`` and ``hclk`` together at 25 MHz. ``test_mode`` opens every clock
 gate and takes the resets straight from their ports. A full load takes
-1,071 shifts, the longest chain, and the shorter chains are padded at their
-start. The bit shifted in first ends in the flop next to ``scan_out[i]``.
-``make views`` writes each chain's flops in shift order, traced from
-``scan_in`` to ``scan_out`` in the final netlist
-(``maelstrom_rcd_scan_order.txt``), and ``make check-scan`` shifts a pattern
-through every chain of the final netlist in simulation and checks that it
-leaves after exactly the chain's length.
-
-ECO 1 and spare cells
----------------------
-
-Release 1.0 was changed once on its routed database (*Maelstrom-RCD design
-plan*, ECO 1). ``make eco`` applies the patches of ``eco/`` to a copy of the
-RTL and bench, synthesizes the copy, and ``flow/eco.tcl`` brings the
-difference into a copy of the release database as the flow variant ``eco``.
-The hand-off views come from that database. The stage works as follows:
-
-* ``scripts/eco_patch.py`` compares the two netlists endpoint by endpoint
-  (register, clock-gate and memory inputs, output ports). Each endpoint's
-  fan-in is simulated on the same random words at the registers, ports and
-  memories in both netlists, so sizing, buffering and restructuring by
-  synthesis count as no change. The new netlist's gates in front of each
-  changed endpoint are copied, except where a net of the database already
-  computes the same function from the same registers, which is reused. The
-  database's own netlist is simulated on the same words to confirm each
-  such net, because layout repair restructured some of the release's
-  logic under the old net names. The words come in three parts: even
-  ones, ones with one bit in 16 set, and ones with one bit in 16 clear, so
-  that a carry or a borrow, which needs a run of equal bits, shows its
-  function in a skewed part. A net whose word is still almost constant is
-  never reused, since the words cannot tell it from another, and the
-  sign-off's proof stands behind the rest.
-* Registers that synthesis of the new RTL drops, because no output depends
-  on them, are removed from the database and a tie cell drives their
-  output net.
-* Registers are found by the net that synthesis names after them. New
-  registers become scan flops, take the clock of the nearest register of
-  their clock (at most two new ones on one clock leaf), and join the
-  shortest scan chain of their clock next to its nearest flop.
-* Endpoints that take the same new signal and are the only loads of a
-  branch of a release buffer tree keep that branch: the input of its first
-  buffer moves to the new signal, so the branch keeps its wires. In ECO 1
-  that serves 1,079 of the 1,925 changed endpoints through 57 buffer
-  inputs.
-* Cells that drive nothing afterwards are removed. The new cells and the
-  spares are placed with every cell of the release locked, the new gates
-  keeping four free sites on each side while they are placed, and repair
-  works only on new cells and on nets whose pins changed.
-* Once the changed nets have their global routes, repair buffers any net
-  that the new routes made break a slew or load limit, release nets
-  included, whose drivers stay as they are: the incremental route takes some
-  release nets round the new logic.
-* The nets whose pins changed lose their wires and are routed again, then
-  antennas are repaired and the rows filled.
-
-The sign-off level ``maelstrom_rcd_eco`` holds the ECO layout to the same
-limits, with a ``[frozen]`` table that keeps the ports, pins, pin order,
-outline and the place of every unchanged cell. The removed cells are its
-only exceptions, listed by the stage in
-``signoff/maelstrom_rcd_eco_frozen.toml`` (``make eco-frozen``).
+@SCAN_LONGEST@ shifts, the longest chain, and the shorter chains are padded
+at their start. The bit shifted in first ends in the flop next to
+``scan_out[i]``. ``make views`` writes each chain's flops in shift order,
+traced from ``scan_in`` to ``scan_out`` in the final netlist
+(``maelstrom_rcd_sky130hd_scan_order.txt``), and ``make lp-check-scan``
+shifts a pattern through every chain of the final netlist in simulation
+and checks that it leaves after exactly the chain's length.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
-Groups of spare gates stand over the standard-cell area, one for every
-1,000 cells of a 400 um tile and at least one in every tile that holds a
-cell. Each group is named ``spare_N`` and holds two ``inv_2``, two
-``nand2_2``, two ``nor2_2``, one ``mux2_2``, one ``a21oi_2`` and one
-``buf_4``, with a ``conb_1`` (``spare_N_tie``) whose low output ties every
-input of the group (net ``spare_N_low``). The cells carry ``dont_touch``.
-There are no spare flops. The ECO layout has 79 groups with 711 gates, and
-no standard cell lies more than 340 um from a group's centre in a straight
-line, or 462 um along the rows and columns (``make eco-spare-reach``).
-
-A metal-only change is made in two steps. The patch tool
-(``scripts/spare_patch.py``, ``make eco2-patch``) compares the synthesis
-that the layout took with that of the changed RTL, maps the change onto
-the spare kinds, picks the spares and writes the patch. It stops if the
-change needs a register, a cell kind that the spares cannot build, or more
-spares than stand within 500 um of the logic that they join
-(``make eco2-patch-bad`` shows all three). The patched netlist is proved
-against the changed RTL before any routing (``make eco2-patch-equivalence``).
-The metal-only stage (``flow/eco_metal.tcl``) then wires up the spares,
-cuts their inputs from the tie net, and routes only the nets whose pins
-changed, on met1 to met4. It adds, moves and removes no cell, and the
-router's antenna cure is held to metal bridges, since a diode would take a
-filler's place. Such a change may touch met1 to met4 and the vias mcon,
-via, via2 and via3. Everything up to li1, and the met5 grid, stays. The
-layout routes no signal on li1; a rerouted pin's mcon via may move, but its
-li1 pad stays within the cell's own li1 shape, so the li1 mask is
-unchanged, which ``make eco2-metal-check`` tests on the merged layer.
-
-Release 1.2 is such a change (ECO 2). It took 23 spares from eight groups
-(52 to 54 and 56 to 60): eight ``mux2_2``, five ``nand2_2``, five ``nor2_2``
-and five ``buf_4``. The tie nets of those groups now also carry revision
-bits.
+Groups of spare gates stand over the standard-cell area for later
+metal-only changes. There is one group for every 1,000 cells of a 400 um
+tile, and at least one in every tile that holds a cell. Round the register
+file and the AHB slave, whose gates are weak, every 200 um tile with one of
+their cells has a group of its own. Each group is named ``spare_N`` and
+holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``mux2_2``, one
+``a21oi_2`` and one ``buf_4``, with a ``conb_1`` (``spare_N_tie``) whose low
+output ties every input of the group (net ``spare_N_low``). The cells and
+the tie nets carry ``dont_touch``. There are no spare flops. The layout has
+@SPARE_GROUPS@ groups with @SPARE_GATES@ gates, and no standard cell lies
+more than @SPARE_REACH_UM@ um from a group's centre in a straight line
+(``make lp-spare-reach``).
 
 Revision bits
 ~~~~~~~~~~~~~
 
-``REVISION`` (``0x018``) is wired on the layout. Each bit is the ``A0``
-input of one spare ``mux2_2`` (its select is active low), wired to the
-``HI`` or ``LO`` pin of the tie cell of the same group. The multiplexer's
-output drives an input of the register file's read logic ahead of the
-``rdata`` register, and where that logic inverts, the pin reads the inverse
-of the bit. On the release 1.2 layout:
+``REVISION`` (``0x018``) gives the base-layer revision in bits ``[7:4]``
+and the metal revision in bits ``[3:0]``. Each of its eight bits comes from
+a tie cell of its own, a ``conb_1`` named
+``u_regfile.g_revision[i].u_bit.u_cell``, and is wired from the cell's
+``HI`` pin for a 1 or its ``LO`` pin for a 0. The other pin drives nothing.
+The wire goes to the register file's read logic ahead of the ``rdata``
+register. The layout flow keeps these eight cells out of its tie repair,
+which would otherwise give every load a new tie cell of its own. On the
+release 2.1 layout:
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
      - Value
-     - Multiplexer
-     - Tie and pin
-     - Multiplexer output goes to
+     - Pin of ``u_regfile.g_revision[i].u_bit.u_cell``
+     - Wired to
    * - 0
-     - 1
-     - ``spare_60_mux2_2_7``
-     - ``spare_60_tie`` ``LO``
-     - ``_42283_/D``
+     - @REVISION_VALUE_0@
+     - ``@REVISION_PIN_0@``
+     - ``@REVISION_LOAD_0@``
    * - 1
-     - 0
-     - ``spare_58_mux2_2_7``
-     - ``spare_58_tie`` ``HI``
-     - ``_42322_/B1``
+     - @REVISION_VALUE_1@
+     - ``@REVISION_PIN_1@``
+     - ``@REVISION_LOAD_1@``
    * - 2
-     - 0
-     - ``spare_54_mux2_2_7``
-     - ``spare_54_tie`` ``HI``
-     - ``_42337_/B1``
+     - @REVISION_VALUE_2@
+     - ``@REVISION_PIN_2@``
+     - ``@REVISION_LOAD_2@``
    * - 3
-     - 0
-     - ``spare_56_mux2_2_7``
-     - ``spare_56_tie`` ``LO``
-     - ``_42344_/C1``
+     - @REVISION_VALUE_3@
+     - ``@REVISION_PIN_3@``
+     - ``@REVISION_LOAD_3@``
    * - 4
-     - 0
-     - ``spare_57_mux2_2_7``
-     - ``spare_57_tie`` ``LO``
-     - ``_42360_/B1``
+     - @REVISION_VALUE_4@
+     - ``@REVISION_PIN_4@``
+     - ``@REVISION_LOAD_4@``
    * - 5
-     - 1
-     - ``spare_52_mux2_2_7``
-     - ``spare_52_tie`` ``LO``
-     - ``_42384_/B1``
+     - @REVISION_VALUE_5@
+     - ``@REVISION_PIN_5@``
+     - ``@REVISION_LOAD_5@``
    * - 6
-     - 0
-     - ``spare_53_mux2_2_7``
-     - ``spare_53_tie`` ``LO``
-     - ``_42396_/B1``
+     - @REVISION_VALUE_6@
+     - ``@REVISION_PIN_6@``
+     - ``@REVISION_LOAD_6@``
    * - 7
-     - 0
-     - ``spare_59_mux2_2_7``
-     - ``spare_59_tie`` ``LO``
-     - ``_42417_/C1``
+     - @REVISION_VALUE_7@
+     - ``@REVISION_PIN_7@``
+     - ``@REVISION_LOAD_7@``
 
-To change a bit in a later metal revision, move its ``A0`` wire to the
-tie's other pin. A pin read from ``HI`` is a net of its own
-(``spare_N_tie_hi``). A pin read from ``LO`` hangs on the group's tie net
-``spare_N_low``, which also ties the group's unused spares, so the branch
-to ``A0`` is cut there and ``A0`` is routed to ``HI``. Either way the
-change stays inside one group, on met1 to met4 and their vias. A metal
-revision raises bits ``[3:0]``: from ``0x21`` to ``0x22``, bits 0 and 1
-change, and in the stage's patch format that is one line for each bit,
-naming the multiplexer and its ``A0`` with the other pin, for example
-``{spare_60_mux2_2_7 {A0 {tie spare_60_tie HI}}}``
-(``eco/eco2/bump/patch.tcl``, ``make eco2-bump-trial``).
+To change a bit in a metal revision, its wire is moved to the cell's other
+pin. Nothing else hangs on either pin, so no other net is cut, and the
+change stays on met1 to met4 and the vias ``mcon`` to ``via3``. A metal
+revision raises bits ``[3:0]``: from ``0x40`` to ``0x41``, only bit 0 moves
+from ``LO`` to ``HI``.
 
 IHP reference
 -------------
@@ -537,14 +498,15 @@ wrappers changed. Its macros and clock cells map to sky130 as follows:
 Both kits give a one-cycle read at the wrapper boundary. The sky130 macros
 drive read data after the falling edge, so the capture registers sit at the
 macros' read edges and their clocks are held within 0.5 ns behind the
-macros' read clocks (``make check-clocks``). ``make compare-kits`` runs the
-sustained workload on the IHP netlist and on the routed sky130 netlist and
-compares their LLR ports in every bit and every cycle.
+macros' read clocks (``make lp-check-clocks``). ``make lp-compare-kits``
+runs the sustained workload on the IHP netlist and on the routed sky130
+netlist and compares their LLR ports in every bit and every cycle.
 
 The IHP netlist in the views is the synthesized one with a buffer tree on
 the core reset and hold buffers in front of the memories, added without
 placement (*Maelstrom-RCD design plan*, Sign-off levels). Timed without
 wires and with ideal clocks, it meets 75 MHz at slow_1p08V_125C with
-+4.15 ns of setup slack on ``clk`` and +9.34 ns on ``hclk``, and hold at
-fast_1p32V_m40C with +0.05 ns (``make time-ihp``). The memories' fast view
-is the kit's only one, at -55 C.
++@IHP_SETUP_CLK@ ns of setup slack on ``clk`` and +@IHP_SETUP_HCLK@ ns on
+``hclk``, and hold at fast_1p32V_m40C with +@IHP_HOLD@ ns (``make time-ihp``
+on the release's netlist, part of ``make signoff-ihp``). The memories' fast
+view is the kit's only one, at -55 C.

@@ -183,6 +183,12 @@ RAW_ABSTRACT = $(ABSTRACT_DIR)/maelstrom_rcd_box.lef
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 FINAL_LAYOUT_DEF = $(ORFS_RESULTS)/6_final.def
 
+# each mode's constraints as the flow reads them; a release may write its own (VIEWS_SDC)
+VIEWS_SDC = $(foreach mode,func shift,$(STAMP) --concat $(SKY130_VIEWS)_$(mode).sdc \
+    $(KIT_SDC_sky130hd) constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline)) \
+  $(foreach mode,func shift,$(STAMP) --concat $(IHP_VIEWS)_$(mode).sdc \
+    $(KIT_SDC_ihp-sg13g2) constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
+
 views: $(STAMPS)/final.done $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd_repaired.v
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(ABSTRACT_DIR)
@@ -194,10 +200,7 @@ views: $(STAMPS)/final.done $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd_repaired.v
 	cp $(FINAL_GDS) $(SKY130_VIEWS).gds
 	cp $(ORFS_RESULTS)/6_final.v $(SKY130_VIEWS).v
 	cp $(SYNTH_DIR)/ihp-sg13g2/maelstrom_rcd_repaired.v $(IHP_VIEWS).v
-	$(foreach mode,func shift,$(STAMP) --concat $(SKY130_VIEWS)_$(mode).sdc \
-	  $(KIT_SDC_sky130hd) constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
-	$(foreach mode,func shift,$(STAMP) --concat $(IHP_VIEWS)_$(mode).sdc \
-	  $(KIT_SDC_ihp-sg13g2) constraints/mode_$(mode).sdc constraints/maelstrom_rcd.sdc$(newline))
+	$(VIEWS_SDC)
 	$(CHECK_ABSTRACT) $(SKY130_VIEWS).lef
 	$(SCAN_ORDER) $(ORFS_RESULTS)/6_final.v --out $(SKY130_VIEWS)_scan_order.txt
 	ls -l $(VIEWS_DIR)

@@ -44,17 +44,37 @@ views: private ORFS_RESULTS = $(LP_RESULTS)
 views: private FINAL_GDS = $(LP_FINAL_GDS)
 views: private FINAL_LAYOUT_DEF = $(LP_FINAL_DEF)
 views: private SYNTH_DIR = $(LP_SYNTH_DIR)
+views: private VIEWS_SDC = $(HANDOFF_SDC)
 views: $(STAMPS)/lp_final.done $(LP_IHP_REPAIRED)
 endif
+
+# The hand-off SDC of each mode is the release's constraints evaluated with the sign-off's helper on the final
+# database, with every corner's parasitics and the built tree, and written out with literal values, so that it
+# reads without the helper. The IHP netlist has no tree, and its delays count from the clock ports.
+HANDOFF_SKY130 = RCD_CORNERS="$(CORNERS)" RCD_DB=$(LP_RESULTS)/6_final.odb \
+  $(foreach corner,$(CORNERS),RCD_LIBS_$(corner)="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(MEMORY_LIBS)" \
+    RCD_SPEF_$(corner)=$(SKY130_VIEWS)_$(corner).spef)
+HANDOFF_IHP = RCD_CORNERS=slow_1p08V_125C RCD_NETLIST=$(IHP_VIEWS).v RCD_LEFS="$(IHP_LEFS)" \
+  RCD_LIBS_slow_1p08V_125C="$(call IHP_LIBS,slow_1p08V_125C)"
+
+# $(1): the design's settings, $(2): kit file, $(3): mode, $(4): 1 with the built tree, $(5): output
+WRITE_HANDOFF_SDC = $(1) RCD_TREE=$(4) RCD_SDC="$(2) constraints/mode_$(3).sdc constraints/maelstrom_rcd.sdc" \
+  RCD_TITLE="Maelstrom-RCD constraints, mode $(3), written by make views" RCD_OUT=$(5) \
+  $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(5:.sdc=.log) 2>&1 || { tail -5 $(5:.sdc=.log); exit 1; }
+
+HANDOFF_SKY130_SDC = $(call WRITE_HANDOFF_SDC,$(HANDOFF_SKY130),$(KIT_SDC_sky130hd),$(1),$(2),$(3))
+HANDOFF_IHP_SDC = $(call WRITE_HANDOFF_SDC,$(HANDOFF_IHP),$(KIT_SDC_ihp-sg13g2),$(1),0,$(IHP_VIEWS)_$(1).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(call HANDOFF_SKY130_SDC,$(mode),1,$(SKY130_VIEWS)_$(mode).sdc)$(newline)) \
+  $(foreach mode,func shift,$(call HANDOFF_IHP_SDC,$(mode))$(newline))
 
 views-1.2: $(STAMPS)/eco2.done $(ECO2_IHP_REPAIRED)
 	$(MAKE) --no-print-directory views VIEWS_RELEASE=1.2 VIEWS_DIR=$(VIEWS_1_2_DIR) ABSTRACT_DIR=$(FLOW_DIR)/abstract_1.2
 
-# Own checks of release 1.2, on the 2.0 layout and RTL
+# Own checks of release 1.2, on the 2.0 layout and RTL, and the hand-off SDC
 LP_OWN_CHECKS = lp-check-floorplan lp-check-clocks lp-check-scan lp-check-reset-x lp-compare-kits lp-check-latency \
-  lp-check-density lp-check-abstract lp-spare-reach lp-ports lp-check-ready
+  lp-check-density lp-check-abstract lp-spare-reach lp-ports lp-check-ready lp-check-handoff-sdc
 
-.PHONY: $(LP_OWN_CHECKS) lp-check-floorplan-placed lp-check-place-bad lp-spare-reach-bad lp-check-timing \
+.PHONY: $(LP_OWN_CHECKS) lp-check-handoff-sdc-bad lp-check-floorplan-placed lp-check-place-bad lp-spare-reach-bad lp-check-timing \
   lp-check-timing-bad
 
 lp-check-floorplan:
@@ -129,3 +149,32 @@ lp-check-timing-bad:
 	mkdir -p $(LP_CHECKS_DIR)
 	@$(call EXPECT_FAIL,$(CHECK_LP_TIMING) $(ECO_SIGNOFF_OUT),$(LP_CHECKS_DIR)/timing_bad.log)
 	@grep -q '^MISS unit clock-gate enables' $(LP_CHECKS_DIR)/timing_bad.log || { echo "$@: failed for another reason"; exit 1; }
+
+# Each mode's hand-off SDC, read alone with the views' netlist and SPEF, against the project's constraints read
+# with the helper and the built tree: every port's budget and slack and the worst slacks, mode by mode and
+# corner by corner, as the sign-off times them. It reads the SDC of build/views, which make views writes.
+HANDOFF_TIMER = sta -no_splash -exit
+CHECK_HANDOFF_SDC = $(PYTHON) scripts/check_handoff_sdc.py --views $(SKY130_VIEWS) --kit-sdc $(KIT_SDC_sky130hd) \
+  --timer '$(HANDOFF_TIMER)' --threads $(CHECK_THREADS) \
+  $(foreach corner,$(CORNERS),--corner $(corner) "$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(MEMORY_LIBS)")
+HANDOFF_BAD_DIR = $(LP_CHECKS_DIR)/handoff_sdc_bad
+
+lp-check-handoff-sdc:
+	$(CHECK_HANDOFF_SDC) --out $(LP_CHECKS_DIR)/handoff_sdc
+
+# the same check on hand-off SDCs written without the built tree, whose budgets count from the clock ports
+lp-check-handoff-sdc-bad:
+	mkdir -p $(HANDOFF_BAD_DIR)
+	$(foreach mode,func shift,$(call HANDOFF_SKY130_SDC,$(mode),0,$(HANDOFF_BAD_DIR)/maelstrom_rcd_sky130hd_$(mode).sdc)$(newline))
+	@$(call EXPECT_FAIL,$(CHECK_HANDOFF_SDC) --handoff $(HANDOFF_BAD_DIR)/maelstrom_rcd_sky130hd \
+	  --out $(HANDOFF_BAD_DIR),$(HANDOFF_BAD_DIR).log)
+
+# The integration notes with the figures of the release's own layout, sign-off and views filled in
+INTEGRATION_REVISION = 0x40
+
+.PHONY: lp-integration-figures
+lp-integration-figures:
+	$(PYTHON) scripts/integration_figures.py doc/integration.rst --signoff $(LP_SIGNOFF_OUT) --views $(VIEWS_DIR) \
+	  --scan-report $(LP_REPORTS)/scan_chains.txt --density-log $(LP_CHECKS_DIR)/density/density.log \
+	  --ihp-timing $(LP_DIR)/ihp_timing --def $(LP_FINAL_DEF) --revision $(INTEGRATION_REVISION) \
+	  --out $(LP_DIR)/integration.rst
