@@ -1,10 +1,10 @@
 // Retry scheduler: the slot records and the 32 pending entries of the job
 // rules. Slot choices and stores from the ingest act at their own edge, and a
 // store queues its single there. Results and time-outs are taken in their
-// cycle and only flag their entry; an event stage then closes one flagged
-// entry at a time and applies what it means for the packet, either a new
-// combine, a give-up or the finish after a pass. The oldest queued entry
-// issues whenever no job reads the banks.
+// cycle and pass through a short event queue in that order. The event stage
+// closes the entry at its head, one a cycle, and applies what it means for
+// the packet, either a new combine, a give-up or the finish after a pass.
+// The oldest queued entry issues whenever no job reads the banks.
 
 module rcd_scheduler (
   input  logic         clk,
@@ -59,6 +59,7 @@ module rcd_scheduler (
   localparam int SLOTS = 12;
   localparam int ENTRIES = 32;
   localparam int STAMP_BITS = 21;
+  localparam int EVENTS = 4;
 
   // Slot records
   logic [SLOTS-1:0] stored;
@@ -79,7 +80,6 @@ module rcd_scheduler (
   logic [ENTRIES-1:0] open;
   logic [ENTRIES-1:0] issued;
   logic [ENTRIES-1:0] taken;
-  logic [ENTRIES-1:0] passed;
   logic [ENTRIES-1:0] done;
   logic [ENTRIES-1:0] expired;
   logic [ENTRIES-1:0] combine;
@@ -104,7 +104,7 @@ module rcd_scheduler (
 
   // Next state of the flags that keep the scheduler busy
   logic [ENTRIES-1:0] open_d;
-  logic        event_valid_d;
+  logic [EVENTS-1:0] event_held_d;
   logic        reading_d;
   logic [SLOTS-1:0] stored_d;
   logic [SLOTS-1:0] writing_d;
@@ -136,10 +136,24 @@ module rcd_scheduler (
   logic [STAMP_BITS-1:0] elapsed;
   logic        timeout_due;
 
+  // Event queue, head first, fed from the events taken in the cycle before
+  logic        arrived_result;
+  logic [4:0]  arrived_result_entry;
+  logic        arrived_pass;
+  logic        arrived_timeout;
+  logic [4:0]  arrived_timeout_entry;
+  logic [EVENTS-1:0] event_held;
+  logic [4:0]  event_entries [EVENTS];
+  logic [EVENTS-1:0] event_passes;
+  logic [4:0]  event_entries_d [EVENTS];
+  logic [EVENTS-1:0] event_passes_d;
+  logic        result_placed;
+  logic        timeout_placed;
+  logic        timeout_room;
+
   // Event stage
   logic        event_valid;
   logic [4:0]  event_entry;
-  logic [4:0]  event_pick;
   logic        event_fire;
   logic        event_pass;
   logic        event_combine;
@@ -176,6 +190,7 @@ module rcd_scheduler (
   logic [1:0]  pick_count;
   logic [1:0]  rank [SLOTS];
   logic [3:0]  ranked [3];
+  logic        issue_ready;
   logic        issue;
 
   // Slot masks of the open entries
@@ -197,8 +212,10 @@ module rcd_scheduler (
     end
   end
 
-  // Slot views for the ingest, all from registers
-  assign slot_free = ~stored & ~writing;
+  // Slot views for the ingest, from registers and the pins
+  // A finished slot that nothing pins is offered as free a cycle before its
+  // record clears, so a waiting burst never evicts a replica in its place.
+  assign slot_free = ~stored & ~writing | stored & finished & ~pinned;
   assign slot_live = stored & ~finished;
   assign slot_evictable = stored & ~finished & ~pinned;
 
@@ -219,7 +236,7 @@ module rcd_scheduler (
   end
 
   // Results
-  // A result only flags its entry, which then stops matching, so a repeat
+  // A taken result flags its entry, which then stops matching, so a repeat
   // of the same tag is dropped.
   assign res_entry = res_data[4:0];
   assign res_hit = res_valid && open[res_entry] && issued[res_entry] && !taken[res_entry] &&
@@ -233,6 +250,11 @@ module rcd_scheduler (
   // One entry is compared each cycle, so a time-out is seen at most 31
   // cycles after it is due. An entry that has waited half the stamp range
   // is marked expired, so the stamp never wraps while the time-out is off.
+  // A time-out is taken only while at most one event waits, which keeps
+  // room in the event queue for the results. One that is passed over is
+  // seen again on the next round.
+  assign timeout_room = !event_held[1] && !(arrived_result && arrived_timeout) &&
+                        !(event_held[0] && (arrived_result || arrived_timeout));
   assign now_plus_one = now + 1'b1;
   assign now_plus_two = now[STAMP_BITS-1:1] + 1'b1;
   assign scan = now[4:0];
@@ -240,25 +262,63 @@ module rcd_scheduler (
   assign timeout_due = open[scan] && issued[scan] && !taken[scan] && done[scan] &&
                        cfg_result_timeout != '0 &&
                        (expired[scan] || elapsed >= {1'b0, cfg_result_timeout, 4'd0}) &&
-                       !(res_hit && res_entry == scan);
+                       !(res_hit && res_entry == scan) && timeout_room;
 
-  // Event pick, lowest flagged entry
+  // Event queue
+  // Results and time-outs join the queue a cycle after they are taken, so an
+  // event that finds it empty fires two cycles after it is taken, which
+  // keeps the two-replica combine at 287 cycles. The head fires in every
+  // cycle that it may. Only a store or an eviction holds it back, at most
+  // twice in a row of results (a store, then the eviction for the next
+  // burst), so with the time-outs kept as above the queue holds four events
+  // at most.
+  assign event_valid = event_held[0];
+  assign event_entry = event_entries[0];
+  assign event_pass = event_passes[0];
+
   always_comb begin
-    event_pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (taken[e]) begin
-        event_pick = 5'(e);
+    event_held_d = event_held;
+    event_entries_d = event_entries;
+    event_passes_d = event_passes;
+
+    if (event_fire) begin
+      for (int i = 0; i < EVENTS - 1; i++) begin
+        event_held_d[i] = event_held[i + 1];
+        event_entries_d[i] = event_entries[i + 1];
+        event_passes_d[i] = event_passes[i + 1];
+      end
+      event_held_d[EVENTS - 1] = 1'b0;
+    end
+
+    result_placed = !arrived_result;
+    for (int i = 0; i < EVENTS; i++) begin
+      if (!result_placed && !event_held_d[i]) begin
+        event_held_d[i] = 1'b1;
+        event_entries_d[i] = arrived_result_entry;
+        event_passes_d[i] = arrived_pass;
+        result_placed = 1'b1;
+      end
+    end
+
+    timeout_placed = !arrived_timeout;
+    for (int i = 0; i < EVENTS; i++) begin
+      if (!timeout_placed && !event_held_d[i]) begin
+        event_held_d[i] = 1'b1;
+        event_entries_d[i] = arrived_timeout_entry;
+        event_passes_d[i] = 1'b0;
+        timeout_placed = 1'b1;
       end
     end
   end
 
-  // Stores and slot choices change the packets, so the event waits for them.
-  assign event_fire = event_valid && !store_valid && !alloc_valid;
+  // Stores and evictions change the packets, so the event waits for them.
+  // A slot choice without eviction takes a free slot, which no event
+  // touches.
+  assign event_fire = event_valid && !store_valid && !(alloc_valid && alloc_evict);
 
   // Event consequences
   // A job's slots are either all live or all finished, and any of them
   // names the packet.
-  assign event_pass = passed[event_entry];
   assign event_combine = combine[event_entry];
   assign event_slots = entry_slots[event_entry];
 
@@ -308,8 +368,10 @@ module rcd_scheduler (
 
   // A queued combine of the packet has exactly two slots here, because the
   // writer discards a burst of a packet that already has three.
+  // A job that issues in the cycle of the pass has gone ahead of it, so it
+  // is not cancelled and runs to the end.
   assign upgrade = store_valid ? packet_hit & combine : '0;
-  assign cancel = event_fire && event_pass ? packet_hit : '0;
+  assign cancel = event_fire && event_pass ? packet_hit & ~(issue_ready ? pick_grant : '0) : '0;
 
   always_comb begin
     close = cancel;
@@ -408,8 +470,9 @@ module rcd_scheduler (
     end
   end
 
-  // The issue waits for stores and events, which may change queued entries.
-  assign issue = pick_found && !job_busy && !job_valid && !event_valid && !store_valid;
+  // The issue waits for stores, which may add a slot to a queued pair.
+  assign issue_ready = !job_busy && !job_valid && !store_valid;
+  assign issue = pick_found && issue_ready;
 
   // Time counter
   // now counts the scheduler's ticks, which tick gives exactly, on the free
@@ -430,7 +493,6 @@ module rcd_scheduler (
       open_d[new_entry] = 1'b1;
     end
     open_d = open_d & ~close;
-    event_valid_d = event_valid ? !event_fire : taken != '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -438,23 +500,35 @@ module rcd_scheduler (
       open <= '0;
       issued <= '0;
       taken <= '0;
-      passed <= '0;
       done <= '0;
       expired <= '0;
       last_entry <= 5'(ENTRIES - 1);
-      event_valid <= 1'b0;
-      event_entry <= '0;
+      arrived_result <= 1'b0;
+      arrived_result_entry <= '0;
+      arrived_pass <= 1'b0;
+      arrived_timeout <= 1'b0;
+      arrived_timeout_entry <= '0;
+      event_held <= '0;
+      event_passes <= '0;
+      for (int i = 0; i < EVENTS; i++) begin
+        event_entries[i] <= '0;
+      end
     end else begin
       open <= open_d;
-      event_valid <= event_valid_d;
+      arrived_result <= res_hit;
+      arrived_result_entry <= res_entry;
+      arrived_pass <= res_data[8];
+      arrived_timeout <= timeout_due;
+      arrived_timeout_entry <= scan;
+      event_held <= event_held_d;
+      event_entries <= event_entries_d;
+      event_passes <= event_passes_d;
 
       if (res_hit) begin
         taken[res_entry] <= 1'b1;
-        passed[res_entry] <= res_data[8];
       end
       if (timeout_due) begin
         taken[scan] <= 1'b1;
-        passed[scan] <= 1'b0;
       end
       if (done[scan] && elapsed[STAMP_BITS-1]) begin
         expired[scan] <= 1'b1;
@@ -478,10 +552,6 @@ module rcd_scheduler (
           taken[e] <= 1'b0;
           done[e] <= 1'b0;
         end
-      end
-
-      if (!event_valid) begin
-        event_entry <= event_pick;
       end
     end
   end
@@ -704,7 +774,7 @@ module rcd_scheduler (
   // waits to be freed or a counter pulse has to fall. busy is a register of
   // its own, loaded from the next state of those flags, so that it equals
   // their OR in every cycle and the clock gate's enable starts at a flop.
-  assign busy_d = open_d != '0 || reading_d || issue || event_valid_d || |(stored_d & finished_d) ||
+  assign busy_d = open_d != '0 || reading_d || issue || event_held_d[0] || |(stored_d & finished_d) ||
                   count_bursts_d || count_evicted_d || count_jobs_d || count_combines_d ||
                   count_passes_d || count_fails_d || count_dropped_d || count_timeouts_d ||
                   count_giveups_d;
