@@ -711,6 +711,13 @@ job from before the reset arrives after it.
 ``hresetn`` resets the fabric domain only: the AHB-Lite slave. The core goes
 on with the configuration it holds, and its streams keep running.
 
+A core reset of any width is seen by the slave. After it, the core reports
+itself ready only once the slave has seen it in reset and the request is
+low, so a request that the slave raised before it saw the reset is never
+performed. If ``hclk`` is stopped during a core reset, the slave sees the
+reset once ``hclk`` runs again, and transfers in the first cycles after that
+end with ERROR, as after a reset.
+
 The two sides exchange each transfer by a request and acknowledge handshake.
 Outcome of a reset during a transfer:
 
@@ -728,7 +735,9 @@ Outcome of a reset during a transfer:
        taken effect, and the core reset then clears the register anyway
    * - A transfer starts while the core is in reset, or within the first
        cycles after ``rst_n`` releases (up to 3 ``clk`` plus 3 ``hclk``
-       cycles, while the core's ready status crosses)
+       cycles, while the core's ready status crosses; after a pulse of
+       ``rst_n`` shorter than two ``hclk`` cycles, up to 3 ``clk`` plus 5
+       ``hclk`` cycles after ``rst_n`` asserted)
      - ERROR. Once the ready status has crossed, transfers complete normally
    * - ``hresetn`` asserts during a transfer
      - The slave is reset and drops its request. A write that the core has
