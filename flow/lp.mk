@@ -1,4 +1,4 @@
-# Release 2.0, the low-power derivative on new base layers (level maelstrom_rcd_lp). Its RTL is the full tree
+# Release 2.1, the low-power derivative on new base layers (level maelstrom_rcd_lp). Its RTL is the full tree
 # in lp/rtl/; release 1.2's locked bench judges it unchanged, and its layout is the release flow run afresh as
 # flow variant lp, with flow/config_lp.mk. Each stage reruns when the content of its inputs changes.
 
@@ -75,7 +75,7 @@ lp-ports-bad: $(STAMPS)/eco2_tree.done
 	  grep ': first difference in line ' $$log | cut -c1-240; echo "$@: caught, $$(grep -m1 ': FAIL, ' $$log)"; \
 	else cat $$log; echo "$@: the comparison failed, but found no port that differs"; exit 1; fi
 
-# synthesis of the 2.0 RTL, with the release's script and flow constraints
+# synthesis of the 2.1 RTL, with the release's script and flow constraints
 $(STAMPS)/lp_synth_%.sha: FORCE kit $(FLOW_DIR)/sdc/flow_%.sdc
 	@$(STAMP) $@ tools/synth.tcl $(LP_FILES_$*) $(call SOURCES,$(LP_FILES_$*)) $(FLOW_DIR)/sdc/flow_$*.sdc \
 	  $(KIT_DIR)/$*/dont_use.txt $(wildcard $(KIT_DIR)/$*/lef/*.lef $(KIT_DIR)/$*/lib/*.lib)
@@ -88,7 +88,7 @@ $(LP_SYNTH_DIR)/%/maelstrom_rcd.v: $(STAMPS)/lp_synth_%.sha
 lp-synth: $(LP_NETLIST)
 lp-synth-ihp: $(LP_IHP_NETLIST)
 
-# The layout flow of release 1.0's stages on the 2.0 netlist, as flow variant lp with its own configuration
+# The layout flow of release 1.0's stages on the 2.1 netlist, as flow variant lp with its own configuration
 LP_VARIANT = lp
 LP_CONFIG = flow/config_lp.mk
 LP_RESULTS = $(CURDIR)/$(FLOW_DIR)/results/sky130hd/maelstrom_rcd/$(LP_VARIANT)
@@ -210,11 +210,11 @@ lp-final: $(STAMPS)/lp_final.done
 
 $(LP_FINAL_DEF): $(STAMPS)/lp_final.done
 
-# constraints and taps of the placed 2.0 layout
+# constraints and taps of the placed 2.1 layout
 lp-early: $(STAMPS)/lp_place.done
 	signoff run signoff/maelstrom_rcd_lp.toml --early $(LP_PLACED_DEF)
 
-# the 2.0 layout without wires, its cells coloured by unit, small enough for the README
+# the 2.1 layout without wires, its cells coloured by unit, small enough for the README
 LP_PICTURE = doc/figures/lp_units.png
 
 .PHONY: picture-lp
