@@ -2,8 +2,9 @@
 # does not hide the others; the last line counts them.
 
 CI_OUT = build/ci
-CI_STEPS = model-test function function-eco function-eco2 function-lp function-ihp lp-place lp-check-place-bad \
-  lp-check-floorplan-placed check-floorplan-bad check-clocks-bad check-density-bad lp-early lp-early-ihp lp-equivalence
+CI_STEPS = model-test function function-eco function-eco2 function-lp function-ihp lp-check-reset-pulse \
+  lp-check-reset-pulse-bad lp-place lp-check-place-bad lp-check-floorplan-placed check-floorplan-bad check-clocks-bad \
+  check-density-bad lp-early lp-early-ihp lp-equivalence
 CI_JOBS ?= 8
 
 .PHONY: ci function function-eco function-eco2 function-lp function-ihp
