@@ -1201,3 +1201,77 @@ with ``REVISION`` at ``0x30``. Every port in every cycle of every run must
 equal release 1.2's RTL, except ``ahb_hrdata`` while it holds a read of
 ``0x018`` (``make lp-ports``). The sign-off's equivalence checks prove the
 clock gates as enables, and coverage and mutants must reach release 1.2's.
+
+Release 2.1: four faults mended
+-------------------------------
+
+Release 2.1 is release 2.0 with four faults of its RTL mended and laid out
+again on new base layers (level ``maelstrom_rcd_lp``). Its pins and outline
+stay release 1.2's, and ``REVISION`` reads ``0x00000040``: base-layer
+revision 4, metal revision 0. *Maelstrom-RCD releases* lists the faults.
+
+Core reset seen by the slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file used to arm on the first low request after its reset,
+but the request synchronizer was cleared by that reset, so it read low
+before it held a sample. A short ``rst_n`` pulse could then arm the core on
+a request that the slave still held and was about to end with ERROR. We no
+longer clear that synchronizer, and we bring the slave's view of
+``core_up`` back into the core through a synchronizer of its own, one flop
+longer than the request's. After a reset of any width the core reports
+itself up only once that view is low and the request is low. A request
+raised before the slave saw the reset therefore keeps the core down until
+the slave ends it with ERROR, whatever the ``hclk`` frequency. After a reset
+of more than about two ``hclk`` cycles both samples are already low when
+the core leaves reset, so ``core_up`` rises on the same edge as before. The
+cost is three flops.
+
+On the fabric side, the slave ignored ``core_up`` for all seven cycles of
+its settle count after ``hresetn``. Its synchronizer holds a true sample
+from the second edge, so we trust it from then, and a transfer that meets
+a core reset during the settle ends with ERROR.
+
+Events handled in order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Results and time-outs used to set a flag on their entry, and the event
+stage took the lowest flagged entry every second cycle, after any store or
+slot choice. They now enter a short in-order queue through a one-cycle
+arrival stage and fire one a cycle, held back only by a store or an
+eviction. The arrival stage keeps an isolated event at the cycle it fired
+in release 2.0, so the bench's exact combine time and time-out lateness
+still hold. A finished slot that nothing pins counts as free for the
+writer at once, a cycle before its record clears. A waiting burst then gets
+its slot at most 7 cycles after the result that frees it, inside the
+specification's bound of 8.
+
+The quadrant over all segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quadrant step formed t from segment 0 alone, so a faded first segment
+gave t = 0 and quadrant 0. The solver now sums conj(g_a[s]) * g_k[s] over
+all 16 segments while the correlation pass runs (interface specification,
+Weights). It reads segments 1 to 15 and then 0, so that segment 0's
+estimates are still held when the weight ring is filled, and takes two
+products a cycle on the two halves of the existing multiplier: 64 products
+for a pair and 128 for a triple, done 84 cycles after the job starts and
+long before the correlation ends at 135. t widens to 23 bits and d = c * t
+to 33, on the same two-cycle multiplier. The combine time stays 287 cycles
+for a pair. The solver grew from about 4,700 to 5,200 cells.
+
+Verification of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked release 1.2 bench judges the 2.1 RTL with four runs of its own,
+each release 1.2's script followed by steps that release 2.0 fails:
+``pairs_2_1`` (three pairs whose second replica's first segment has faded,
+at quarter turns 1 to 3), ``results_2_1`` (eleven time-outs due at once,
+and passes one every second cycle), ``evict_2_1`` (a burst offered close
+after a give-up) and ``fabric_reset_2_1`` (transfers that start in a core
+reset soon after a fabric reset). Its revision run is ``revision_2_1``. The
+bench cannot place a short ``rst_n`` pulse inside a transfer, so
+``make lp-check-reset-pulse`` sweeps 7,728 pulses of 0.25 to 6 ``clk``
+periods at ``hclk`` periods of 20 and 60 ns. Under release 1.2's scripts,
+every port in every cycle equals release 1.2's RTL except where the mends
+act (``make lp-ports``).

@@ -1,10 +1,11 @@
 Maelstrom-RCD releases
 ======================
 
-Release 1.0 is the block as first signed off. Releases 1.1 and 1.2 are ECOs on its
-layout, and release 2.0 is a low-power derivative on new base layers. This
-document gives each change and its own targets. The status and the targets of
-the specification, release by release, are in the README.
+Release 1.0 is the block as first signed off. Releases 1.1 and 1.2 are ECOs
+on its layout, release 2.0 is a low-power derivative on new base layers, and
+release 2.1 is release 2.0 with four faults mended, again on new base
+layers. This document gives each change and its own targets. The status and
+the targets of the specification, release by release, are in the README.
 
 Known weaknesses of every release
 ---------------------------------
@@ -54,6 +55,27 @@ section.
 - The planned 37,000 cells were an estimate; four lanes are the only count
   that meets the combine time and the read-to-LLR latency, and the plan's
   size section derives why. The measured count stands as the planned size.
+
+Faults of releases 1.0 to 2.0
+-----------------------------
+
+Releases 1.0 to 2.0 share four faults in their RTL. They are not re-spun,
+and release 2.1 mends them.
+
+- A write cut by an ``rst_n`` pulse of one or two ``clk`` periods can end
+  with ERROR and still be performed after the reset, because the core's
+  request synchronizer is cleared by the core reset and reads the request
+  as low before it holds a sample.
+- A transfer that starts while the core is in reset, within seven ``hclk``
+  cycles of a fabric reset, can end with OKAY and be performed, because the
+  AHB slave ignores the core's ready status while it settles.
+- Results and time-outs that arrive close together are handled late and
+  lowest entry first, one every second cycle, so finished slots stay held
+  for up to 10 cycles after their passes, and a burst can evict a replica
+  of another packet while a slot is due to be free.
+- The quadrant step takes the channel estimates of segment 0 alone, so a
+  combine whose first segment has faded in either replica keeps quadrant 0
+  and decodes worse than the reference replica alone.
 
 Release 1.0: RTL freeze
 -----------------------
