@@ -1,7 +1,7 @@
 // Retry scheduler: the slot records and the 32 pending entries of the job
 // rules. Slot choices and stores from the ingest act at their own edge, and a
 // store queues its single there. Results and time-outs are taken in their
-// cycle and pass through a short event queue in that order. The event stage
+// cycle and pass through an event queue in that order. The event stage
 // closes the entry at its head, one a cycle, and applies what it means for
 // the packet, either a new combine, a give-up or the finish after a pass.
 // The oldest queued entry issues whenever no job reads the banks.
@@ -59,7 +59,7 @@ module rcd_scheduler (
   localparam int SLOTS = 12;
   localparam int ENTRIES = 32;
   localparam int STAMP_BITS = 21;
-  localparam int EVENTS = 4;
+  localparam int EVENTS = 18;
 
   // Slot records
   logic [SLOTS-1:0] stored;
@@ -145,11 +145,14 @@ module rcd_scheduler (
   logic [EVENTS-1:0] event_held;
   logic [4:0]  event_entries [EVENTS];
   logic [EVENTS-1:0] event_passes;
+  logic [EVENTS-1:0] event_kept;
+  logic [4:0]  event_kept_entries [EVENTS];
+  logic [EVENTS-1:0] event_kept_passes;
+  logic [EVENTS-1:0] event_first_free;
+  logic [EVENTS-1:0] result_put;
+  logic [EVENTS-1:0] timeout_put;
   logic [4:0]  event_entries_d [EVENTS];
   logic [EVENTS-1:0] event_passes_d;
-  logic        result_placed;
-  logic        timeout_placed;
-  logic        timeout_room;
 
   // Event stage
   logic        event_valid;
@@ -250,11 +253,6 @@ module rcd_scheduler (
   // One entry is compared each cycle, so a time-out is seen at most 31
   // cycles after it is due. An entry that has waited half the stamp range
   // is marked expired, so the stamp never wraps while the time-out is off.
-  // A time-out is taken only while at most one event waits, which keeps
-  // room in the event queue for the results. One that is passed over is
-  // seen again on the next round.
-  assign timeout_room = !event_held[1] && !(arrived_result && arrived_timeout) &&
-                        !(event_held[0] && (arrived_result || arrived_timeout));
   assign now_plus_one = now + 1'b1;
   assign now_plus_two = now[STAMP_BITS-1:1] + 1'b1;
   assign scan = now[4:0];
@@ -262,51 +260,53 @@ module rcd_scheduler (
   assign timeout_due = open[scan] && issued[scan] && !taken[scan] && done[scan] &&
                        cfg_result_timeout != '0 &&
                        (expired[scan] || elapsed >= {1'b0, cfg_result_timeout, 4'd0}) &&
-                       !(res_hit && res_entry == scan) && timeout_room;
+                       !(res_hit && res_entry == scan);
 
   // Event queue
   // Results and time-outs join the queue a cycle after they are taken, so an
   // event that finds it empty fires two cycles after it is taken, which
   // keeps the two-replica combine at 287 cycles. The head fires in every
-  // cycle that it may. Only a store or an eviction holds it back, at most
-  // twice in a row of results (a store, then the eviction for the next
-  // burst), so with the time-outs kept as above the queue holds four events
-  // at most.
+  // cycle that it may, and only a store or an eviction holds it back.
+  // Every event names an open entry that has been taken, and each entry is
+  // taken once until it closes. At most 18 entries are open (a single for
+  // each of the 12 slots and a combine for each packet of two or more), so
+  // the queue never fills and a due time-out is never refused.
+  // The held events fill the queue from its head, so a new event goes to
+  // the first free place, and a time-out goes behind a result of its cycle.
   assign event_valid = event_held[0];
   assign event_entry = event_entries[0];
   assign event_pass = event_passes[0];
 
   always_comb begin
-    event_held_d = event_held;
-    event_entries_d = event_entries;
-    event_passes_d = event_passes;
-
-    if (event_fire) begin
-      for (int i = 0; i < EVENTS - 1; i++) begin
-        event_held_d[i] = event_held[i + 1];
-        event_entries_d[i] = event_entries[i + 1];
-        event_passes_d[i] = event_passes[i + 1];
-      end
-      event_held_d[EVENTS - 1] = 1'b0;
-    end
-
-    result_placed = !arrived_result;
     for (int i = 0; i < EVENTS; i++) begin
-      if (!result_placed && !event_held_d[i]) begin
-        event_held_d[i] = 1'b1;
+      if (event_fire) begin
+        event_kept[i] = i < EVENTS - 1 ? event_held[i + 1] : 1'b0;
+        event_kept_entries[i] = i < EVENTS - 1 ? event_entries[i + 1] : '0;
+        event_kept_passes[i] = i < EVENTS - 1 ? event_passes[i + 1] : 1'b0;
+      end else begin
+        event_kept[i] = event_held[i];
+        event_kept_entries[i] = event_entries[i];
+        event_kept_passes[i] = event_passes[i];
+      end
+    end
+  end
+
+  assign event_first_free = ~event_kept & {event_kept[EVENTS-2:0], 1'b1};
+  assign result_put = arrived_result ? event_first_free : '0;
+  assign timeout_put = !arrived_timeout ? '0 : arrived_result ? event_first_free << 1 : event_first_free;
+  assign event_held_d = event_kept | result_put | timeout_put;
+
+  always_comb begin
+    for (int i = 0; i < EVENTS; i++) begin
+      if (result_put[i]) begin
         event_entries_d[i] = arrived_result_entry;
         event_passes_d[i] = arrived_pass;
-        result_placed = 1'b1;
-      end
-    end
-
-    timeout_placed = !arrived_timeout;
-    for (int i = 0; i < EVENTS; i++) begin
-      if (!timeout_placed && !event_held_d[i]) begin
-        event_held_d[i] = 1'b1;
+      end else if (timeout_put[i]) begin
         event_entries_d[i] = arrived_timeout_entry;
         event_passes_d[i] = 1'b0;
-        timeout_placed = 1'b1;
+      end else begin
+        event_entries_d[i] = event_kept_entries[i];
+        event_passes_d[i] = event_kept_passes[i];
       end
     end
   end
