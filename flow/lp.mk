@@ -46,10 +46,12 @@ lp-bench: $(STAMPS)/eco2_tree.done
 # Every port in every cycle of every run, the 1.2 RTL against the lp/rtl tree under the 1.2 bench. Both sides play
 # release 1.2's script where the lp level plays one with added steps, since release 1.2 fails those. The 1.2 side
 # plays the revision run where the other plays revision_2_1, each with its own release's word, and ahb_hrdata may
-# differ only while it holds the word of a read of 0x018. Both sides must pass.
+# differ only while it holds the word of a read of 0x018. The evict run must differ: from release 2.1 on, a slot
+# that a give-up or a pass frees is offered to a waiting burst one cycle sooner. Both sides must pass every run.
 LP_COMPARE = $(PYTHON) scripts/compare_ports.py --design $(LP_DESIGN) --threads $(CHECK_THREADS) \
   --common-test pairs_2_1=pairs --common-test results_2_1=results --common-test evict_2_1=evict \
-  --common-test fabric_reset_2_1=fabric_reset --before-test revision_2_1=revision --allow-read 0x018
+  --common-test fabric_reset_2_1=fabric_reset --before-test revision_2_1=revision --allow-read 0x018 \
+  --may-differ evict_2_1
 
 lp-ports: $(STAMPS)/eco2_tree.done
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(LP_RELEASE_DIR) BENCH_RTL=$(ECO2_DIR)/files_sky130.f $(LP_BENCH_VARS)

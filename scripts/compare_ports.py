@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--common-test", action="append", default=[], metavar="RUN=SCRIPT",
                         help="both builds play script SCRIPT where the design's run plays RUN, a script that adds "
                              "steps which the before release fails")
+    parser.add_argument("--may-differ", action="append", default=[], metavar="RUN",
+                        help="the run must pass on both builds, and its first difference is reported but allowed")
     parser.add_argument("--allow-read", action="append", default=[], type=lambda text: int(text, 0),
                         metavar="ADDRESS", help="ahb_hrdata may differ while it holds the word of a read of "
                                                 "ADDRESS, from the end of that read to the end of the next transfer")
@@ -103,12 +105,24 @@ def main():
         name = "_".join(word.lstrip("+").replace("=", "-") for word in words)
         before_words = [f"+test={renamed[word[6:]]}" if word.startswith("+test=") and word[6:] in renamed else word
                         for word in words]
-        label = plusargs if before_words == words else f"{plusargs} (before {' '.join(before_words)})"
+        label = plusargs if words == shlex.split(plusargs) else f"{plusargs} (both play {' '.join(words)})"
+        if before_words != words:
+            label = f"{label} (before {' '.join(before_words)})"
         before, passed_before = run(args.before, before_words, args.out / f"{name}.before.log")
         after, passed_after = run(args.after, words, args.out / f"{name}.after.log")
         if not before:
             return False, f"{label}: no PORTS lines"
         allowed_lines = 0
+        if words[0][6:] in args.may_differ or plusargs.split()[0][6:] in args.may_differ:
+            if not (passed_before and passed_after):
+                return False, f"{label}: the bench failed ({'before' if not passed_before else 'after'})"
+            differing = sum(old != new for old, new in zip(before, after)) + abs(len(before) - len(after))
+            first = next((index for index, (old, new) in enumerate(zip(before, after)) if old != new), None)
+            if first is None and len(before) == len(after):
+                return False, f"{label}: allowed to differ, but {len(before)} cycles are equal"
+            where = f"line {first + 1}" if first is not None else f"line {min(len(before), len(after)) + 1}"
+            return True, (f"{label}: may differ, {differing} of {max(len(before), len(after))} lines differ, "
+                          f"the first in {where}")
         if args.allow_read:
             difference, allowed_lines = compare_allowing(before, after, set(args.allow_read))
             if difference:
@@ -134,10 +148,12 @@ def main():
     differing = [line for equal, line in results if not equal]
     if differing:
         fail(f"{len(differing)} of {len(runs)} runs differ or failed")
+    equal = len(runs) - len([line for _, line in results if ": may differ, " in line])
+    allowed = f", and {len(runs) - equal} allowed to differ" if equal < len(runs) else ""
     if args.allow_read:
-        print(f"{TAG}: PASS, {len(runs)} runs equal in every port and cycle but for the reads allowed")
+        print(f"{TAG}: PASS, {equal} runs equal in every port and cycle but for the reads allowed{allowed}")
     else:
-        print(f"{TAG}: PASS, {len(runs)} runs equal in every port and cycle")
+        print(f"{TAG}: PASS, {equal} runs equal in every port and cycle{allowed}")
 
 
 if __name__ == "__main__":
