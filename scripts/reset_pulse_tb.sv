@@ -220,6 +220,8 @@ module rcd_reset_pulse_tb;
     end
     $display("RESET-PULSE SUMMARY %0d cases, %0d failing, %0d with the cut write kept, %0d hangs, %0d cut writes ended ERROR",
              cases, failing, kept, hangs, errors);
+    if (failing == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d of %0d pulses went wrong", failing, cases);
     $finish;
   end
 
@@ -227,6 +229,7 @@ module rcd_reset_pulse_tb;
   initial begin
     #200ms;
     $display("RESET-PULSE watchdog: the sweep did not finish");
+    $display("BENCH FAIL watchdog");
     $finish;
   end
 

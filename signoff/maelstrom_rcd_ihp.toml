@@ -23,6 +23,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The locked bench cannot place a short rst_n pulse inside a transfer. This bench sweeps such pulses across a
+# register write (make lp-check-reset-pulse runs it alone on the sky130 RTL).
+[[extra_bench]]
+top = "rcd_reset_pulse_tb"
+files = ["scripts/reset_pulse_tb.sv"]
+plusargs = ["+sweep=pulses"]
+
 # Scan chains are stitched only in the sky130 layout, so here the RTL's tied-low outputs stay and the scan
 # inputs are not read.
 [[allow]]

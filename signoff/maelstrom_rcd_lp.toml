@@ -42,6 +42,13 @@ lib = { slow = "build/kit/sky130hd/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V
 name = ["u_store.*.u_macro/addr0*", "u_store.*.u_macro/addr1*", "u_store.*.u_macro/wmask0*"]
 reason = "the kit's Liberty limits these pins to a 0.04 ns slew, which no cell meets and which lies at the edge of its own tables; the run-time copy drops it and the constraints' 0.75 ns maximum transition holds instead"
 
+# The locked bench cannot place a short rst_n pulse inside a transfer. This bench sweeps such pulses across a
+# register write (make lp-check-reset-pulse runs it alone).
+[[extra_bench]]
+top = "rcd_reset_pulse_tb"
+files = ["scripts/reset_pulse_tb.sv"]
+plusargs = ["+sweep=pulses"]
+
 # Scan flops and chains are added in the layout flow. The RTL already has the scan ports, with the outputs tied low.
 [[inserted]]
 hold = { scan_en = 0 }
