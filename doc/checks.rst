@@ -193,14 +193,35 @@ Checks
        ``m_llr_ready`` +3.595 ns against +3.599 ns
    * - ``lp-ports``
      - Every port in every cycle of every bench run, release 1.2's RTL
-       against release 2.0's under the locked 1.2 bench; the 1.2 side plays
-       the ``revision`` script and the 2.0 side ``revision_2_0``, and
-       ``ahb_hrdata`` may differ only while it holds a read of ``0x018``.
-     - The 2.0 RTL with ``0x01C`` decoded as ``REVISION`` too
+       against release 2.1's under the locked 1.2 bench, both playing
+       release 1.2's scripts where the lp level adds steps; the 1.2 side
+       plays the ``revision`` script and the 2.1 side ``revision_2_1``,
+       ``ahb_hrdata`` may differ only while it holds a read of ``0x018``,
+       and the evict run must differ, since a freed slot is offered to a
+       waiting burst one cycle sooner.
+     - The 2.1 RTL with ``0x01C`` decoded as ``REVISION`` too
        (``make lp-ports-bad``).
-     - Run 031: PASS, 12 runs equal; the bad input differs first in line 322
+     - @LP_PORTS@
+   * - ``lp-check-reset-pulse``
+     - 7,728 pulses of ``rst_n`` of 0.25 to 6 ``clk`` periods in the first
+       eight ``hclk`` cycles of a write of ``LLR_SHIFT`` = 17 after 3, at
+       ``hclk`` periods of 20 and 60 ns, on ``lp/rtl``: the register must
+       never read 17 after the pulse, and every transfer must end. The
+       locked bench cannot place such a pulse inside a transfer.
+     - ``lp/rtl`` with release 2.0's register file and cleared request
+       synchronizer (``make lp-check-reset-pulse-bad``).
+     - @LP_RESET_PULSE@
+   * - ``lp-check-handoff-sdc``
+     - The hand-off SDC of each mode read alone in OpenSTA, with the views'
+       netlist and SPEF at every corner, against the project constraints
+       with the sign-off's helper and the clock tree built: every port's
+       budget and worst slack within 10 ps, and no ``source`` or helper name
+       in the file.
+     - An SDC written without the clock tree built
+       (``make lp-check-handoff-sdc-bad``).
+     - @LP_HANDOFF_SDC@
    * - ``lp-check-timing``
-     - Release 2.0's own timing targets from its sign-off's ``sta.tsv``:
+     - Release 2.1's own timing targets from its sign-off's ``sta.tsv``:
        setup of at least +0.2 ns at ss_100C_1v60, hold met at
        ff_n40C_1v95 in both modes, the eight unit gates' enables at
        +1.962 ns or more, and a table of every other clock gate's enable
@@ -210,13 +231,13 @@ Checks
      - Run 031: PASS, setup +0.362 ns, hold +0.133 ns, unit gates +5.444 ns
        (the scheduler's gate); the 44 other gates +6.320 to +10.619 ns
    * - ``lp-spare-reach``
-     - The spare groups of the 2.0 layout: at least release 1.1's 79, and
+     - The spare groups of the 2.1 layout: at least release 1.1's 79, and
        the farthest standard cell from a group's centre.
      - Release 1.0's layout, which has no spares
        (``make lp-spare-reach-bad``).
      - Run 031: PASS, 89 groups of 801 gates, farthest cell 376 um away
    * - ``lp-check-files``, ``lp-check-files-ihp``
-     - The 2.0 design descriptions name the files of ``lp/rtl``'s file
+     - The 2.1 design descriptions name the files of ``lp/rtl``'s file
        lists, in their order.
      - A list with the register file named twice
        (``make lp-check-files-bad``, ``make lp-check-files-ihp-bad``).
@@ -237,13 +258,14 @@ it traces each chain through buffers, hold buffers and the inverter pairs
 that repair put on some scan links, counting inverters, so that a chain
 that inverts its data fails. The release's routed layout passes it too.
 
-Release 2.0 runs release 1.2's own checks on its own layout and RTL (the
+Release 2.1 runs release 1.2's own checks on its own layout and RTL (the
 ``lp-`` targets of ``LP_OWN_CHECKS``): floorplan and pin sides, clocks and
 the memories' capture lag, scan shift through every chain, four-state
 reset, the two kits, latency, density, the abstract, spare reach and the
-fan-out of ``m_llr_ready``. The scan check takes the chain lengths from the
-2.0 flow's own report, and the two kits are compared between the 2.0 final
-netlist and the IHP netlist of the 2.0 RTL. Within ``make signoff`` they run
+fan-out of ``m_llr_ready``, and with them the hand-off SDC and the reset
+pulses. The scan check takes the chain lengths from the 2.1 flow's own
+report, and the two kits are compared between the 2.1 final netlist and
+the IHP netlist of the 2.1 RTL. Within ``make signoff`` they run
 as ``signoff-own-lp-layout``, and ``lp-check-timing`` runs last.
 
 The first four results name the commit that added their check, where the

@@ -193,7 +193,7 @@ INTEGRATION_REVISION = 0x40
 
 .PHONY: lp-integration-figures
 lp-integration-figures:
-	$(PYTHON) scripts/integration_figures.py doc/integration.rst --signoff $(LP_SIGNOFF_OUT) --views $(VIEWS_DIR) \
+	$(PYTHON) scripts/integration_figures.py doc/integration.rst.in --signoff $(LP_SIGNOFF_OUT) --views $(VIEWS_DIR) \
 	  --scan-report $(LP_REPORTS)/scan_chains.txt --density-log $(LP_CHECKS_DIR)/density/density.log \
 	  --ihp-timing $(LP_DIR)/ihp_timing --def $(LP_FINAL_DEF) --revision $(INTEGRATION_REVISION) \
-	  --out $(LP_DIR)/integration.rst
+	  --out doc/integration.rst

@@ -188,7 +188,9 @@ def main():
         value, source = figures[name]
         print(f"{name:22s} {value:>34s}  {source}")
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text(PLACEHOLDER.sub(lambda found: figures[found.group(1)][0], text))
+    header = (f".. Written by make lp-integration-figures from {args.doc.name} and the figures of the lp level's\n"
+              f".. sign-off, views and reports; change the template, not this file.\n\n")
+    args.out.write_text(header + PLACEHOLDER.sub(lambda found: figures[found.group(1)][0], text))
     print(f"{TAG}: PASS, {len(figures)} figures written into {args.out}")
 
 
