@@ -340,3 +340,132 @@ Known weaknesses of release 2.0:
 - Run 031's sign-off folder was lost with its machine before its reports
   were excerpted; run 033, the release run, gave the same figures, and its
   excerpts are in ``runs/033-excerpts/``.
+
+Release 2.1: four faults mended
+-------------------------------
+
+Release 2.1 is release 2.0 with the four faults listed above mended in its
+RTL (``lp/rtl/``) and laid out afresh on new base layers, at the same level
+``maelstrom_rcd_lp``. ``REVISION`` reads ``0x00000040``. The plan gives the
+design of each mend (*Maelstrom-RCD design plan*, Release 2.1). The locked
+release 1.2 bench judges it with four runs of its own, each release 1.2's
+script followed by steps that release 2.0 fails, and a bench of our own
+sweeps short ``rst_n`` pulses, which the locked bench cannot place inside a
+transfer. The runs are recorded in ``runs/034-release-2.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.1
+     - Measured
+     - Run
+   * - A write cut by an ``rst_n`` pulse of any width is never performed
+       after it, and no transfer hangs
+     - ``make lp-check-reset-pulse``: 7,728 pulses at ``hclk`` 20 and
+       60 ns, none kept and none hung; release 2.0's register file keeps
+       2,202 (``make lp-check-reset-pulse-bad``)
+     - runs 035 and 036
+   * - A transfer that starts in a core reset soon after a fabric reset ends
+       with ERROR
+     - ``fabric_reset_2_1`` passes; release 2.0 ends its first such write
+       with OKAY (step 6)
+     - runs 035 and 036
+   * - Finished slots freed within four cycles of their passes, and no
+       eviction while a slot is due to be free
+     - ``results_2_1`` and ``evict_2_1`` pass; release 2.0 leaves slots 8
+       to 10 set (step 13) and evicts another packet's replica (step 9)
+     - runs 035 and 036
+   * - A combine with a faded first segment decodes as the pair without
+       the fade
+     - ``pairs_2_1`` passes; release 2.0 combines its first faded pair
+       wrongly from beat 8. In the model, 3.2 to 5.2% of hard decisions
+       are wrong against 2.8 to 4.6% without the fade and 9.9 to 13.2% for
+       the reference alone (``tests/test_model.py``)
+     - runs 035 and 036
+   * - Two-replica combine of 287 cycles
+     - 287 (the locked bench holds it)
+     - runs 035 and 036
+   * - Under release 1.2's scripts, every port equals release 1.2's RTL in
+       every cycle, but ``ahb_hrdata`` on reads of ``0x018`` and where a
+       mend acts
+     - 11 of 12 runs equal; the evict run differs in 288 of 76,392 lines,
+       in its steps 5 and 6, where a slot that a give-up or a pass frees is
+       offered to the waiting burst one cycle sooner (``make lp-ports``)
+     - runs 035 and 036
+   * - SIGNOFF PASS in both modes at every corner, power at most 110.0 mW
+     - SIGNOFF PASS, 31 checks; 93.494 mW on the sustained workload
+       (release 2.0 91.997 mW), an estimate as before
+     - runs 035 and 036
+   * - Frozen against release 1.2's final layout: ports, pins, pin order,
+       outline
+     - The sign-off's frozen check passes, 4 of 4
+     - runs 035 and 036
+   * - The locked bench on the RTL and final netlist; coverage and mutants
+     - 12 runs pass on both; 99.82% of lines, 97.11% of branches against
+       release 1.2's 98.7% (**missed**, listed in ``signoff/pending``); 26
+       of 30 and 17 of 20 mutants with the reset pulse bench, 25 of 30 by
+       the locked bench alone (listed in ``signoff/pending``)
+     - runs 035 and 036
+   * - Setup at least +0.2 ns at ss_100C_1v60, hold at ff_n40C_1v95, IR drop
+       within 3%
+     - +0.253 ns, +0.123 ns, 0.24% (``make lp-check-timing``)
+     - runs 035 and 036
+   * - Unit gates' enables at least +1.962 ns
+     - +5.173 ns
+     - runs 035 and 036
+   * - Release 1.2's own checks on the 2.1 layout, the hand-off SDC and the
+       reset pulses
+     - All 13 pass (``make signoff-own-lp-layout``)
+     - runs 035 and 036
+   * - The hand-off SDC reads alone and gives the budgets that the sign-off
+       checked
+     - ``make lp-check-handoff-sdc``: every port of both modes at every
+       corner within 10 ps of the project constraints with the tree built;
+       an SDC written without the tree is caught
+     - runs 035 and 036
+   * - IHP reference from the 2.1 RTL, only the wrappers changed
+     - See run 036
+     - run 036
+   * - ``REVISION`` 0x00000040, one tie cell a bit
+     - ``revision_2_1`` passes; 8 named tie cells kept out of the tie
+       repair
+     - runs 035 and 036
+   * - Released by ``make signoff`` from a clean clone
+     - See run 036
+     - run 036
+
+Known weaknesses of release 2.1:
+
+- When many results and time-outs arrive within a few cycles (as when
+  every open entry falls due at once while results come in), an event can
+  take effect up to 10 cycles after it is taken, outside the
+  specification's four-cycle window, because the event stage handles one
+  event a cycle and two can arrive in one. A scratch trial of crowded
+  traffic measured 5 cycles or more for 7% of its events. Events are still
+  handled oldest first, and no event is lost or late past the time-out's
+  32 cycles.
+- The locked bench alone catches 25 of the sign-off's draw of 30 mutants;
+  the reset pulse bench catches the 26th (the slave's view of the core
+  stuck low). The survivors are the weight index without a reset, the
+  solver's ``corr_seen`` term, a time stamp one cycle later (which the
+  time-out's 32-cycle window hides), and the pass bit of the event queue's
+  15th place, which no traffic reaches: each open entry has one event at
+  most, and two events arrive in a cycle only while one fires, so about 12
+  places are ever used. In the control draw, the event queue's shift and
+  one term of the scheduler's clock-gate wake survive.
+- Branch coverage of the locked bench is 97.11% against release 1.2's
+  98.7%. Among the branches it does not take are a result and a time-out
+  that arrive in the same cycle.
+- After a pulse of ``rst_n`` shorter than two ``hclk`` cycles the core
+  stays unready for up to 3 ``clk`` plus 5 ``hclk`` cycles, and a second
+  pulse within about that time of the first is not covered by the
+  argument of the plan; it was neither swept nor mended. With ``hclk``
+  stopped during a core reset, the first transfers after it runs again end
+  with ERROR.
+- Setup slack is +0.253 ns against release 2.0's +0.362 ns, and power
+  93.494 mW against 91.997 mW: the solver reads 32 or 48 estimates a
+  combine instead of 2 or 3, and the event queue holds 18 places.
+- The views' SPEF comes from the layout tool's own extraction, which reads
+  less setup slack than the sign-off's (+0.097 ns against +0.362 ns on
+  release 2.0's layout); the port budgets count from the reference
+  register and do not depend on it.

@@ -9,28 +9,29 @@ sky130hd implementation at 75 MHz, about 40,000 cells and eight SRAM macros
 in one flat L-shaped block, and the IHP SG13G2 reference netlist synthesized
 from the same RTL.
 
-<img src="doc/figures/lp_units.png" width="480" alt="Release 2.0 layout, cells by unit">
+<img src="doc/figures/lp_units.png" width="480" alt="Release 2.1 layout, cells by unit">
 
-*Release 2.0's placed cells coloured by unit, macros named (run 032, the
-layout of commit `1277ec7` rebuilt by the flow as run 031 signed it off).*
+*Release 2.1's placed cells coloured by unit, macros named (@PICTURE@).*
 
 ## Status
 
-**Release 2.0, signed off at commit `340935e` (tag `release-2.0`).**
-Release 2.0 (`maelstrom_rcd_lp`) is the low-power derivative of release
-1.2 on new base layers: the same function, pins and outline at 91.997 mW
-against 130.0 mW. `make -j3 signoff` from a clean clone of that commit with
-an empty build folder (run 033) gave SIGNOFF PASS for it (31 checks) and
-again for releases 1.0, 1.1 and 1.2; the IHP level from the 2.0 RTL passed
-its 11 checks (SIGNOFF PARTIAL, the best verdict a netlist without layout
-gets), its early run and its timing; all own checks on the 1.2 and 2.0
-layouts passed, and `make signoff` ended with exit status 0.
-Branch coverage is its one missed target (open items below).
+**Release 2.1, signed off at commit `@COMMIT@` (tag `release-2.1`).**
+Release 2.1 (`maelstrom_rcd_lp`) is release 2.0 with four faults of its RTL
+mended, laid out afresh on new base layers with release 1.2's pins and
+outline: a write cut by a short `rst_n` pulse is never performed after it,
+a transfer that meets a core reset soon after a fabric reset ends with
+ERROR, results and time-outs are handled in order within a few cycles, and
+the quadrant step sums the estimates of all 16 segments. `make -j3 signoff`
+from a clean clone of that commit with an empty build folder (run 036)
+gave @RUN036_SUMMARY@
+Branch coverage and the mutants of the locked bench alone are its missed
+targets (open items below).
 
-Releases 1.0 (`ef8dafc`, tag `release-1.0`), 1.1 (`d1675fc`, tag
-`release-1.1`) and 1.2 (`e338f51`, tag `release-1.2`, run 027) are
-unchanged, and run 033 rebuilt each with run 027's setup, hold, power,
-IR drop and cell figures.
+Release 2.0 (`340935e`, tag `release-2.0`, runs 031 and 033) and releases
+1.0 (`ef8dafc`, tag `release-1.0`), 1.1 (`d1675fc`, tag `release-1.1`) and
+1.2 (`e338f51`, tag `release-1.2`, run 027) share those four faults and are
+not re-spun. `make signoff` still rebuilds and signs off 1.0 to 1.2, and
+release 2.0 is signed off at its tag.
 
 Each release's change, its own targets and its weaknesses are in
 *Maelstrom-RCD releases* (`doc/releases.rst`); the runs are in `runs/`.
@@ -39,46 +40,51 @@ Each release's change, its own targets and its weaknesses are in
 
 Every figure is from the sign-off unless its row names a check of ours.
 Release 1.0 is `maelstrom_rcd`, 1.1 `maelstrom_rcd_eco` (ECO 1 on 1.0's
-layout), 1.2 `maelstrom_rcd_eco2` (ECO 2 in metal only) and 2.0
-`maelstrom_rcd_lp`. Power, IR drop and SRAM timing are estimates: the SRAM
-views are typical-only.
+layout), 1.2 `maelstrom_rcd_eco2` (ECO 2 in metal only), and 2.0 and 2.1
+`maelstrom_rcd_lp` at their commits. Power, IR drop and SRAM timing are
+estimates: the SRAM views are typical-only.
 
-| Target | Specification or release goal | 1.0 (runs 007, 027) | 1.1 (runs 022, 027) | 1.2 (run 027) | 2.0 (runs 031, 033) |
-|---|---|---|---|---|---|
-| Setup at ss_100C_1v60 | 75 MHz, 5% OCV, 0.4 ns uncertainty; 2.0 at least +0.2 ns | +0.645 ns | +0.643 ns | +0.643 ns | +0.362 ns |
-| Hold at ff_n40C_1v95 | Met, 50 ps uncertainty | +0.117 ns | +0.115 ns | +0.115 ns | +0.133 ns |
-| `hclk` 50 MHz, `shift` at 25 MHz | Met in both modes | 48 of 48 slack items | 48 of 48 | 48 of 48 | 48 of 48 |
-| `m_llr_ready` | 1.1 at least +3.0 ns | +1.032 ns | +3.599 ns | +3.595 ns | Into the output register only |
-| Clock gates' enables | 1.1 within 50 ps of 1.0; 2.0 at least +1.962 ns | +2.012 ns | +1.228 ns (**missed**) | +1.227 ns (**missed**) | +5.444 ns |
-| Power, sustained workload | 2.0 at most 110.0 mW | 129.8 mW | 130.0 mW | 130.0 mW | 91.997 mW |
-| Static IR drop | At most 3% | 0.34% | 0.34% | 0.34% | 0.24% |
-| Two-replica combine | Under 300 cycles | 287 | 287 | 287 | 287 (the locked bench holds it) |
-| Read address to LLR | At most 8 cycles | 8 | 8 | 8 | 8 |
-| Cells | About 37,000 planned | 40,596 synthesized | 40,832 | 40,892 | 40,673 (54,492 in the layout) |
-| Outline | L in a box of at most 6,730,000 um2 | 3220 x 2090 um, 45.0% | Frozen | Frozen, base layers too | Frozen against 1.2 (41.4% placed) |
-| DRC, LVS, antenna | Clean | Clean | Clean | Clean | Clean |
-| Equivalence, rtl | Netlist equal to RTL | Pass | Pass | Pass | Pass |
-| Bench and coverage | Self-checking bench; 2.0 at least 1.2's | 12 runs; 99.8% lines, 98.7% branches | The same | The same | 12 runs; 99.81% lines, 97.23% branches (**missed**) |
-| Mutants | Sign-off's draw | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 12 of 12 |
-| Spare groups | 2.0 at least 1.1's | \- | 79 | 79 | 89 |
-| `REVISION` | 1.2 `0x21`, 2.0 `0x30` | 0 | 0 | `0x21` | `0x30` |
-| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns |
+| Target | Specification or release goal | 1.0 (runs 007, 027) | 1.1 (runs 022, 027) | 1.2 (run 027) | 2.0 (runs 031, 033) | 2.1 (runs 035, 036) |
+|---|---|---|---|---|---|---|
+| Setup at ss_100C_1v60 | 75 MHz, 5% OCV, 0.4 ns uncertainty; 2.x at least +0.2 ns | +0.645 ns | +0.643 ns | +0.643 ns | +0.362 ns | +0.253 ns |
+| Hold at ff_n40C_1v95 | Met, 50 ps uncertainty | +0.117 ns | +0.115 ns | +0.115 ns | +0.133 ns | +0.123 ns |
+| `hclk` 50 MHz, `shift` at 25 MHz | Met in both modes | 48 of 48 slack items | 48 of 48 | 48 of 48 | 48 of 48 | 48 of 48 |
+| `m_llr_ready` | 1.1 at least +3.0 ns | +1.032 ns | +3.599 ns | +3.595 ns | Into the output register only | Into the output register only |
+| Clock gates' enables | 1.1 within 50 ps of 1.0; 2.x at least +1.962 ns | +2.012 ns | +1.228 ns (**missed**) | +1.227 ns (**missed**) | +5.444 ns | +5.173 ns |
+| Power, sustained workload | 2.x at most 110.0 mW | 129.8 mW | 130.0 mW | 130.0 mW | 91.997 mW | 93.494 mW |
+| Static IR drop | At most 3% | 0.34% | 0.34% | 0.34% | 0.24% | 0.24% |
+| Two-replica combine | Under 300 cycles | 287 | 287 | 287 | 287 (the locked bench holds it) | 287 |
+| Read address to LLR | At most 8 cycles | 8 | 8 | 8 | 8 | 8 |
+| Resets and events | The specification's Resets and Jobs | Four faults (*Maelstrom-RCD releases*) | The same | The same | The same | Mended; the reset pulse check passes |
+| Cells | About 37,000 planned | 40,596 synthesized | 40,832 | 40,892 | 40,673 (54,492 in the layout) | 41,999 (56,536 in the layout) |
+| Outline | L in a box of at most 6,730,000 um2 | 3220 x 2090 um, 45.0% | Frozen | Frozen, base layers too | Frozen against 1.2 (41.4% placed) | Frozen against 1.2 (41.6% placed) |
+| DRC, LVS, antenna | Clean | Clean | Clean | Clean | Clean | Clean |
+| Equivalence, rtl | Netlist equal to RTL | Pass | Pass | Pass | Pass | Pass |
+| Bench and coverage | Self-checking bench; 2.x at least 1.2's | 12 runs; 99.8% lines, 98.7% branches | The same | The same | 12 runs; 99.81% lines, 97.23% branches (**missed**) | 12 runs and the reset pulse bench; 99.82% lines, 97.11% branches (**missed**) |
+| Mutants | Sign-off's draw | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 26 of 30, 17 of 20 (25 of 30 by the locked bench alone, **missed** at a release) |
+| Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 12 of 12 | 13 of 13 |
+| Spare groups | 2.x at least 1.1's | \- | 79 | 79 | 89 | 90 |
+| `REVISION` | 1.2 `0x21`, 2.0 `0x30`, 2.1 `0x40` | 0 | 0 | `0x21` | `0x30` | `0x40` |
+| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns | @IHP@ |
 
-The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold +0.051 ns
-in every release); the kits comparison found the LLR ports equal in all
-22,788 cycles in every release.
+The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold @IHP_HOLD@);
+the kits comparison found the LLR ports equal in all 22,788 cycles in every
+release.
 
 ## Open items
 
 `signoff/pending` is the one list of open items:
 
 - `eco-check-timing`: releases 1.1 and 1.2 miss ECO 1's target for the
-  clock gates' enables (+1.228 ns against +2.012 ns). Release 2.0 fixes it
-  in its RTL.
-- `lp-coverage`: the locked bench reaches 97.23% of release 2.0's branches
-  against release 1.2's 98.7%; the finer gates' enables add branches that
-  it does not take both ways.
+  clock gates' enables (+1.228 ns against +2.012 ns). Releases 2.0 and 2.1
+  fix it in their RTL.
+- `lp-coverage`: the locked bench reaches 97.11% of release 2.1's branches
+  against release 1.2's 98.7%.
+- `lp-mutants-bench`: the locked bench alone catches 25 of the sign-off's
+  30 mutants of release 2.1 (bar 85%), since it cannot place a short
+  `rst_n` pulse inside a transfer; the reset pulse bench catches the 26th,
+  and `signoff run --release`, which counts the locked bench alone, was not
+  run.
 
 The weaknesses of every release are listed in *Maelstrom-RCD releases*.
 
@@ -86,14 +92,14 @@ The weaknesses of every release are listed in *Maelstrom-RCD releases*.
 
 The checks that run on every landing are `make ci`; `.ci/run` installs what
 they use first (Python packages from `tests/requirements.txt` in an
-environment of their own) and then runs it. `make -j3 signoff` rebuilds
-every release from a clean checkout and runs the sign-off on every level,
-the IHP level and our own checks on the 1.2 and 2.0 layouts. CI's flow,
-equivalence proof and early run follow release 2.0; release 1.0's
-`check-floorplan`, `check-place-bad`, `early` and `equivalence` left CI to
-keep it near 20 minutes and run in `make signoff` instead. `make views` writes the 2.0
-hand-off views, and `make views-1.2` release 1.2's. Every make target is
-listed in *Maelstrom-RCD make targets* (`doc/targets.rst`).
+environment of their own) and then runs it. CI judges the lock, design
+description and bench of every level, coverage and mutants of the release
+handed off, the reset pulse check, and the flow, equivalence proof and
+early run of release 2.1. `make -j3 signoff` rebuilds releases 1.0 to 1.2
+and 2.1 from a clean checkout and runs the sign-off on every level, the
+IHP level and our own checks on the 1.2 and 2.1 layouts. `make views`
+writes the 2.1 hand-off views, and `make views-1.2` release 1.2's. Every
+make target is listed in *Maelstrom-RCD make targets* (`doc/targets.rst`).
 
 The project needs the machine's `signoff` command (the sign-off; its
 configurations are in `signoff/`), OpenROAD-flow-scripts at `$FLOW_HOME`,
@@ -109,12 +115,12 @@ runs, are listed in `tools/README.rst`. The build folder is `build/`.
 |---|---|
 | `rtl/` | The RTL of release 1.0, with the kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
 | `eco/` | ECO 1 (release 1.1) and, in `eco/eco2/`, ECO 2 (release 1.2) as patches to the RTL and the bench |
-| `lp/` | The RTL of release 2.0 |
+| `lp/` | The RTL of release 2.1 (release 2.0's at its tag) |
 | `tb/`, `tests/` | The self-checking testbench and its test plan, the model's tests, vectors and the checks' bad inputs |
 | `model/`, `formal/` | The Python reference model, and Murphi models of the slot and job protocol |
 | `constraints/`, `kit/`, `flow/` | SDC for each mode and kit, the kits' set-up, and the layout's scripts and settings |
 | `scripts/` | The project's own checks and reports |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `doc/` | The plan, the interface specification, the design review, the integration notes, the releases, the make targets and the checks beside sign-off |
+| `doc/` | The plan, the interface specification, the design review, the integration notes (written from their template), the releases, the make targets and the checks beside sign-off |
 | `runs/` | The run table and a record of each run that decided something |
 | `tools/` | Everything that names a tool, with versions |
