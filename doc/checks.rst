@@ -201,7 +201,8 @@ Checks
        waiting burst one cycle sooner.
      - The 2.1 RTL with ``0x01C`` decoded as ``REVISION`` too
        (``make lp-ports-bad``).
-     - @LP_PORTS@
+     - Run 035: PASS, 11 runs equal, the evict run differs in 288 of
+       76,392 lines; the bad input differs first in line 322
    * - ``lp-check-reset-pulse``
      - 7,728 pulses of ``rst_n`` of 0.25 to 6 ``clk`` periods in the first
        eight ``hclk`` cycles of a write of ``LLR_SHIFT`` = 17 after 3, at
@@ -210,7 +211,8 @@ Checks
        locked bench cannot place such a pulse inside a transfer.
      - ``lp/rtl`` with release 2.0's register file and cleared request
        synchronizer (``make lp-check-reset-pulse-bad``).
-     - @LP_RESET_PULSE@
+     - Run 035: PASS, 7,728 pulses, none kept and none hung (13 s); the
+       bad input keeps 2,202
    * - ``lp-check-handoff-sdc``
      - The hand-off SDC of each mode read alone in OpenSTA, with the views'
        netlist and SPEF at every corner, against the project constraints
@@ -219,7 +221,8 @@ Checks
        in the file.
      - An SDC written without the clock tree built
        (``make lp-check-handoff-sdc-bad``).
-     - @LP_HANDOFF_SDC@
+     - Run 035: PASS, 251 ports of 2 modes at 3 corners within 2.4 ps;
+       the bad input differs by up to 3.590 ns
    * - ``lp-check-timing``
      - Release 2.1's own timing targets from its sign-off's ``sta.tsv``:
        setup of at least +0.2 ns at ss_100C_1v60, hold met at
@@ -228,14 +231,15 @@ Checks
        slack.
      - Release 1.1's sign-off, whose unit gates' enables reach +1.228 ns
        (``make lp-check-timing-bad``).
-     - Run 031: PASS, setup +0.362 ns, hold +0.133 ns, unit gates +5.444 ns
-       (the scheduler's gate); the 44 other gates +6.320 to +10.619 ns
+     - Run 035: PASS, setup +0.253 ns, hold +0.123 ns, unit gates
+       +5.173 ns; release 2.0 (run 031) gave +0.362 ns, +0.133 ns and
+       +5.444 ns
    * - ``lp-spare-reach``
      - The spare groups of the 2.1 layout: at least release 1.1's 79, and
        the farthest standard cell from a group's centre.
      - Release 1.0's layout, which has no spares
        (``make lp-spare-reach-bad``).
-     - Run 031: PASS, 89 groups of 801 gates, farthest cell 376 um away
+     - Run 035: PASS, 90 groups of 810 gates, farthest cell 381 um away
    * - ``lp-check-files``, ``lp-check-files-ihp``
      - The 2.1 design descriptions name the files of ``lp/rtl``'s file
        lists, in their order.
