@@ -678,6 +678,10 @@ layout, so it reads the same from power-up and through every reset.
      - 3
      - 0
      - ``0x00000030``
+   * - 2.1
+     - 4
+     - 0
+     - ``0x00000040``
 
 The IHP reference netlist is built from the same RTL as each release and
 reads the same value. Releases 1.0 and 1.1 have no ``REVISION`` register,
