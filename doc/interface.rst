@@ -580,8 +580,9 @@ performed, except in the one reset case below that allows either outcome.
      - RO
      - wired
      - Bits ``[7:4]``: base-layer revision. Bits ``[3:0]``: metal revision.
-       Set by the layout, not by reset. Release 1.2 reads ``0x00000021``
-       and release 2.0 ``0x00000030`` (see *Revisions*)
+       Set by the layout, not by reset. Release 1.2 reads ``0x00000021``,
+       release 2.0 ``0x00000030`` and release 2.1 ``0x00000040`` (see
+       *Revisions*)
    * - ``0x020``
      - ``BURSTS``
      - RO
