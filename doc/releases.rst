@@ -424,14 +424,17 @@ transfer. The runs are recorded in ``runs/034-release-2.1.rst``.
        an SDC written without the tree is caught
      - runs 035 and 036
    * - IHP reference from the 2.1 RTL, only the wrappers changed
-     - See run 036
+     - Its sign-off checks pass, the early run, ``make time-ihp`` (+4.440 ns
+       setup on ``clk``, +9.112 ns on ``hclk``, +0.050 ns hold) and the
+       kits comparison in 22,788 cycles
      - run 036
    * - ``REVISION`` 0x00000040, one tie cell a bit
      - ``revision_2_1`` passes; 8 named tie cells kept out of the tie
        repair
      - runs 035 and 036
    * - Released by ``make signoff`` from a clean clone
-     - See run 036
+     - Every level passed, with release 2.1's figures equal to run 035's;
+       tag ``release-2.1`` at ``0d37598`` (``runs/034-release-2.1.rst``)
      - run 036
 
 Known weaknesses of release 2.1:

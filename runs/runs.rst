@@ -387,3 +387,33 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 41.4%
      - ``033-release-2.0.rst``
+   * - 034
+     - ``lp/rtl`` of release 2.1 before its last scheduler mend
+     - Trials in the working tree: the new quadrant step alone to global route; with the reset mends and a four-place event queue to GDS, and a sign-off of all but DRC, LVS, coverage and mutants: every check passed but ``results_2_1`` (bench and gatesim, step 13)
+     - +0.293 (global route)
+     - 0
+     - \-
+     - 0
+     - \-
+     - 41.6%
+     - ``034-release-2.1.rst``
+   * - 035
+     - ``lp/rtl`` at ``3b6fba5`` (release 2.1)
+     - GDS and sign-off of ``maelstrom_rcd_lp`` in the working tree: every check passed but the record, whose figures were then recorded; 13 own checks of the lp level passed
+     - +0.253 (sign-off, 2.1)
+     - 0
+     - +0.123 (sign-off, 2.1)
+     - 0
+     - 0
+     - 41.6%
+     - ``034-release-2.1.rst``
+   * - 036
+     - Clean clone of ``0d37598``, every level
+     - Release run of release 2.1, ``make -j3 signoff``: SIGNOFF PASS for ``maelstrom_rcd``, ``maelstrom_rcd_eco``, ``maelstrom_rcd_eco2`` and ``maelstrom_rcd_lp`` (31 checks); the IHP level's checks, early run and timing; every own check on the 1.2 and 2.1 layouts and both timing checks; exit status 0. Release 2.1's figures equal run 035's: power 93.494 mW, hold +0.123 ns, IR 0.24%
+     - +0.253 (sign-off, 2.1)
+     - 0
+     - +0.123 (sign-off, 2.1)
+     - 0
+     - 0
+     - 41.6%
+     - ``034-release-2.1.rst``

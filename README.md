@@ -11,11 +11,11 @@ from the same RTL.
 
 <img src="doc/figures/lp_units.png" width="480" alt="Release 2.1 layout, cells by unit">
 
-*Release 2.1's placed cells coloured by unit, macros named (@PICTURE@).*
+*Release 2.1's placed cells coloured by unit, macros named (run 036, the release run's layout of commit `0d37598`).*
 
 ## Status
 
-**Release 2.1, signed off at commit `@COMMIT@` (tag `release-2.1`).**
+**Release 2.1, signed off at commit `0d37598` (tag `release-2.1`).**
 Release 2.1 (`maelstrom_rcd_lp`) is release 2.0 with four faults of its RTL
 mended, laid out afresh on new base layers with release 1.2's pins and
 outline: a write cut by a short `rst_n` pulse is never performed after it,
@@ -23,7 +23,14 @@ a transfer that meets a core reset soon after a fabric reset ends with
 ERROR, results and time-outs are handled in order within a few cycles, and
 the quadrant step sums the estimates of all 16 segments. `make -j3 signoff`
 from a clean clone of that commit with an empty build folder (run 036)
-gave @RUN036_SUMMARY@
+gave SIGNOFF PASS for it (31 checks) and again for
+releases 1.0, 1.1 and 1.2; the IHP level from the 2.1 RTL passed its
+checks (SIGNOFF PARTIAL, the best verdict a netlist without layout gets),
+its early run and its timing; all own checks on the 1.2 and 2.1 layouts
+passed, and `make signoff` ended with exit status 0. In that run the lock
+check of releases 1.0 and 1.1 and of the IHP level had nothing to compare,
+since the locked files were placed beside the clone only after their
+sign-off had started; a lock-only run of each passed afterwards.
 Branch coverage and the mutants of the locked bench alone are its missed
 targets (open items below).
 
@@ -65,9 +72,9 @@ estimates: the SRAM views are typical-only.
 | Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 12 of 12 | 13 of 13 |
 | Spare groups | 2.x at least 1.1's | \- | 79 | 79 | 89 | 90 |
 | `REVISION` | 1.2 `0x21`, 2.0 `0x30`, 2.1 `0x40` | 0 | 0 | `0x21` | `0x30` | `0x40` |
-| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns | @IHP@ |
+| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns | +4.440 / +9.112 ns |
 
-The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold @IHP_HOLD@);
+The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold +0.050 ns in 2.1 and +0.051 ns in every earlier release);
 the kits comparison found the LLR ports equal in all 22,788 cycles in every
 release.
 
