@@ -1,10 +1,10 @@
 // Retry scheduler: the slot records and the 32 pending entries of the job
 // rules. Slot choices and stores from the ingest act at their own edge, and a
-// store queues its single there. Results and time-outs are taken in their
-// cycle and pass through an event queue in that order. The event stage
-// closes the entry at its head, one a cycle, and applies what it means for
-// the packet, either a new combine, a give-up or the finish after a pass.
-// The oldest queued entry issues whenever no job reads the banks.
+// store queues its single there. One result or time-out is taken a cycle and
+// joins an event queue in that order. The event stage closes the entry at
+// its head, one a cycle, and applies what it means for the packet, either a
+// new combine, a give-up or the finish after a pass. The oldest queued entry
+// issues whenever no job reads the banks.
 
 module rcd_scheduler (
   input  logic         clk,
@@ -135,13 +135,11 @@ module rcd_scheduler (
   logic [4:0]  scan;
   logic [STAMP_BITS-1:0] elapsed;
   logic        timeout_due;
+  logic [ENTRIES-1:0] timeout_waiting;
+  logic        timeout_take;
+  logic [4:0]  timeout_entry;
 
-  // Event queue, head first, fed from the events taken in the cycle before
-  logic        arrived_result;
-  logic [4:0]  arrived_result_entry;
-  logic        arrived_pass;
-  logic        arrived_timeout;
-  logic [4:0]  arrived_timeout_entry;
+  // Event queue, head first
   logic [EVENTS-1:0] event_held;
   logic [4:0]  event_entries [EVENTS];
   logic [EVENTS-1:0] event_passes;
@@ -149,10 +147,9 @@ module rcd_scheduler (
   logic [4:0]  event_kept_entries [EVENTS];
   logic [EVENTS-1:0] event_kept_passes;
   logic [EVENTS-1:0] event_first_free;
-  logic [EVENTS-1:0] result_put;
-  logic [EVENTS-1:0] timeout_put;
   logic [4:0]  event_entries_d [EVENTS];
   logic [EVENTS-1:0] event_passes_d;
+  logic        event_put;
 
   // Event stage
   logic        event_valid;
@@ -195,6 +192,7 @@ module rcd_scheduler (
   logic [3:0]  ranked [3];
   logic        issue_ready;
   logic        issue;
+  logic [ENTRIES-1:0] young;
 
   // Slot masks of the open entries
   assign queued = open & ~issued;
@@ -262,17 +260,33 @@ module rcd_scheduler (
                        (expired[scan] || elapsed >= {1'b0, cfg_result_timeout, 4'd0}) &&
                        !(res_hit && res_entry == scan);
 
+  // A result is taken in every cycle it arrives, so a due time-out waits for
+  // a cycle without one, and the events join the queue one a cycle. Waiting
+  // time-outs go first, the lowest entry first. Each cycle of waiting is an
+  // event of another open entry, so a time-out is taken at most 18 cycles
+  // after it is seen.
+  always_comb begin
+    timeout_entry = scan;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (timeout_waiting[e]) begin
+        timeout_entry = 5'(e);
+      end
+    end
+  end
+
+  assign timeout_take = !res_hit && cfg_result_timeout != '0 && (timeout_waiting != '0 || timeout_due);
+
   // Event queue
-  // Results and time-outs join the queue a cycle after they are taken, so an
-  // event that finds it empty fires two cycles after it is taken, which
-  // keeps the two-replica combine at 287 cycles. The head fires in every
-  // cycle that it may, and only a store or an eviction holds it back.
-  // Every event names an open entry that has been taken, and each entry is
-  // taken once until it closes. At most 18 entries are open (a single for
-  // each of the 12 slots and a combine for each packet of two or more), so
-  // the queue never fills and a due time-out is never refused.
-  // The held events fill the queue from its head, so a new event goes to
-  // the first free place, and a time-out goes behind a result of its cycle.
+  // An event joins the queue in the cycle it is taken and fires in the next
+  // one if it finds the queue empty. The head fires in every cycle that it
+  // may, and only a store or an eviction holds it back. Those come at most
+  // twice a burst, and the queue catches up in every cycle that takes no
+  // event, so an event fires at most one cycle late at a slot choice and two
+  // at an issue. Every event names an open entry that has been taken, and
+  // each entry is taken once until it closes. At most 18 entries are open (a
+  // single for each of the 12 slots and a combine for each packet of two or
+  // more), so the queue never fills. The held events fill the queue from its
+  // head, so a new event goes to the first free place.
   assign event_valid = event_held[0];
   assign event_entry = event_entries[0];
   assign event_pass = event_passes[0];
@@ -292,18 +306,14 @@ module rcd_scheduler (
   end
 
   assign event_first_free = ~event_kept & {event_kept[EVENTS-2:0], 1'b1};
-  assign result_put = arrived_result ? event_first_free : '0;
-  assign timeout_put = !arrived_timeout ? '0 : arrived_result ? event_first_free << 1 : event_first_free;
-  assign event_held_d = event_kept | result_put | timeout_put;
+  assign event_put = res_hit || timeout_take;
+  assign event_held_d = event_kept | (event_put ? event_first_free : '0);
 
   always_comb begin
     for (int i = 0; i < EVENTS; i++) begin
-      if (result_put[i]) begin
-        event_entries_d[i] = arrived_result_entry;
-        event_passes_d[i] = arrived_pass;
-      end else if (timeout_put[i]) begin
-        event_entries_d[i] = arrived_timeout_entry;
-        event_passes_d[i] = 1'b0;
+      if (event_put && event_first_free[i]) begin
+        event_entries_d[i] = res_hit ? res_entry : timeout_entry;
+        event_passes_d[i] = res_hit && res_data[8];
       end else begin
         event_entries_d[i] = event_kept_entries[i];
         event_passes_d[i] = event_kept_passes[i];
@@ -470,8 +480,12 @@ module rcd_scheduler (
     end
   end
 
-  // The issue waits for stores, which may add a slot to a queued pair.
-  assign issue_ready = !job_busy && !job_valid && !store_valid;
+  // The issue waits for stores, which may add a slot to a queued pair. A
+  // combine that an event queues may issue from the second cycle after the
+  // event fires, which keeps the two-replica combine at 287 cycles. Every
+  // other queued entry is older than it, so it is the pick only when it is
+  // the one queued entry.
+  assign issue_ready = !job_busy && !job_valid && !store_valid && !(young != '0 && (queued & ~young) == '0);
   assign issue = pick_found && issue_ready;
 
   // Time counter
@@ -503,11 +517,8 @@ module rcd_scheduler (
       done <= '0;
       expired <= '0;
       last_entry <= 5'(ENTRIES - 1);
-      arrived_result <= 1'b0;
-      arrived_result_entry <= '0;
-      arrived_pass <= 1'b0;
-      arrived_timeout <= 1'b0;
-      arrived_timeout_entry <= '0;
+      timeout_waiting <= '0;
+      young <= '0;
       event_held <= '0;
       event_passes <= '0;
       for (int i = 0; i < EVENTS; i++) begin
@@ -515,11 +526,7 @@ module rcd_scheduler (
       end
     end else begin
       open <= open_d;
-      arrived_result <= res_hit;
-      arrived_result_entry <= res_entry;
-      arrived_pass <= res_data[8];
-      arrived_timeout <= timeout_due;
-      arrived_timeout_entry <= scan;
+      young <= event_fire && queue_combine && queue_new ? ENTRIES'(1) << new_entry : '0;
       event_held <= event_held_d;
       event_entries <= event_entries_d;
       event_passes <= event_passes_d;
@@ -527,8 +534,18 @@ module rcd_scheduler (
       if (res_hit) begin
         taken[res_entry] <= 1'b1;
       end
-      if (timeout_due) begin
-        taken[scan] <= 1'b1;
+      if (timeout_take) begin
+        taken[timeout_entry] <= 1'b1;
+      end
+
+      // A result taken meanwhile, or a time-out set to zero, ends the wait.
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (timeout_take && timeout_entry == 5'(e) || res_hit && res_entry == 5'(e) ||
+            cfg_result_timeout == '0) begin
+          timeout_waiting[e] <= 1'b0;
+        end else if (timeout_due && scan == 5'(e)) begin
+          timeout_waiting[e] <= 1'b1;
+        end
       end
       if (done[scan] && elapsed[STAMP_BITS-1]) begin
         expired[scan] <= 1'b1;
@@ -743,7 +760,7 @@ module rcd_scheduler (
   assign count_passes_d = res_hit && res_data[8];
   assign count_fails_d = res_hit && !res_data[8];
   assign count_dropped_d = res_valid && !res_hit;
-  assign count_timeouts_d = timeout_due;
+  assign count_timeouts_d = timeout_take;
   assign count_giveups_d = event_fire && give_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
