@@ -1,6 +1,6 @@
 # Sign-off of every level from a clean checkout: the release 1.0 layout to GDS, ECO 1 on its routed database,
-# ECO 2 in metal only on ECO 1's, release 2.1's layout, the hand-off views of 1.2 and 2.1, the IHP reference netlist
-# of the 2.1 RTL, the sign-off command on the five levels, and the project's own checks on the 1.2 and 2.1 layouts.
+# ECO 2 in metal only on ECO 1's, release 2.2's layout, the hand-off views of 1.2 and 2.2, the IHP reference netlist
+# of the 2.2 RTL, the sign-off command on the five levels, and the project's own checks on the 1.2 and 2.2 layouts.
 # It runs outside CI; each failure is the next piece of work, and each open item stands in signoff/pending.
 
 SIGNOFF_JOBS ?= 8
@@ -15,7 +15,7 @@ SIGNOFF_NOTE = $(if $(SIGNOFF_FAILED), || echo $@ >> $(SIGNOFF_FAILED))
 
 # A sky130 level's sign-off process holds up to 12 GB, and three side by side ran out of the machine's 47 GB: the
 # machine's OOM killer stopped release 1.1's sign-off when 1.2's joined it. Within make signoff, 1.2's level
-# therefore waits for release 1.0's, which is ready first and ends first, and 2.1's for release 1.1's. The own
+# therefore waits for release 1.0's, which is ready first and ends first, and 2.2's for release 1.1's. The own
 # checks on the 1.2 layout wait for release 1.1's level too, and each later batch of own checks for the one before,
 # so that at most two levels' sign-off and one batch run at a time.
 SIGNOFF_ECO2_AFTER ?=
@@ -36,7 +36,7 @@ signoff-eco: $(STAMPS)/eco.done
 signoff-eco2: $(STAMPS)/eco2.done views-1.2 | $(SIGNOFF_ECO2_AFTER)
 	signoff run signoff/maelstrom_rcd_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_NOTE)
 
-# release 2.1; its frozen check reads the 1.2 layout
+# release 2.2; its frozen check reads the 1.2 layout
 signoff-lp: $(STAMPS)/lp_final.done $(ECO2_FINAL_DEF) | $(SIGNOFF_LP_AFTER)
 	signoff run signoff/maelstrom_rcd_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_NOTE)
 
@@ -52,7 +52,7 @@ signoff-ihp: $(LP_IHP_DEF)
 	$(MAKE) --no-print-directory time-ihp $(LP_IHP_VARS) || fail=$$((fail + 1)); \
 	echo "signoff-ihp: $$fail of 3 parts failed"; test $$fail -eq 0 $(SIGNOFF_NOTE)
 
-# The 1.2 checks read the 1.2 views, which views-1.2 writes apart from the 2.1 ones.
+# The 1.2 checks read the 1.2 views, which views-1.2 writes apart from the 2.2 ones.
 ECO2_OWN_VARS = VIEWS_DIR=$(VIEWS_1_2_DIR)
 
 signoff-own: views-1.2
@@ -68,7 +68,7 @@ signoff-own-layout: views-1.2 | $(SIGNOFF_OWN_AFTER)
 	  else echo "own check $$check: FAIL"; fail=$$((fail + 1)); fi; \
 	done; test $$fail -eq 0 $(SIGNOFF_NOTE)
 
-# release 1.2's own checks on the 2.1 layout
+# release 1.2's own checks on the 2.2 layout
 signoff-own-lp-layout: views | $(SIGNOFF_OWN_LP_AFTER)
 	@fail=0; for check in $(LP_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
@@ -85,8 +85,8 @@ signoff-flow-checks: signoff-layout | $(SIGNOFF_FLOW_AFTER)
 	done; test $$fail -eq 0 $(SIGNOFF_NOTE)
 
 # Every part runs, and the target fails if any part failed. Release 1.0's and 1.1's levels and the IHP level start
-# as soon as their inputs are built. 1.2's level starts when release 1.0's ends and 2.1's when 1.1's ends. The own
-# checks on the 1.2 layout start when release 1.1's level ends, those on the 2.1 layout after them, and the
+# as soon as their inputs are built. 1.2's level starts when release 1.0's ends and 2.2's when 1.1's ends. The own
+# checks on the 1.2 layout start when release 1.1's level ends, those on the 2.2 layout after them, and the
 # release flow's checks last. The timing checks come at the end, since they read the levels' sign-off.
 SIGNOFF_PARTS = signoff-sky130 signoff-eco signoff-eco2 signoff-lp signoff-ihp signoff-own-layout \
   signoff-own-lp-layout signoff-flow-checks

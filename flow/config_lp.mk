@@ -1,4 +1,4 @@
-# Layout flow of release 2.1, the low-power derivative (level maelstrom_rcd_lp): the release flow of config.mk in
+# Layout flow of release 2.2, the low-power derivative (level maelstrom_rcd_lp): the release flow of config.mk in
 # the same folder, with below only what the new level sets otherwise. flow/lp.mk runs it as flow variant lp.
 
 include $(dir $(DESIGN_CONFIG))config.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 2.1's timing targets from its sign-off: setup, hold and the unit clock gates' enables."""
+"""Release 2.2's timing targets from its sign-off: setup, hold and the unit clock gates' enables."""
 import argparse
 import sys
 from pathlib import Path

@@ -15,11 +15,11 @@ power-breakdown-1.2:
 power-breakdown:
 	mkdir -p $(POWER_DIR)
 	$(POWER_BREAKDOWN) build/signoff/maelstrom_rcd_lp --netlist $(LP_RESULTS)/6_final.v \
-	  --label "maelstrom_rcd_lp (release 2.1)" --out $(POWER_DIR)/release_2.1.txt --tsv $(POWER_DIR)/release_2.1.tsv
+	  --label "maelstrom_rcd_lp (release 2.2)" --out $(POWER_DIR)/release_2.2.txt --tsv $(POWER_DIR)/release_2.2.tsv
 
-# release 1.2 against 2.1, as a table for the run record
+# release 1.2 against 2.2, as a table for the run record
 power-compare: power-breakdown-1.2 power-breakdown
-	$(PYTHON) scripts/compare_levels.py --labels "Release 1.2" "Release 2.1" \
+	$(PYTHON) scripts/compare_levels.py --labels "Release 1.2" "Release 2.2" \
 	  --before build/signoff/maelstrom_rcd_eco2 $(POWER_DIR)/release_1.2.tsv \
-	  --after build/signoff/maelstrom_rcd_lp $(POWER_DIR)/release_2.1.tsv > $(POWER_DIR)/compare.rst
+	  --after build/signoff/maelstrom_rcd_lp $(POWER_DIR)/release_2.2.tsv > $(POWER_DIR)/compare.rst
 	cat $(POWER_DIR)/compare.rst

@@ -1,5 +1,5 @@
 # Maelstrom-RCD reference netlist on IHP SG13G2: synthesis only, no layout, from the RTL of lp/rtl, as the sky130
-# layout of release 2.1
+# layout of release 2.2
 include = "signoff/maelstrom_rcd_ihp.limits.toml"
 design = "designs/maelstrom_rcd_ihp.json"
 
