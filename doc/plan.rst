@@ -1154,9 +1154,9 @@ logic in release 1.2, much of it in oversized repair buffers), perhaps
 Revision and spares
 ~~~~~~~~~~~~~~~~~~~
 
-``REVISION`` reads ``0x00000030``: base-layer revision 3, metal revision 0.
-Each bit is still its own tie cell (``rcd_tie_bit``), so a metal change can
-set a new value as in release 1.2. ``ID`` stays 'RCD1'. Spare groups are
+In release 2.0 ``REVISION`` reads ``0x00000030``: base-layer revision 3,
+metal revision 0. Each bit is still its own tie cell (``rcd_tie_bit``), so
+a metal change can set a new value as in release 1.2. ``ID`` stays 'RCD1'. Spare groups are
 placed by the layout flow after global placement, with the same group and
 rule as release 1.1 (one group for every 1,000 standard cells of a 400 um
 tile), and a denser grid round the register file and the AHB slave, whose
@@ -1195,83 +1195,181 @@ that rests on the macros' typical-only views is an estimate.
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked release 1.2 bench judges the 2.0 RTL and its final netlist. Its
-``revision`` script for release 2.0 (``revision_2_0``) comes from the model
-with ``REVISION`` at ``0x30``. Every port in every cycle of every run must
-equal release 1.2's RTL, except ``ahb_hrdata`` while it holds a read of
+The locked release 1.2 bench judges the lp level's RTL and its final
+netlist. Its revision run plays a script that the model writes with the
+level's own ``REVISION`` word, and where a later release mends a fault the
+level plays a run with added steps in place of release 1.2's (see
+Verification of releases 2.1 and 2.2, below). The clock gates change no
+port: under release 1.2's scripts every port of release 2.0 equals release
+1.2's RTL in every cycle, except ``ahb_hrdata`` while it holds a read of
 ``0x018`` (``make lp-ports``). The sign-off's equivalence checks prove the
 clock gates as enables, and coverage and mutants must reach release 1.2's.
 
-Release 2.1: four faults mended
--------------------------------
+Releases 2.1 and 2.2: faults mended
+-----------------------------------
 
-Release 2.1 is release 2.0 with four faults of its RTL mended and laid out
-again on new base layers (level ``maelstrom_rcd_lp``). Its pins and outline
-stay release 1.2's, and ``REVISION`` reads ``0x00000040``: base-layer
-revision 4, metal revision 0. *Maelstrom-RCD releases* lists the faults.
+Release 2.1 is release 2.0 with four faults of its RTL mended, and release
+2.2 is release 2.1 with its event handling mended. Each was laid out again
+on new base layers at the level ``maelstrom_rcd_lp``, with release 1.2's
+pins and outline. Release 2.1 brings the core reset seen by the slave, the
+quadrant over all segments and the in-order event queue with its early
+free slots, and release 2.2 takes results and time-outs into that queue one
+a cycle. ``REVISION`` reads ``0x00000050``: base-layer revision 5, metal
+revision 0. *Maelstrom-RCD releases* lists the faults.
 
 Core reset seen by the slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register file used to arm on the first low request after its reset,
-but the request synchronizer was cleared by that reset, so it read low
-before it held a sample. A short ``rst_n`` pulse could then arm the core on
-a request that the slave still held and was about to end with ERROR. We no
-longer clear that synchronizer, and we bring the slave's view of
-``core_up`` back into the core through a synchronizer of its own, one flop
-longer than the request's. After a reset of any width the core reports
-itself up only once that view is low and the request is low. A request
-raised before the slave saw the reset therefore keeps the core down until
-the slave ends it with ERROR, whatever the ``hclk`` frequency. After a reset
-of more than about two ``hclk`` cycles both samples are already low when
-the core leaves reset, so ``core_up`` rises on the same edge as before. The
-cost is three flops.
+The request synchronizer is not cleared by the core reset, so after a reset
+of any width the register file sees true samples of the request. The
+slave's view of ``core_up`` comes back into the core through a synchronizer
+of its own, one flop longer than the request's, and after a reset the core
+reports itself up only once that view is low and the request is low. A
+request raised before the slave saw the reset therefore keeps the core down
+until the slave ends it with ERROR, whatever the ``hclk`` frequency. After a
+reset of more than about two ``hclk`` cycles both samples are already low
+when the core leaves reset, so ``core_up`` rises on the first edge it can.
+The cost is three flops.
 
-On the fabric side, the slave ignored ``core_up`` for all seven cycles of
-its settle count after ``hresetn``. Its synchronizer holds a true sample
-from the second edge, so we trust it from then, and a transfer that meets
-a core reset during the settle ends with ERROR.
+On the fabric side, the slave's synchronizer of ``core_up`` holds a true
+sample from the second ``hclk`` edge after ``hresetn``, so the slave trusts
+it from then on and does not wait out its seven-cycle settle count. A
+transfer that meets a core reset during the settle ends with ERROR.
 
-Events handled in order
-~~~~~~~~~~~~~~~~~~~~~~~
+Events in order
+~~~~~~~~~~~~~~~
 
-Results and time-outs used to set a flag on their entry, and the event
-stage took the lowest flagged entry every second cycle, after any store or
-slot choice. They now enter a short in-order queue through a one-cycle
-arrival stage and fire one a cycle, held back only by a store or an
-eviction. The arrival stage keeps an isolated event at the cycle it fired
-in release 2.0, so the bench's exact combine time and time-out lateness
-still hold. A finished slot that nothing pins counts as free for the
-writer at once, a cycle before its record clears. A waiting burst then gets
-its slot at most 7 cycles after the result that frees it, inside the
-specification's bound of 8.
+Results and time-outs are the scheduler's events. Each closes an open entry
+and applies what it means for the packet: a new combine, a give-up or the
+finish after a pass. The events pass through an in-order queue to the event
+stage, which fires the head, one a cycle.
+
+A result is taken in every cycle in which one arrives, since ``s_res_ready``
+is high whenever the core is out of reset. One pending entry is compared
+for its time-out each cycle (entry ``now`` mod 32), so a time-out is seen at
+most 31 cycles after it falls due. A due time-out is taken in a cycle in
+which no result is taken. Otherwise it waits, and waiting time-outs are
+taken first in the next cycles without a result, the lowest entry first.
+At most one event is therefore taken a cycle.
+
+The wait is bounded because each cycle of it takes an event of some other
+entry. At most 18 entries are open and each is taken once until it closes,
+so the other open entries give at most 17 such cycles. A job issued during
+the wait can add one more, and only one, because a job reads the banks for
+at least 128 cycles. A time-out is therefore taken at most 18 cycles after
+it is seen, and at most 49 cycles after it falls due.
+
+A taken event joins the queue in the cycle it is taken, and the head fires
+in the next cycle unless a store or an eviction holds it, because both
+change the packets that the event stage reads. An event taken in cycle t
+that finds nothing ahead of it changes the slot and entry state seen from
+cycle t+2.
+
+The queue falls behind only by the cycles in which a store or an eviction
+held its head while events kept arriving, and it catches up one place in
+every cycle that takes no event. A store ends a burst and an eviction is
+the slot choice of the next one, so they come in pairs at least 136 cycles
+apart (a burst's last beat comes at least 136 beats after its slot choice).
+An unbroken run of events lasts at most about 19 cycles (18 open entries
+and one new issue), so the queue has caught up long before the next pair.
+At a slot choice only the store before it can have held the queue, so an
+event fires there at most one cycle late, and at an issue at most two
+cycles late.
+
+The writer's slot choice uses slot views registered in the cycle before it
+acts, and the issue reads the state of its own cycle. For a slot choice in
+cycle c, an event taken in cycle t fires by t+2 and is in the views of
+cycle c-1 when t+2 <= c-2. For an issue in cycle c, it fires by t+3 <= c-1.
+Every event taken four or more cycles before a slot choice or an issue is
+therefore handled before it, whatever else arrives in the same cycles,
+which is the four-cycle window of the interface specification (Jobs).
+
+A combine that an event queues may issue from the second cycle after the
+event fires. A failing result taken in cycle t with nothing else queued
+fires in t+1, and its combine issues in t+3. That keeps the two-replica
+combine at exactly 287 cycles from the failing result, which the locked
+bench holds, and keeps the bench's table of isolated time-out cycles.
+
+A finished slot that nothing pins counts as free for the writer at once, a
+cycle before its record clears. A waiting burst then gets its slot at most
+7 cycles after the result that frees it, inside the specification's bound
+of 8, and a queued job issues within 8 cycles after no job reads the banks.
+
+The queue has 18 places, one for each entry that can be open (a single for
+each of the 12 slots and a combine for each packet of two or more), so it
+never fills and a due time-out is never refused.
+
+As an example, take results arriving one a cycle in cycles 100 to 106, six
+fails and then a pass, while the time-outs of entries 3 and 9 are seen in
+cycles 102 and 104. Both time-outs wait. Cycle 107 takes no result, so
+entry 3's time-out is taken there and entry 9's in cycle 108, four cycles
+after it was seen. With nothing holding the queue, each result fires in
+the cycle after it is taken, so the pass fires in 107 and its slots count
+as free from 108. A burst whose slot choice acts in cycle 110 reads the
+views of 109, which already show those slots free, and takes one of them
+rather than evicting. Had a store held the queue for a cycle in between,
+the pass would fire in 108 and still be in the views of 109.
 
 The quadrant over all segments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The quadrant step formed t from segment 0 alone, so a faded first segment
-gave t = 0 and quadrant 0. The solver now sums conj(g_a[s]) * g_k[s] over
-all 16 segments while the correlation pass runs (interface specification,
-Weights). It reads segments 1 to 15 and then 0, so that segment 0's
-estimates are still held when the weight ring is filled, and takes two
-products a cycle on the two halves of the existing multiplier: 64 products
-for a pair and 128 for a triple, done 84 cycles after the job starts and
-long before the correlation ends at 135. t widens to 23 bits and d = c * t
-to 33, on the same two-cycle multiplier. The combine time stays 287 cycles
-for a pair. The solver grew from about 4,700 to 5,200 cells.
+The quadrant step compares the channel estimates over all 16 segments, so
+that one faded segment cannot force quadrant 0. The solver sums
+conj(g_a[s]) * g_k[s] over the segments while the correlation pass runs
+(interface specification, Weights). It reads segments 1 to 15 and then 0,
+so that segment 0's estimates are still held when the weight ring is
+filled, and takes two products a cycle on the two halves of the existing
+multiplier: 64 products for a pair and 128 for a triple, done 84 cycles
+after the job starts and long before the correlation ends at 135. t is 23
+bits wide and d = c * t 33 bits, on the same two-cycle multiplier. The sums
+add no cycle to the two-replica combine (287 cycles), and cost about 500
+cells in the solver, which has about 5,200.
 
-Verification of release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Verification of releases 2.1 and 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked release 1.2 bench judges the 2.1 RTL with four runs of its own,
-each release 1.2's script followed by steps that release 2.0 fails:
-``pairs_2_1`` (three pairs whose second replica's first segment has faded,
-at quarter turns 1 to 3), ``results_2_1`` (eleven time-outs due at once,
-and passes one every second cycle), ``evict_2_1`` (a burst offered close
-after a give-up) and ``fabric_reset_2_1`` (transfers that start in a core
-reset soon after a fabric reset). Its revision run is ``revision_2_1``. The
-bench cannot place a short ``rst_n`` pulse inside a transfer, so
+The locked release 1.2 bench judges the lp RTL and its final netlist. Where
+a mend acts, the level plays a run of its own in place of release 1.2's,
+each release 1.2's script followed by steps that an earlier release fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added steps
+     - Fails on
+   * - ``pairs_2_1``
+     - Three pairs whose second replica's first segment has faded, at
+       quarter turns 1 to 3
+     - Release 2.0
+   * - ``results_2_1``
+     - Eleven time-outs due at once, and passes one every second cycle
+     - Release 2.0
+   * - ``fabric_reset_2_1``
+     - Transfers that start in a core reset soon after a fabric reset
+     - Release 2.0
+   * - ``evict_2_2``
+     - ``evict_2_1``'s script (a burst offered close after a give-up), then
+       six fails and a pass one a cycle while four time-outs fall due, and
+       a burst offered five cycles after the pass
+     - Release 2.1, which evicts a waiting replica there
+   * - ``core_reset_2_2``
+     - A write of ``LLR_SHIFT`` cut by short ``rst_n`` pulses inside the
+       transfer
+     - Release 2.0
+   * - ``revision_2_2``
+     - Reads ``REVISION`` as ``0x00000050``
+     - Every earlier release
+
+The locked bench places only a few short ``rst_n`` pulses, so
 ``make lp-check-reset-pulse`` sweeps 7,728 pulses of 0.25 to 6 ``clk``
-periods at ``hclk`` periods of 20 and 60 ns. Under release 1.2's scripts,
-every port in every cycle equals release 1.2's RTL except where the mends
-act (``make lp-ports``).
+periods inside a write at ``hclk`` periods of 20 and 60 ns.
+
+Two port comparisons play the same scripts on two RTL trees and compare
+every port in every cycle. ``make lp-ports`` compares the lp RTL with
+release 1.2's under release 1.2's scripts. The two may differ in
+``ahb_hrdata`` while it holds a read of ``0x018``, and the evict run must
+differ, because a slot that a give-up or a pass frees is offered to a
+waiting burst sooner. ``make lp-ports-2-1`` compares it with release 2.1's
+RTL in the same way, so it shows where the mended event handling changes a
+port.
