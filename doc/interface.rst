@@ -510,7 +510,11 @@ Issue and tags:
   counted in ``DROPPED``, and changes nothing else.
 * An issued entry with no result ``RESULT_TIMEOUT * 16`` cycles after its
   last LLR beat was accepted is closed as failed. The time-out may fire up to
-  32 cycles late, and a result in that window may be taken or dropped.
+  32 cycles late, and a result in that window may be taken or dropped. That
+  holds for a time-out that meets no result. A due time-out waits for a
+  cycle in which no result is taken, so while results arrive one a cycle it
+  can fire up to 18 cycles later still (49 cycles late in all), and a result
+  in that window may be taken or dropped too.
   ``RESULT_TIMEOUT`` is compared while the entry waits, so writing zero stops
   the time-out of entries that are already waiting. ``TIMEOUTS`` counts it. A
   later result for it is dropped.
