@@ -585,8 +585,8 @@ performed, except in the one reset case below that allows either outcome.
      - wired
      - Bits ``[7:4]``: base-layer revision. Bits ``[3:0]``: metal revision.
        Set by the layout, not by reset. Release 1.2 reads ``0x00000021``,
-       release 2.0 ``0x00000030`` and release 2.1 ``0x00000040`` (see
-       *Revisions*)
+       release 2.0 ``0x00000030``, release 2.1 ``0x00000040`` and release
+       2.2 ``0x00000050`` (see *Revisions*)
    * - ``0x020``
      - ``BURSTS``
      - RO
@@ -687,6 +687,10 @@ layout, so it reads the same from power-up and through every reset.
      - 4
      - 0
      - ``0x00000040``
+   * - 2.2
+     - 5
+     - 0
+     - ``0x00000050``
 
 The IHP reference netlist is built from the same RTL as each release and
 reads the same value. Releases 1.0 and 1.1 have no ``REVISION`` register,
