@@ -2,9 +2,10 @@ Maelstrom-RCD releases
 ======================
 
 Release 1.0 is the block as first signed off. Releases 1.1 and 1.2 are ECOs
-on its layout, release 2.0 is a low-power derivative on new base layers, and
-release 2.1 is release 2.0 with four faults mended, again on new base
-layers. This document gives each change and its own targets. The status and
+on its layout, release 2.0 is a low-power derivative on new base layers,
+release 2.1 is release 2.0 with four faults mended, and release 2.2 is
+release 2.1 with its event handling mended, each again on new base layers.
+This document gives each change and its own targets. The status and
 the targets of the specification, release by release, are in the README.
 
 Known weaknesses of every release
@@ -56,7 +57,7 @@ section.
   that meets the combine time and the read-to-LLR latency, and the plan's
   size section derives why. The measured count stands as the planned size.
 
-Faults of releases 1.0 to 2.0
+Faults of releases 1.0 to 2.1
 -----------------------------
 
 Releases 1.0 to 2.0 share four faults in their RTL. They are not re-spun,
@@ -76,6 +77,16 @@ and release 2.1 mends them.
 - The quadrant step takes the channel estimates of segment 0 alone, so a
   combine whose first segment has faded in either replica keeps quadrant 0
   and decodes worse than the reference replica alone.
+
+Release 2.1 has a fault of its own in the event queue that mends the third
+of these, and release 2.2 mends it. The queue takes a result and a time-out
+in the same cycle but fires one event a cycle, so while both keep arriving
+every later event takes effect a cycle later for each such cycle, up to 10
+cycles in a crowded trial. A slot choice or an issue can then act on state
+that an event taken five or more cycles earlier should already have
+changed: a burst can evict another packet's replica while a slot is due to
+be free, or take the wrong free slot, and a queued job can issue after its
+packet's pass.
 
 Release 1.0: RTL freeze
 -----------------------
@@ -439,14 +450,6 @@ transfer. The runs are recorded in ``runs/034-release-2.1.rst``.
 
 Known weaknesses of release 2.1:
 
-- When many results and time-outs arrive within a few cycles (as when
-  every open entry falls due at once while results come in), an event can
-  take effect up to 10 cycles after it is taken, outside the
-  specification's four-cycle window, because the event stage handles one
-  event a cycle and two can arrive in one. A scratch trial of crowded
-  traffic measured 5 cycles or more for 7% of its events. Events are still
-  handled oldest first, and no event is lost or late past the time-out's
-  32 cycles.
 - The locked bench alone catches 25 of the sign-off's draw of 30 mutants;
   the reset pulse bench catches the 26th (the slave's view of the core
   stuck low). The survivors are the weight index without a reset, the
