@@ -475,3 +475,114 @@ Known weaknesses of release 2.1:
   less setup slack than the sign-off's (+0.097 ns against +0.362 ns on
   release 2.0's layout); the port budgets count from the reference
   register and do not depend on it.
+
+Release 2.2: events in order
+----------------------------
+
+Release 2.2 is release 2.1 with the scheduler's event handling mended (the
+fault of release 2.1 listed above) and laid out afresh on new base layers,
+at the same level ``maelstrom_rcd_lp``. Nothing else in the RTL changes. A
+result is taken in every cycle in which one arrives, a due time-out waits
+for a cycle without one, and each taken event joins the in-order queue in
+its own cycle, so an event fires at most one cycle late at a slot choice
+and two at an issue. ``REVISION`` reads ``0x00000050``. The plan gives the
+design and its bounds (*Maelstrom-RCD design plan*, Releases 2.1 and 2.2:
+faults mended). The locked release 1.2 bench judges it with release 2.1's
+runs and three of its own, ``evict_2_2``, ``core_reset_2_2`` and
+``revision_2_2``. The runs are recorded in ``runs/037-release-2.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.2
+     - Measured
+     - Run
+   * - Every event is handled before any slot choice or issue four or more
+       cycles after it is taken
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - A queued job issues within 8 cycles after no job reads the banks,
+       and a waiting burst gets its slot within 8 cycles after one can be
+       had
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Finished slots freed in time, so that a burst never evicts while a
+       slot is due to be free (``evict_2_2``; release 2.1 evicts a waiting
+       replica there)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - A write cut by a short ``rst_n`` pulse inside the transfer is never
+       performed (``core_reset_2_2``; release 2.0 fails it)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Two-replica combine of 287 cycles
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Under release 1.2's scripts, every port equals release 1.2's RTL in
+       every cycle, but ``ahb_hrdata`` on reads of ``0x018`` and where a
+       mend acts (``make lp-ports``)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Under the same scripts, every port equals release 2.1's RTL in every
+       cycle, but ``ahb_hrdata`` on reads of ``0x018`` and where the mended
+       event handling acts (``make lp-ports-2-1``)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - SIGNOFF PASS in both modes at every corner, power at most 110.0 mW
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Frozen against release 1.2's final layout: ports, pins, pin order,
+       outline
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - The locked bench on the RTL and final netlist; coverage and mutants
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Setup at least +0.2 ns at ss_100C_1v60, hold at ff_n40C_1v95, IR drop
+       within 3%
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Unit gates' enables at least +1.962 ns
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Release 1.2's own checks on the 2.2 layout, the hand-off SDC and the
+       reset pulses
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - The hand-off SDC reads alone and gives the budgets that the sign-off
+       checked
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - IHP reference from the 2.2 RTL, only the wrappers changed
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - ``REVISION`` 0x00000050, one tie cell a bit (``revision_2_2``)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Released by ``make signoff`` from a clean clone
+     - FIGURE-TBD
+     - FIGURE-TBD
+
+Known weaknesses of release 2.2:
+
+- A time-out that meets results one a cycle can fire up to 49 cycles late,
+  against 32 for one that meets none, because a due time-out waits for a
+  cycle in which no result is taken.
+- The locked bench alone catches FIGURE-TBD of the sign-off's draw of 30
+  mutants, and FIGURE-TBD with the reset pulse bench.
+- Branch coverage of the locked bench is FIGURE-TBD against release 1.2's
+  98.7%.
+- After a pulse of ``rst_n`` shorter than two ``hclk`` cycles the core
+  stays unready for up to 3 ``clk`` plus 5 ``hclk`` cycles, and a second
+  pulse within about that time of the first is not covered by the
+  argument of the plan; it is neither swept nor mended. With ``hclk``
+  stopped during a core reset, the first transfers after it runs again end
+  with ERROR.
+- The solver reads 32 or 48 estimates a combine instead of 2 or 3, and the
+  event queue holds 18 places. In release 2.1 that cost setup slack
+  (+0.253 ns against release 2.0's +0.362 ns) and power (93.494 mW against
+  91.997 mW); release 2.2 has FIGURE-TBD and FIGURE-TBD.
+- The views' SPEF comes from the layout tool's own extraction, which reads
+  less setup slack than the sign-off's (+0.097 ns against +0.362 ns on
+  release 2.0's layout); the port budgets count from the reference
+  register and do not depend on it.
