@@ -2,9 +2,10 @@ Maelstrom-RCD releases
 ======================
 
 Release 1.0 is the block as first signed off. Releases 1.1 and 1.2 are ECOs
-on its layout, release 2.0 is a low-power derivative on new base layers, and
-release 2.1 is release 2.0 with four faults mended, again on new base
-layers. This document gives each change and its own targets. The status and
+on its layout, release 2.0 is a low-power derivative on new base layers,
+release 2.1 is release 2.0 with four faults mended, and release 2.2 is
+release 2.1 with its event handling mended, each again on new base layers.
+This document gives each change and its own targets. The status and
 the targets of the specification, release by release, are in the README.
 
 Known weaknesses of every release
@@ -56,7 +57,7 @@ section.
   that meets the combine time and the read-to-LLR latency, and the plan's
   size section derives why. The measured count stands as the planned size.
 
-Faults of releases 1.0 to 2.0
+Faults of releases 1.0 to 2.1
 -----------------------------
 
 Releases 1.0 to 2.0 share four faults in their RTL. They are not re-spun,
@@ -76,6 +77,16 @@ and release 2.1 mends them.
 - The quadrant step takes the channel estimates of segment 0 alone, so a
   combine whose first segment has faded in either replica keeps quadrant 0
   and decodes worse than the reference replica alone.
+
+Release 2.1 has a fault of its own in the event queue that mends the third
+of these, and release 2.2 mends it. The queue takes a result and a time-out
+in the same cycle but fires one event a cycle, so while both keep arriving
+every later event takes effect a cycle later for each such cycle, up to 10
+cycles in a crowded trial. A slot choice or an issue can then act on state
+that an event taken five or more cycles earlier should already have
+changed: a burst can evict another packet's replica while a slot is due to
+be free, or take the wrong free slot, and a queued job can issue after its
+packet's pass.
 
 Release 1.0: RTL freeze
 -----------------------
@@ -439,14 +450,6 @@ transfer. The runs are recorded in ``runs/034-release-2.1.rst``.
 
 Known weaknesses of release 2.1:
 
-- When many results and time-outs arrive within a few cycles (as when
-  every open entry falls due at once while results come in), an event can
-  take effect up to 10 cycles after it is taken, outside the
-  specification's four-cycle window, because the event stage handles one
-  event a cycle and two can arrive in one. A scratch trial of crowded
-  traffic measured 5 cycles or more for 7% of its events. Events are still
-  handled oldest first, and no event is lost or late past the time-out's
-  32 cycles.
 - The locked bench alone catches 25 of the sign-off's draw of 30 mutants;
   the reset pulse bench catches the 26th (the slave's view of the core
   stuck low). The survivors are the weight index without a reset, the
@@ -468,6 +471,117 @@ Known weaknesses of release 2.1:
 - Setup slack is +0.253 ns against release 2.0's +0.362 ns, and power
   93.494 mW against 91.997 mW: the solver reads 32 or 48 estimates a
   combine instead of 2 or 3, and the event queue holds 18 places.
+- The views' SPEF comes from the layout tool's own extraction, which reads
+  less setup slack than the sign-off's (+0.097 ns against +0.362 ns on
+  release 2.0's layout); the port budgets count from the reference
+  register and do not depend on it.
+
+Release 2.2: events in order
+----------------------------
+
+Release 2.2 is release 2.1 with the scheduler's event handling mended (the
+fault of release 2.1 listed above) and laid out afresh on new base layers,
+at the same level ``maelstrom_rcd_lp``. Nothing else in the RTL changes. A
+result is taken in every cycle in which one arrives, a due time-out waits
+for a cycle without one, and each taken event joins the in-order queue in
+its own cycle, so an event fires at most one cycle late at a slot choice
+and two at an issue. ``REVISION`` reads ``0x00000050``. The plan gives the
+design and its bounds (*Maelstrom-RCD design plan*, Releases 2.1 and 2.2:
+faults mended). The locked release 1.2 bench judges it with release 2.1's
+runs and three of its own, ``evict_2_2``, ``core_reset_2_2`` and
+``revision_2_2``. The runs are recorded in ``runs/037-release-2.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.2
+     - Measured
+     - Run
+   * - Every event is handled before any slot choice or issue four or more
+       cycles after it is taken
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - A queued job issues within 8 cycles after no job reads the banks,
+       and a waiting burst gets its slot within 8 cycles after one can be
+       had
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Finished slots freed in time, so that a burst never evicts while a
+       slot is due to be free (``evict_2_2``; release 2.1 evicts a waiting
+       replica there)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - A write cut by a short ``rst_n`` pulse inside the transfer is never
+       performed (``core_reset_2_2``; release 2.0 fails it)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Two-replica combine of 287 cycles
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Under release 1.2's scripts, every port equals release 1.2's RTL in
+       every cycle, but ``ahb_hrdata`` on reads of ``0x018`` and where a
+       mend acts (``make lp-ports``)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Under the same scripts, every port equals release 2.1's RTL in every
+       cycle, but ``ahb_hrdata`` on reads of ``0x018`` and where the mended
+       event handling acts (``make lp-ports-2-1``)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - SIGNOFF PASS in both modes at every corner, power at most 110.0 mW
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Frozen against release 1.2's final layout: ports, pins, pin order,
+       outline
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - The locked bench on the RTL and final netlist; coverage and mutants
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Setup at least +0.2 ns at ss_100C_1v60, hold at ff_n40C_1v95, IR drop
+       within 3%
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Unit gates' enables at least +1.962 ns
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Release 1.2's own checks on the 2.2 layout, the hand-off SDC and the
+       reset pulses
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - The hand-off SDC reads alone and gives the budgets that the sign-off
+       checked
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - IHP reference from the 2.2 RTL, only the wrappers changed
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - ``REVISION`` 0x00000050, one tie cell a bit (``revision_2_2``)
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Released by ``make signoff`` from a clean clone
+     - FIGURE-TBD
+     - FIGURE-TBD
+
+Known weaknesses of release 2.2:
+
+- A time-out that meets results one a cycle can fire up to 49 cycles late,
+  against 32 for one that meets none, because a due time-out waits for a
+  cycle in which no result is taken.
+- The locked bench alone catches FIGURE-TBD of the sign-off's draw of 30
+  mutants, and FIGURE-TBD with the reset pulse bench.
+- Branch coverage of the locked bench is FIGURE-TBD against release 1.2's
+  98.7%.
+- After a pulse of ``rst_n`` shorter than two ``hclk`` cycles the core
+  stays unready for up to 3 ``clk`` plus 5 ``hclk`` cycles, and a second
+  pulse within about that time of the first is not covered by the
+  argument of the plan; it is neither swept nor mended. With ``hclk``
+  stopped during a core reset, the first transfers after it runs again end
+  with ERROR.
+- The solver reads 32 or 48 estimates a combine instead of 2 or 3, and the
+  event queue holds 18 places. In release 2.1 that cost setup slack
+  (+0.253 ns against release 2.0's +0.362 ns) and power (93.494 mW against
+  91.997 mW); release 2.2 has FIGURE-TBD and FIGURE-TBD.
 - The views' SPEF comes from the layout tool's own extraction, which reads
   less setup slack than the sign-off's (+0.097 ns against +0.362 ns on
   release 2.0's layout); the port budgets count from the reference
