@@ -107,7 +107,7 @@ eco2-bump-equivalence: $(STAMPS)/bump.done $(BUMP_NETLIST)
 	$(call EQUIV_PATCH_THREADS,$(EQUIV_BUMP_DIR))
 	cd $(EQUIV_BUMP_DIR) && eqcheck --config job.yaml
 
-# Release 2.1's placed netlist against lp/rtl, as the release job above
+# Release 2.2's placed netlist against lp/rtl, as the release job above
 EQUIV_LP_DIR = $(realpath build)/lp/equivalence
 .PHONY: lp-equivalence
 lp-equivalence: private SYNTH_DIR = $(LP_SYNTH_DIR)
