@@ -1734,6 +1734,11 @@ RELEASE_2_1_SCENARIOS = [
     ("revision_2_1", run_revision),
 ]
 
+# Runs of release 2.2, with its REVISION word, after those of release 2.1 for the same reason
+RELEASE_2_2_SCENARIOS = [
+    ("revision_2_2", run_revision),
+]
+
 
 # Files
 
@@ -1823,6 +1828,8 @@ def generate(out):
     scenarios += [(name, scenario, revision, segments) for name, scenario, revision in RELEASE_SCENARIOS]
     scenarios += [(name, scenario, rm.REVISIONS["2.1"], rm.QUADRANT_SEGMENTS["2.1"])
                   for name, scenario in RELEASE_2_1_SCENARIOS]
+    scenarios += [(name, scenario, rm.REVISIONS["2.2"], rm.QUADRANT_SEGMENTS["2.2"])
+                  for name, scenario in RELEASE_2_2_SCENARIOS]
     for name, scenario, revision, segments in scenarios:
         case = Case(name, replicas, revision, segments)
         scenario(case)
