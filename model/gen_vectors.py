@@ -38,11 +38,12 @@ OP = {
     "AHB_WRITE": 0x09, "AHB_READ": 0x0A, "AHB_READ_EITHER": 0x0B, "AHB_ERROR": 0x0D,
     "LLR_READY": 0x0E, "JUNK": 0x0F, "CORE_RESET": 0x10, "FABRIC_RESET": 0x11,
     "TIMEOUT": 0x12, "AHB_NOT_TAKEN": 0x14, "FIGURE": 0x15, "NOTE": 0x16, "TABLE_RACE": 0x17,
+    "NEXT_GAP": 0x18,
 }
 SEND_MODE = {"normal": 0, "gaps": 1, "no_last": 2, "early_last": 3, "cut": 4}
 READY_MODE = {"high": 0, "low": 1, "random": 2}
 RESULT_PASS, RESULT_MEASURE, RESULT_PAIR_LIMIT, RESULT_AFTER_PAIR, RESULT_LATE, RESULT_EARLY = 1, 2, 4, 8, 16, 32
-RESULT_EXACT = 64
+RESULT_EXACT, RESULT_CLOSE = 64, 128
 CUT_READ = 16
 
 
@@ -313,6 +314,10 @@ class Case:
 
     def wait(self, cycles):
         self.op("WAIT_CYCLES", cycles)
+
+    def next_gap(self, cycles):
+        """The next descriptor waits this many cycles after the last result taken, in place of 24."""
+        self.op("NEXT_GAP", cycles)
 
     def llr_ready(self, mode):
         if mode == "low":
@@ -1701,6 +1706,92 @@ def run_evict_2_1(case):
     read_orders(case, orders, ["STATUS"] + rm.COUNTERS)
 
 
+# Release 2.2 runs
+
+CLOSE_TIMEOUT = 0x43
+CLOSE_TIMED_OUT = 4
+CLOSE_WRITE_LEAD = 1089
+CLOSE_FIRST_RESULT = 14
+CLOSE_DESCRIPTOR_GAP = 4
+
+# Slot taken, EVICTED and STATUS while the burst is written, with the passes before the slot choice and with
+# the last pass after it, by the number of passes
+CLOSE_OUTCOMES = {1: ((11, 0, 0xFFF), (0, 1, 0x7FF)), 2: ((10, 0, 0x7FF), (11, 0, 0xBFF))}
+
+
+def replay(block, timed_out, results, desc, data, descriptor_at):
+    """The step's events on a copy of the block, the descriptor taken before results[descriptor_at]."""
+    twin = copy.deepcopy(block)
+    slot = None
+    for index, (job, passed) in enumerate(results + [(None, None)]):
+        if index == descriptor_at:
+            slot = twin.descriptor(desc, data)
+        if job is not None:
+            twin.result(job.tag, passed)
+    for job in timed_out:
+        twin.timeout(twin.jobs[job.serial])
+    return slot.number, twin.counters["EVICTED"], twin.read("STATUS")
+
+
+def close_results(case, packet, passes):
+    """Fails and passes one a cycle while time-outs fall due, then a descriptor five cycles after the last
+    pass. Packet X waits in slot 0, the oldest slot, and the other eleven packets hold one slot each."""
+    case.core_reset(20)
+    case.write("RESULT_TIMEOUT", 0)
+    waiting = case.burst(group_replica(0, 0), packet, copies=2)
+    case.result(waiting, False)
+    singles = [case.burst(group_replica(slot % GROUPS, 1), packet + slot,
+                          copies=1 if slot >= rm.SLOTS - passes else 2) for slot in range(1, rm.SLOTS)]
+    assert [job.slots[0].number for job in singles] == list(range(1, rm.SLOTS))
+    case.idle()
+
+    # At the write the single of slot 4 has waited 1089 cycles, past the 1072 of the time-out, so the
+    # singles of slots 1 to 4 are overdue at once. The fail for slot 5 comes about 100 cycles before its
+    # time-out. The write ends 21 cycles before the last result, and the time-outs, which may fire up to 32
+    # cycles late, land among the results.
+    timed_out = singles[:CLOSE_TIMED_OUT]
+    results = [(job, False) for job in singles[CLOSE_TIMED_OUT:rm.SLOTS - 1 - passes]]
+    results += [(job, True) for job in reversed(singles[rm.SLOTS - 1 - passes:])]
+    case.op("TIMEOUT", timed_out[-1], CLOSE_WRITE_LEAD)
+    case.write("RESULT_TIMEOUT", CLOSE_TIMEOUT)
+    before = copy.deepcopy(case.block)
+    for job in timed_out:
+        case.block.timeout(job)
+    case.wait(CLOSE_FIRST_RESULT)
+    for job, passed in results:
+        case.result(job, passed, RESULT_CLOSE)
+
+    # The results go one a cycle and the time-outs may come up to 32 cycles late, so the block may take
+    # them in any order, and the time-outs even after the slot choice. Each fail or time-out leaves a
+    # two-copy packet with one replica waiting, so none frees a slot whatever the order. The descriptor
+    # comes five cycles after the last pass, so every pass is handled before the slot choice, and the
+    # burst takes the lowest slot that the passes free (rule 1). A pass handled after the slot choice
+    # would leave the burst to evict X from slot 0 or to take the other freed slot.
+    case.next_gap(CLOSE_DESCRIPTOR_GAP)
+    desc, data = rm.descriptor(packet + 0x10, copies=1, reserved=0x2C0 + passes), group_replica(9, 1)
+    slot = case.send(data, packet + 0x10, copies=1, reserved=0x2C0 + passes)
+    outcome = (slot.number, case.block.counters["EVICTED"], case.block.read("STATUS"))
+    assert outcome == CLOSE_OUTCOMES[passes][0]
+    assert replay(before, timed_out, results[::-1], desc, data, len(results)) == outcome
+    assert replay(before, timed_out, results, desc, data, len(results) - 1) == CLOSE_OUTCOMES[passes][1]
+    case.read("STATUS")
+    case.read("EVICTED")
+    newcomer = case.store()
+    case.table(slot.number)
+    case.table(0)
+    case.result(newcomer, True)
+    case.idle()
+    case.check()
+
+
+def run_evict_2_2(case):
+    run_evict_2_1(case)
+    case.note("passes, fails and time-outs one a cycle, then a slot choice")
+    close_results(case, 0x5F00, 1)
+    case.note("two passes one a cycle after fails and time-outs, then a slot choice")
+    close_results(case, 0x5F40, 2)
+
+
 SCENARIOS = [
     ("singles", run_singles),
     ("pairs", run_pairs),
@@ -1736,6 +1827,7 @@ RELEASE_2_1_SCENARIOS = [
 
 # Runs of release 2.2, with its REVISION word, after those of release 2.1 for the same reason
 RELEASE_2_2_SCENARIOS = [
+    ("evict_2_2", run_evict_2_2),
     ("revision_2_2", run_revision),
 ]
 
@@ -1784,7 +1876,7 @@ def encode(case, index_of):
         elif name == "AHB_NOT_TAKEN":
             kind, address, value = fields
             words.append(code | kind << 44 | address << 32 | value)
-        elif name in ("LLR_READY", "JUNK"):
+        elif name in ("LLR_READY", "JUNK", "NEXT_GAP"):
             words.append(code | fields[0])
         elif name == "CORE_RESET":
             cycles, flags, count, delay, address, value = fields

@@ -381,6 +381,33 @@ def test_give_up_and_slot_choice_in_either_order_take_a_slot_of_the_packet():
     assert outcomes == [(0, 0, 1, status), (0, 1, 1, status)]
 
 
+def test_passes_taken_before_the_slot_choice_free_a_slot_for_the_burst():
+    # Packet 1 waits in slot 0, the oldest slot. Slots 1 to 11 hold one single each, of which the last
+    # one or two have copies 1. Four singles time out, the others fail except the one-copy ones, which pass.
+    for passes, before, after in ((1, (11, 0, 0xFFF), (0, 1, 0x7FF)), (2, (10, 0, 0x7FF), (11, 0, 0xBFF))):
+        block = Block()
+        waiting = stored(block, 1)
+        block.idle()
+        block.result(waiting.tag, False)
+        singles = [stored(block, 10 + slot, copies=1 if slot >= 12 - passes else 2) for slot in range(1, 12)]
+        block.idle()
+        block.write("RESULT_TIMEOUT", 0x43)
+        for job in singles[:4]:
+            block.timeout(job)
+        for job in singles[4:11 - passes]:
+            block.result(job.tag, False)
+        assert block.read("STATUS") == 0xFFF | passes << 16
+        for job in reversed(singles[12 - passes:]):
+            block.result(job.tag, True)
+        late = copy.deepcopy(block)
+        block.result(singles[11 - passes].tag, True)
+        slots = [twin.descriptor(rm.descriptor(40, copies=1), 0).number for twin in (block, late)]
+        late.result(singles[11 - passes].tag, True)
+        twins = zip(slots, (block, late))
+        assert [(slot, twin.counters["EVICTED"], twin.read("STATUS")) for slot, twin in twins] == [before, after]
+        assert [block.counters[name] for name in ("TIMEOUTS", "FAILS", "PASSES")] == [4, 8 - passes, passes]
+
+
 def test_copies_is_the_largest_of_the_stored_slots():
     for first, second in ((2, 3), (3, 2)):
         block = Block()
