@@ -45,6 +45,7 @@ READY_MODE = {"high": 0, "low": 1, "random": 2}
 RESULT_PASS, RESULT_MEASURE, RESULT_PAIR_LIMIT, RESULT_AFTER_PAIR, RESULT_LATE, RESULT_EARLY = 1, 2, 4, 8, 16, 32
 RESULT_EXACT, RESULT_CLOSE = 64, 128
 CUT_READ = 16
+CUT_WRITE, PULSE_IN_WRITE = 1, 32
 
 
 # Replica library
@@ -1784,6 +1785,28 @@ def close_results(case, packet, passes):
     case.check()
 
 
+# The delay field counts half nanoseconds from the start of the write's data phase.
+PULSE_DELAYS = range(46)
+PULSE_EDGES = (0, 1, 2)
+
+
+def run_core_reset_2_2(case):
+    run_core_reset(case)
+
+    # The write may be taken before the pulse, and then the reset clears it, or not at all, so every case
+    # must leave LLR_SHIFT at its reset value whatever the write's response.
+    case.note("short rst_n pulses inside a write of LLR_SHIFT")
+    for edges in PULSE_EDGES:
+        for delay in PULSE_DELAYS:
+            case.write("LLR_SHIFT", 3)
+            case.core_reset(edges, CUT_WRITE | PULSE_IN_WRITE, delay)
+            case.read("LLR_SHIFT")
+    job = case.burst(group_replica(4, 1), 0x7005, copies=1)
+    case.result(job, True)
+    case.idle()
+    case.check()
+
+
 def run_evict_2_2(case):
     run_evict_2_1(case)
     case.note("passes, fails and time-outs one a cycle, then a slot choice")
@@ -1828,6 +1851,7 @@ RELEASE_2_1_SCENARIOS = [
 # Runs of release 2.2, with its REVISION word, after those of release 2.1 for the same reason
 RELEASE_2_2_SCENARIOS = [
     ("evict_2_2", run_evict_2_2),
+    ("core_reset_2_2", run_core_reset_2_2),
     ("revision_2_2", run_revision),
 ]
 
