@@ -26,15 +26,18 @@ lp-check-files-bad:
 	{ cat $(LP_FILES_sky130hd); echo $(LP_RTL)/rcd_regfile.sv; } > $(LP_DIR)/files_one_more.f
 	@$(call EXPECT_FAIL,$(LP_CHECK_FILES) $(LP_DIR)/files_one_more.f,$(LP_DIR)/check_files_bad.log)
 
-# Release 1.2's bench on the lp/rtl tree. Where release 2.1 mends a fault, its run plays the release 1.2 script
-# followed by steps that release 2.0 fails (*_2_1 in tests/cases), and its revision run plays release 2.1's word.
+# Release 1.2's bench on the lp/rtl tree. Where release 2.1 or 2.2 mends a fault, its run plays the release 1.2
+# script followed by steps that the release before fails (*_2_1 and *_2_2 in tests/cases), and the revision run
+# plays release 2.2's word.
 LP_RUN_pairs = pairs_2_1
 LP_RUN_results = results_2_1
-LP_RUN_evict = evict_2_1
+LP_RUN_evict = evict_2_2
+LP_RUN_core_reset = core_reset_2_2
 LP_RUN_fabric_reset = fabric_reset_2_1
-LP_RUN_ahb = revision_2_1
+LP_RUN_ahb = revision_2_2
 LP_BENCH_TESTS = $(foreach run,$(BENCH_TESTS),$(or $(LP_RUN_$(run)),$(run)))
-BENCH_ARGS_revision_2_1 = +test=revision_2_1 +hclk_offset_ns=0.6
+BENCH_ARGS_core_reset_2_2 = +test=core_reset_2_2 +hclk_offset_ns=5.9
+BENCH_ARGS_revision_2_2 = +test=revision_2_2 +hclk_offset_ns=0.6
 LP_BENCH_VARS = BENCH_SOURCES="$(ECO2_TREE)/tb/rcd_tb_pkg.sv $(ECO2_TREE)/tb/maelstrom_rcd_tb.sv" \
   BENCH_CELLS=$(ECO2_TREE)/tb/kit_cells.sv BENCH_TESTS="$(LP_BENCH_TESTS)"
 LP_BENCH_DIR = $(LP_DIR)/bench
@@ -45,13 +48,17 @@ lp-bench: $(STAMPS)/eco2_tree.done
 
 # Every port in every cycle of every run, the 1.2 RTL against the lp/rtl tree under the 1.2 bench. Both sides play
 # release 1.2's script where the lp level plays one with added steps, since release 1.2 fails those. The 1.2 side
-# plays the revision run where the other plays revision_2_1, each with its own release's word, and ahb_hrdata may
+# plays the revision run where the other plays revision_2_2, each with its own release's word, and ahb_hrdata may
 # differ only while it holds the word of a read of 0x018. The evict run must differ: from release 2.1 on, a slot
-# that a give-up or a pass frees is offered to a waiting burst one cycle sooner. Both sides must pass every run.
+# that a give-up or a pass frees is offered to a waiting burst one cycle sooner. The results run must differ
+# too: from release 2.2 on, an event leaves the scheduler's queue a cycle sooner, so after a lone result or
+# time-out the scheduler's clock stops a cycle sooner and its time counter gets one tick less. Every later
+# time-out then fires a few cycles later, still within the 32 cycles the specification allows, first in the
+# silent-decoder step. Both sides must pass every run.
 LP_COMPARE = $(PYTHON) scripts/compare_ports.py --design $(LP_DESIGN) --threads $(CHECK_THREADS) \
-  --common-test pairs_2_1=pairs --common-test results_2_1=results --common-test evict_2_1=evict \
-  --common-test fabric_reset_2_1=fabric_reset --before-test revision_2_1=revision --allow-read 0x018 \
-  --may-differ evict_2_1
+  --common-test pairs_2_1=pairs --common-test results_2_1=results --common-test evict_2_2=evict \
+  --common-test core_reset_2_2=core_reset --common-test fabric_reset_2_1=fabric_reset \
+  --before-test revision_2_2=revision --allow-read 0x018 --may-differ evict_2_2 --may-differ results_2_1
 
 lp-ports: $(STAMPS)/eco2_tree.done
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(LP_RELEASE_DIR) BENCH_RTL=$(ECO2_DIR)/files_sky130.f $(LP_BENCH_VARS)
