@@ -84,6 +84,37 @@ lp-ports-bad: $(STAMPS)/eco2_tree.done
 	  grep ': first difference in line ' $$log | cut -c1-240; echo "$@: caught, $$(grep -m1 ': FAIL, ' $$log)"; \
 	else cat $$log; echo "$@: the comparison failed, but found no port that differs"; exit 1; fi
 
+# The same comparison against release 2.1's RTL, made from lp/rtl with a committed patch so that the build needs
+# no history. Where release 2.2 adds steps to a run, both sides play release 2.1's script, and the 2.1 side
+# reads its own REVISION word. make lp-patch-2-1 remakes the patch from the repository's history after a change
+# of lp/rtl. Two runs must differ, both because an event of release 2.2 fires in the cycle after it is taken,
+# one cycle sooner than in 2.1. In the evict run the give-up that frees a slot for the held writer (every slot
+# pinned) is offered to it a cycle sooner, so s_sym_ready rises a cycle sooner. In the results run the
+# scheduler's clock stops a cycle sooner after a lone event, so its time counter lags and the time-outs of the
+# silent-decoder step fire 3 cycles later, within the specification's 32.
+LP_2_1_DIR = $(LP_DIR)/bench_2_1
+LP_2_1_TREE = $(LP_2_1_DIR)/tree
+LP_2_1_PATCH = tests/cases/release_2_1_rtl.patch
+LP_2_1_DIFF = git diff HEAD release-2.1 -- $(LP_RTL)
+LP_COMPARE_2_1 = $(PYTHON) scripts/compare_ports.py --design $(LP_DESIGN) --threads $(CHECK_THREADS) \
+  --common-test evict_2_2=evict_2_1 --common-test core_reset_2_2=core_reset \
+  --before-test revision_2_2=revision_2_1 --allow-read 0x018 --may-differ evict_2_2 --may-differ results_2_1
+
+.PHONY: lp-ports-2-1 lp-patch-2-1
+
+lp-ports-2-1: $(STAMPS)/eco2_tree.done
+	rm -rf $(LP_2_1_TREE) && mkdir -p $(LP_2_1_TREE)/$(dir $(LP_RTL)) && cp -r $(LP_RTL) $(LP_2_1_TREE)/$(LP_RTL)
+	patch -s -d $(LP_2_1_TREE) -p1 < $(LP_2_1_PATCH)
+	sed 's|^$(LP_RTL)/|$(LP_2_1_TREE)/$(LP_RTL)/|' $(LP_2_1_TREE)/$(LP_FILES_sky130hd) > $(LP_2_1_DIR)/files_sky130.f
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(LP_2_1_DIR) BENCH_RTL=$(LP_2_1_DIR)/files_sky130.f $(LP_BENCH_VARS)
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(LP_BENCH_DIR) BENCH_RTL=$(LP_FILES_sky130hd) $(LP_BENCH_VARS)
+	$(LP_COMPARE_2_1) --before $(LP_2_1_DIR)/verilator/bench --after $(LP_BENCH_DIR)/verilator/bench --out $(LP_DIR)/ports_2_1
+
+lp-patch-2-1:
+	{ echo "Release 2.1's lp/rtl, made from the current lp/rtl for make lp-ports-2-1. After a change of lp/rtl, remake"; \
+	  echo "it with make lp-patch-2-1, which writes these lines and then the output of: $(LP_2_1_DIFF)"; \
+	  echo; $(LP_2_1_DIFF); } > $(LP_2_1_PATCH)
+
 # synthesis of the 2.1 RTL, with the release's script and flow constraints
 $(STAMPS)/lp_synth_%.sha: FORCE kit $(FLOW_DIR)/sdc/flow_%.sdc
 	@$(STAMP) $@ tools/synth.tcl $(LP_FILES_$*) $(call SOURCES,$(LP_FILES_$*)) $(FLOW_DIR)/sdc/flow_$*.sdc \
