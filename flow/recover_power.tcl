@@ -83,9 +83,40 @@ proc smaller_master {master_name} {
   }
   return ""
 }
+# pins over the slew limit in force
+proc slew_pins {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} { lappend pins [lindex [split [string trim $line]] 0] }
+  }
+  return [lsort -unique $pins]
+}
+# instances that drive the nets of the given pins
+proc drivers_of {pins} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin_name $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend found [[$iterm getInst] getName] }
+    }
+  }
+  return [lsort -unique $found]
+}
+# A count alone would let a pin cross the limit while another drops below it, so every pin over it must have
+# been over it before sizing.
 proc within_limits {aim} {
-  expr {[worst_slack -max -corner slow] >= $aim && [worst_slack -min -corner fast] >= 0 &&
-    [sta::max_slew_violation_count] <= $::slew_baseline && [sta::max_capacitance_violation_count] == 0}
+  if {[worst_slack -max -corner slow] < $aim || [worst_slack -min -corner fast] < 0 ||
+      [sta::max_capacitance_violation_count] != 0} { return 0 }
+  foreach pin [slew_pins] {
+    if {![dict exists $::slew_baseline $pin]} { return 0 }
+  }
+  return 1
 }
 # cells of a batch that drive a net over its slew or load limit, or stand on a path under the aim or under zero hold
 proc culprits {batch aim} {
@@ -125,13 +156,25 @@ set constraints [read [open $::env(RESULTS_DIR)/5_route_unrecovered.sdc]]
 if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $constraints -> slew_limit]} {
   error "recover: no design slew limit in the constraints"
 }
+# The sign-off's extraction reads more wire capacitance than ours on long nets (55 fF against 33 fF on a 240 um
+# net of release 2.2, whose driver, sized down from inv_4 to inv_1, then broke the slew limit by 34 ps). So once
+# the nets are routed again, a sized cell that drives a pin over 60% of the limit which was not over it before
+# goes back to its first size.
+set_max_transition [expr {0.6 * $slew_limit}] [current_design]
+set routed_baseline [dict create]
+foreach pin [slew_pins] { dict set routed_baseline $pin 1 }
 set_max_transition [expr {0.7 * $slew_limit}] [current_design]
-set ::slew_baseline [sta::max_slew_violation_count]
-summary "pins over 70% of the slew limit before sizing: $::slew_baseline"
+set ::slew_baseline [dict create]
+foreach pin [slew_pins] { dict set ::slew_baseline $pin 1 }
+summary "pins over 70% of the slew limit before sizing: [dict size $::slew_baseline]"
+# Their drivers keep their size, so that no pin over that mark gets slower.
+set held_drivers [dict create]
+foreach name [drivers_of [dict keys $::slew_baseline]] { dict set held_drivers $name 1 }
 foreach threshold {4.0 3.0 2.0} {
   set batch [dict create]
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[dict exists $held_drivers [$inst getName]]} continue
     set master_name [[$inst getMaster] getName]
     set smaller [smaller_master $master_name]
     if {$smaller eq ""} continue
@@ -232,7 +275,7 @@ route_again $nets
 foreach inst $held { $inst setDoNotTouch 0 }
 
 # The result stands only if setup keeps the floor, hold is met and no slew or load limit is broken. Sized cells
-# that the routed wires show over a limit go back to their first size, and their nets are routed again, twice
+# that the routed wires show over a limit go back to their first size, and their nets are routed again, four times
 # at most.
 for {set fix 0} {1} {incr fix} {
   extract 5_4_recovered
@@ -241,10 +284,20 @@ for {set fix 0} {1} {incr fix} {
   set end_hold [worst_slack -min -corner fast]
   set slew_misses [sta::max_slew_violation_count]
   set load_misses [sta::max_capacitance_violation_count]
-  summary "after recovery: $slew_misses slew and $load_misses load limit misses"
-  if {$end_slack >= $floor && $end_hold >= 0 && $slew_misses == 0 && $load_misses == 0} break
-  set back [culprits $sized $floor]
-  if {$fix == 2} {
+  set_max_transition [expr {0.6 * $slew_limit}] [current_design]
+  set slow_pins {}
+  foreach pin [slew_pins] {
+    if {![dict exists $routed_baseline $pin]} { lappend slow_pins $pin }
+  }
+  set slow_sized {}
+  foreach name [drivers_of $slow_pins] {
+    if {[dict exists $sized $name]} { lappend slow_sized $name }
+  }
+  set_max_transition $slew_limit [current_design]
+  summary "after recovery: $slew_misses slew and $load_misses load limit misses, [llength $slow_sized] sized drivers of new pins over 60%"
+  if {$end_slack >= $floor && $end_hold >= 0 && $slew_misses == 0 && $load_misses == 0 && ![llength $slow_sized]} break
+  set back [lsort -unique [concat [culprits $sized $floor] $slow_sized]]
+  if {$fix == 4} {
     summary [format "recovery refused (setup %.3f ns against %.3f ns, hold %.3f ns), the routed database stands" \
       $end_slack $floor $end_hold]
     close $summary
