@@ -1146,7 +1146,11 @@ margin for its own ECOs. The router then routes the changed nets again. The
 cells of the clock gates' enable cones are held as they are. After the
 reroute the stage extracts again and keeps the result only if setup stays at
 +0.2 ns or more, hold is met and no slew or load limit is broken, and
-otherwise keeps the routed database unchanged and says so. This
+otherwise keeps the routed database unchanged and says so. The sign-off's
+extraction reads more wire capacitance than the flow's on long nets (55 fF
+against 33 fF on one 240 um net of release 2.2), so the sizing adds no pin
+over 70% of the slew limit, and after the reroute a sized cell that drives a
+pin newly over 60% of it goes back to its first size. This
 should save a part of the combinational and switching power (20.0 mW of
 logic in release 1.2, much of it in oversized repair buffers), perhaps
 1 mW, and we count on none of it.

@@ -1,4 +1,4 @@
-# Release 2.1, the low-power derivative on new base layers (level maelstrom_rcd_lp). Its RTL is the full tree
+# Release 2.2, the low-power derivative on new base layers (level maelstrom_rcd_lp). Its RTL is the full tree
 # in lp/rtl/; release 1.2's locked bench judges it unchanged, and its layout is the release flow run afresh as
 # flow variant lp, with flow/config_lp.mk. Each stage reruns when the content of its inputs changes.
 
@@ -115,7 +115,7 @@ lp-patch-2-1:
 	  echo "it with make lp-patch-2-1, which writes these lines and then the output of: $(LP_2_1_DIFF)"; \
 	  echo; $(LP_2_1_DIFF); } > $(LP_2_1_PATCH)
 
-# synthesis of the 2.1 RTL, with the release's script and flow constraints
+# synthesis of the 2.2 RTL, with the release's script and flow constraints
 $(STAMPS)/lp_synth_%.sha: FORCE kit $(FLOW_DIR)/sdc/flow_%.sdc
 	@$(STAMP) $@ tools/synth.tcl $(LP_FILES_$*) $(call SOURCES,$(LP_FILES_$*)) $(FLOW_DIR)/sdc/flow_$*.sdc \
 	  $(KIT_DIR)/$*/dont_use.txt $(wildcard $(KIT_DIR)/$*/lef/*.lef $(KIT_DIR)/$*/lib/*.lib)
@@ -128,7 +128,7 @@ $(LP_SYNTH_DIR)/%/maelstrom_rcd.v: $(STAMPS)/lp_synth_%.sha
 lp-synth: $(LP_NETLIST)
 lp-synth-ihp: $(LP_IHP_NETLIST)
 
-# The layout flow of release 1.0's stages on the 2.1 netlist, as flow variant lp with its own configuration
+# The layout flow of release 1.0's stages on the 2.2 netlist, as flow variant lp with its own configuration
 LP_VARIANT = lp
 LP_CONFIG = flow/config_lp.mk
 LP_RESULTS = $(CURDIR)/$(FLOW_DIR)/results/sky130hd/maelstrom_rcd/$(LP_VARIANT)
@@ -250,11 +250,11 @@ lp-final: $(STAMPS)/lp_final.done
 
 $(LP_FINAL_DEF): $(STAMPS)/lp_final.done
 
-# constraints and taps of the placed 2.1 layout
+# constraints and taps of the placed 2.2 layout
 lp-early: $(STAMPS)/lp_place.done
 	signoff run signoff/maelstrom_rcd_lp.toml --early $(LP_PLACED_DEF)
 
-# the 2.1 layout without wires, its cells coloured by unit, small enough for the README
+# the 2.2 layout without wires, its cells coloured by unit, small enough for the README
 LP_PICTURE = doc/figures/lp_units.png
 
 .PHONY: picture-lp
