@@ -193,16 +193,24 @@ Checks
        ``m_llr_ready`` +3.595 ns against +3.599 ns
    * - ``lp-ports``
      - Every port in every cycle of every bench run, release 1.2's RTL
-       against release 2.1's under the locked 1.2 bench, both playing
+       against ``lp/rtl`` under the locked 1.2 bench, both playing
        release 1.2's scripts where the lp level adds steps; the 1.2 side
-       plays the ``revision`` script and the 2.1 side ``revision_2_1``,
-       ``ahb_hrdata`` may differ only while it holds a read of ``0x018``,
-       and the evict run must differ, since a freed slot is offered to a
-       waiting burst one cycle sooner.
-     - The 2.1 RTL with ``0x01C`` decoded as ``REVISION`` too
+       plays the ``revision`` script and the lp side ``revision_2_2``,
+       ``ahb_hrdata`` may differ only while it holds a read of ``0x018``.
+       The evict run must differ, since a freed slot is offered to a
+       waiting burst sooner, and so must the results run, where the
+       scheduler's time counter gets a tick less after a lone event and
+       later time-outs fire a few cycles later.
+     - ``lp/rtl`` with ``0x01C`` decoded as ``REVISION`` too
        (``make lp-ports-bad``).
-     - Run 035: PASS, 11 runs equal, the evict run differs in 288 of
-       76,392 lines; the bad input differs first in line 322
+     - FIGURE-PORTS-1-2
+   * - ``lp-ports-2-1``
+     - The same comparison of ``lp/rtl`` against release 2.1's RTL (made
+       from ``lp/rtl`` with ``tests/cases/release_2_1_rtl.patch``), both
+       playing release 2.1's scripts where release 2.2 adds steps, with
+       the same two runs required to differ.
+     - Shares ``lp-ports-bad``, whose comparison code it uses.
+     - FIGURE-PORTS-2-1
    * - ``lp-check-reset-pulse``
      - 7,728 pulses of ``rst_n`` of 0.25 to 6 ``clk`` periods in the first
        eight ``hclk`` cycles of a write of ``LLR_SHIFT`` = 17 after 3, at
@@ -224,7 +232,7 @@ Checks
      - Run 035: PASS, 251 ports of 2 modes at 3 corners within 2.4 ps;
        the bad input differs by up to 3.590 ns
    * - ``lp-check-timing``
-     - Release 2.1's own timing targets from its sign-off's ``sta.tsv``:
+     - Release 2.2's own timing targets from its sign-off's ``sta.tsv``:
        setup of at least +0.2 ns at ss_100C_1v60, hold met at
        ff_n40C_1v95 in both modes, the eight unit gates' enables at
        +1.962 ns or more, and a table of every other clock gate's enable
@@ -235,13 +243,13 @@ Checks
        +5.173 ns; release 2.0 (run 031) gave +0.362 ns, +0.133 ns and
        +5.444 ns
    * - ``lp-spare-reach``
-     - The spare groups of the 2.1 layout: at least release 1.1's 79, and
+     - The spare groups of the 2.2 layout: at least release 1.1's 79, and
        the farthest standard cell from a group's centre.
      - Release 1.0's layout, which has no spares
        (``make lp-spare-reach-bad``).
      - Run 035: PASS, 90 groups of 810 gates, farthest cell 381 um away
    * - ``lp-check-files``, ``lp-check-files-ihp``
-     - The 2.1 design descriptions name the files of ``lp/rtl``'s file
+     - The lp and IHP design descriptions name the files of ``lp/rtl``'s file
        lists, in their order.
      - A list with the register file named twice
        (``make lp-check-files-bad``, ``make lp-check-files-ihp-bad``).
@@ -262,14 +270,15 @@ it traces each chain through buffers, hold buffers and the inverter pairs
 that repair put on some scan links, counting inverters, so that a chain
 that inverts its data fails. The release's routed layout passes it too.
 
-Release 2.1 runs release 1.2's own checks on its own layout and RTL (the
+Releases 2.1 and 2.2 run release 1.2's own checks on their own layout and RTL (the
 ``lp-`` targets of ``LP_OWN_CHECKS``): floorplan and pin sides, clocks and
 the memories' capture lag, scan shift through every chain, four-state
 reset, the two kits, latency, density, the abstract, spare reach and the
 fan-out of ``m_llr_ready``, and with them the hand-off SDC and the reset
-pulses. The scan check takes the chain lengths from the 2.1 flow's own
-report, and the two kits are compared between the 2.1 final netlist and
-the IHP netlist of the 2.1 RTL. Within ``make signoff`` they run
+pulses, and release 2.2 adds the port comparison with release 2.1. The
+scan check takes the chain lengths from the lp flow's own report, and the
+two kits are compared between the lp final netlist and the IHP netlist of
+the same RTL. Within ``make signoff`` they run
 as ``signoff-own-lp-layout``, and ``lp-check-timing`` runs last.
 
 The first four results name the commit that added their check, where the

@@ -65,7 +65,7 @@ lp-ports: $(STAMPS)/eco2_tree.done
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(LP_BENCH_DIR) BENCH_RTL=$(LP_FILES_sky130hd) $(LP_BENCH_VARS)
 	$(LP_COMPARE) --before $(LP_RELEASE_DIR)/verilator/bench --after $(LP_BENCH_DIR)/verilator/bench --out $(LP_DIR)/ports
 
-# The same comparison against the 2.0 RTL with 0x01C decoded as REVISION too. It passes only when the comparison
+# The same comparison against lp/rtl with 0x01C decoded as REVISION too. It passes only when the comparison
 # finds a port that differs; a failed bench alone, or a pass, fails it.
 LP_BAD_DIR = $(LP_DIR)/bench_bad
 LP_BAD_TREE = $(LP_BAD_DIR)/tree
