@@ -1785,6 +1785,45 @@ def close_results(case, packet, passes):
     case.check()
 
 
+WAIT_STEER = 8
+WAIT_TIMED_OUT = 8
+WAIT_FIRST_RESULT = 14
+
+
+def waiting_timeouts(case, packet):
+    """Time-outs of entries 8 to 15 fall due while the results of entries 16 to 19 come one a cycle."""
+    case.core_reset(20)
+    case.write("RESULT_TIMEOUT", 0)
+    for index in range(WAIT_STEER):
+        job = case.burst(group_replica(index % GROUPS, 1), packet + index, copies=1)
+        case.result(job, True)
+    singles = [case.burst(group_replica(slot % GROUPS, 1), packet + 0x10 + slot, copies=1)
+               for slot in range(rm.SLOTS)]
+    assert [job.entry for job in singles] == list(range(WAIT_STEER, WAIT_STEER + rm.SLOTS))
+    assert [job.slots[0].number for job in singles] == list(range(rm.SLOTS))
+    case.idle()
+
+    # As in close_results, the write makes every time-out of entries 8 to 15 overdue at once, and the
+    # results land among them. Each job is a one-copy packet, so a result or time-out gives up or
+    # finishes its own packet only, and every order leaves the same counters and an empty store.
+    timed_out = singles[:WAIT_TIMED_OUT]
+    results = [(job, index % 2 == 0) for index, job in enumerate(singles[WAIT_TIMED_OUT:])]
+    case.op("TIMEOUT", timed_out[-1], CLOSE_WRITE_LEAD)
+    case.write("RESULT_TIMEOUT", CLOSE_TIMEOUT)
+    for job in timed_out:
+        case.block.timeout(job)
+    case.wait(WAIT_FIRST_RESULT)
+    for job, passed in results:
+        case.result(job, passed, RESULT_CLOSE)
+    case.idle()
+    assert case.block.read("STATUS") == 0
+    case.check()
+
+    # Every entry has closed, so a repeat of a timed-out job's result is dropped.
+    case.result(timed_out[-1], True, RESULT_LATE)
+    case.check(["STATUS", "DROPPED", "PASSES"])
+
+
 # The delay field counts half nanoseconds from the start of the write's data phase.
 PULSE_DELAYS = range(46)
 PULSE_EDGES = (0, 1, 2)
@@ -1813,6 +1852,8 @@ def run_evict_2_2(case):
     close_results(case, 0x5F00, 1)
     case.note("two passes one a cycle after fails and time-outs, then a slot choice")
     close_results(case, 0x5F40, 2)
+    case.note("time-outs of entries 8 to 15 against results one a cycle")
+    waiting_timeouts(case, 0x5F80)
 
 
 SCENARIOS = [
