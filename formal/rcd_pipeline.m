@@ -3,17 +3,25 @@
 --
 -- The ingest picks a slot from the scheduler's slot views in one cycle and
 -- offers it in the next, after checking that an eviction target is still
--- evictable. The scheduler flags results and time-outs in their cycle and
--- closes one flagged entry a cycle later, unless a store or a slot choice
--- takes that cycle. A store's match was taken at the descriptor and is
--- cut down to live slots at the store.
+-- evictable. The scheduler takes one result or time-out a cycle into an
+-- in-order event queue. A result is always taken, and a due time-out waits
+-- for a cycle without one, the lowest waiting entry first. The head of the
+-- queue fires in every cycle without a store or an eviction. A store's match
+-- was taken at the descriptor and is cut down to live slots at the store.
+--
+-- Every event must be handled before a slot choice or an issue four or more
+-- cycles after it is taken. We keep the age of each queued event (0 in the
+-- first cycle it can fire, saturating at 3) and check it at each issue, and
+-- at each offer for the events that the choice's views missed.
 --
 -- Cut down to three slots (two in bank 0, one in bank 1), five entries with
--- two generations, and two packets of two replicas each (copies 2), with one
--- malformed or cut burst. Left out: data, beat counts (a burst ends in any
--- cycle after its slot is taken), the estimate pacing, the time-out counter
--- (an entry may time out in any cycle after its LLR end), core reset and late
--- answers (both in the message model), the AHB side and the counters.
+-- two generations, a queue of five events, and two packets of two replicas
+-- each (copies 2), with one malformed or cut burst. Left out: data, beat
+-- counts (a burst ends in any cycle after its slot is taken), the estimate
+-- pacing, the time-out counter and its scan (an entry may fall due in any
+-- cycle after its LLR end), a time-out set to zero, the decoder's latency (an
+-- answer may come in any cycle after the issue), core reset and late answers
+-- (both in the message model), the AHB side and the counters.
 
 const
   SLOTS: 3;
@@ -55,8 +63,12 @@ var
   alloc_order: array [0..ENTRIES-1] of entry_t;
   alloc_len: 0..ENTRIES;
   last_entry: entry_t;
-  event_valid: boolean;
-  event_entry: entry_t;
+  timeout_waiting: array [entry_t] of boolean;
+  events: array [0..ENTRIES-1] of entry_t;
+  event_age: array [0..ENTRIES-1] of 0..3;
+  event_count: 0..ENTRIES;
+  young: boolean;
+  young_entry: entry_t;
   job_valid: boolean;
   job_entry: entry_t;
   reading: boolean;
@@ -73,6 +85,7 @@ var
   choice_evict: boolean;
   choice_found: boolean;
   choice_full: boolean;
+  choice_age: 0..4;
   store_valid: boolean;
   drop_valid: boolean;
   left: array [packet_t] of 0..2;
@@ -103,7 +116,7 @@ end;
 
 function free(s: slot_t): boolean;
 begin
-  return !stored[s] & !writing[s];
+  return !stored[s] & !writing[s] | stored[s] & finished[s] & !pinned(s);
 end;
 
 function live(s: slot_t): boolean;
@@ -218,12 +231,16 @@ begin
     count[e] := 0;
     undefine slots[e];
     owed[e] := false;
+    timeout_waiting[e] := false;
   endfor;
   undefine alloc_order;
   alloc_len := 0;
   last_entry := ENTRIES - 1;
-  event_valid := false;
-  undefine event_entry;
+  undefine events;
+  undefine event_age;
+  event_count := 0;
+  young := false;
+  undefine young_entry;
   job_valid := false;
   undefine job_entry;
   reading := false;
@@ -235,6 +252,7 @@ begin
   undefine choice_evict;
   undefine choice_found;
   undefine choice_full;
+  undefine choice_age;
   store_valid := false;
   drop_valid := false;
   left[0] := 2;
@@ -247,8 +265,8 @@ begin
 end;
 
 -- One clock cycle. The rule's parameters are the inputs of the cycle: the
--- symbol beat, the decoder's answer, a time-out, the datapath's last bank
--- read and its last LLR beat.
+-- symbol beat, the decoder's answer, an entry falling due, the datapath's
+-- last bank read and its last LLR beat.
 
 ruleset sym: sym_t; desc: 0..PACKETS; res: 0..ENTRIES; pass: boolean;
         timeout: 0..ENTRIES; last_read: boolean; last_beat: boolean do
@@ -260,7 +278,8 @@ rule "cycle"
   & (sym = beat_cut -> desc < PACKETS)
   & (res < ENTRIES -> owed[res])
   & (res = ENTRIES -> pass)
-  & (timeout < ENTRIES -> (open[timeout] & issued[timeout] & done[timeout] & !taken[timeout]))
+  & (timeout < ENTRIES -> (open[timeout] & issued[timeout] & done[timeout] & !taken[timeout]
+                               & !timeout_waiting[timeout]))
   & (last_read -> (job_busy & !draining))
   & (last_beat -> draining)
 ==>
@@ -268,7 +287,13 @@ var res_hit: boolean;
 var res_entry: entry_t;
 var done_hit: boolean;
 var timeout_due: boolean;
+var timeout_take: boolean;
+var timeout_entry: entry_t;
+var event_put: boolean;
+var put_entry: entry_t;
 var event_fire: boolean;
+var event_entry: entry_t;
+var oldest_age: 0..4;
 var head: slot_t;
 var members: slot_set;
 var failed_next: slot_set;
@@ -322,6 +347,21 @@ begin
     timeout_due := !(res_hit & res_entry = timeout);
   endif;
 
+  -- One event a cycle, a result first
+  timeout_entry := 0;
+  if timeout < ENTRIES then timeout_entry := timeout; endif;
+  for e := ENTRIES-1 to 0 by -1 do
+    if timeout_waiting[e] then timeout_entry := e; endif;
+  endfor;
+  timeout_take := !res_hit & (timeout_due | exists e: entry_t do timeout_waiting[e] endexists);
+  event_put := res_hit | timeout_take;
+  undefine put_entry;
+  if res_hit then
+    put_entry := res_entry;
+  elsif timeout_take then
+    put_entry := timeout_entry;
+  endif;
+
   -- Ingest offer, from the choice registered last cycle
   discard := ingest = alloc & choice_valid & choice_full;
   alloc_valid := ingest = alloc & choice_valid & !choice_full & choice_found
@@ -334,8 +374,25 @@ begin
     endif;
   endif;
 
+  -- Issue
+  pick_queued(pick_found, pick_entry);
+  issue := pick_found & !job_busy & !job_valid & !store_valid
+           & !(young & forall e: entry_t do queued(e) -> e = young_entry endforall);
+  if issue then
+    for i := 0 to ENTRIES-1 do
+      if i < event_count then
+        assert event_age[i] < 3 "an issue passes an event three cycles old";
+      endif;
+    endfor;
+  endif;
+  if alloc_valid then
+    assert choice_age < 3 "a slot choice misses an event three cycles old";
+  endif;
+
   -- Event stage
-  event_fire := event_valid & !store_valid & !alloc_valid;
+  event_fire := event_count > 0 & !store_valid & !(alloc_valid & choice_evict);
+  undefine event_entry;
+  if event_fire then event_entry := events[0]; endif;
   for e: entry_t do close[e] := false; endfor;
   for s: slot_t do members[s] := false; failed_next[s] := failed[s]; endfor;
   size := 0;
@@ -376,7 +433,7 @@ begin
     close[event_entry] := true;
     if passed[event_entry] then
       for e: entry_t do
-        if queued(e) then
+        if queued(e) & !(issue & pick_entry = e) then
           for s: slot_t do
             if members[s] & entry_has(e, s) then close[e] := true; endif;
           endfor;
@@ -428,9 +485,6 @@ begin
     endfor;
   endif;
 
-  -- Issue
-  pick_queued(pick_found, pick_entry);
-  issue := pick_found & !job_busy & !job_valid & !event_valid & !store_valid;
   assert !(issue & upgrade & pick_entry = upgrade_entry) "a pair issues as it becomes a triple";
 
   -- Ingest beats
@@ -456,11 +510,18 @@ begin
     taken[res_entry] := true;
     passed[res_entry] := pass;
   endif;
-  if timeout_due then
-    taken[timeout] := true;
-    passed[timeout] := false;
-    owed[timeout] := false;
+  if timeout_take then
+    taken[timeout_entry] := true;
+    passed[timeout_entry] := false;
+    owed[timeout_entry] := false;
   endif;
+  for e: entry_t do
+    if timeout_take & timeout_entry = e | res_hit & res_entry = e then
+      timeout_waiting[e] := false;
+    elsif timeout_due & timeout = e then
+      timeout_waiting[e] := true;
+    endif;
+  endfor;
   if done_hit then done[drain_entry] := true; endif;
   if issue then issued[pick_entry] := true; endif;
   if queue_new then
@@ -498,15 +559,34 @@ begin
       drop_order(e);
     endif;
   endfor;
-  if !event_valid then
-    event_valid := exists e: entry_t do taken[e] endexists;
-    undefine event_entry;
-    for e: entry_t do
-      if isundefined(event_entry) & taken[e] then event_entry := e; endif;
+  young := event_fire & queue_combine & queue_new;
+  undefine young_entry;
+  if young then young_entry := new_entry; endif;
+
+  -- Edge: event queue
+  oldest_age := 0;
+  for i := 0 to ENTRIES-1 do
+    if i < event_count & event_age[i] + 1 > oldest_age then oldest_age := event_age[i] + 1; endif;
+  endfor;
+  if event_fire then
+    for i := 0 to ENTRIES-2 do
+      if i + 1 < event_count then
+        events[i] := events[i + 1];
+        event_age[i] := event_age[i + 1];
+      endif;
     endfor;
-  elsif event_fire then
-    event_valid := false;
-    undefine event_entry;
+    event_count := event_count - 1;
+    undefine events[event_count];
+    undefine event_age[event_count];
+  endif;
+  for i := 0 to ENTRIES-1 do
+    if i < event_count & event_age[i] < 3 then event_age[i] := event_age[i] + 1; endif;
+  endfor;
+  if event_put then
+    assert event_count < ENTRIES "the event queue overflows";
+    events[event_count] := put_entry;
+    event_age[event_count] := 0;
+    event_count := event_count + 1;
   endif;
 
   -- Edge: slot records
@@ -576,11 +656,14 @@ begin
     choice_evict := p_evict;
     choice_found := p_found;
     choice_full := p_full;
+    -- These views miss every event still queued, the head firing now too.
+    choice_age := oldest_age;
   else
     undefine choice_slot;
     undefine choice_evict;
     undefine choice_found;
     undefine choice_full;
+    undefine choice_age;
   endif;
   choice_valid := ingest = alloc & !drop_valid;
   store_valid := store;
@@ -651,5 +734,11 @@ cover "an eviction target went stale" ingest = alloc & choice_valid & !isundefin
   & choice_evict & choice_found & !evictable(choice_slot);
 cover "a queued pair becomes a triple" store_valid
   & exists e: entry_t do open[e] & !issued[e] & count[e] = 2 endexists;
+
+cover "a due time-out waits for a cycle without a result"
+  exists e: entry_t do timeout_waiting[e] endexists;
+cover "a combine holds the issue for a cycle" young & !job_busy & !job_valid
+  & forall e: entry_t do queued(e) -> e = young_entry endforall;
+cover "an event is two cycles old" exists i: 0..ENTRIES-1 do i < event_count & event_age[i] = 2 endexists;
 
 liveness "the writer always gets a slot" ingest != alloc;
