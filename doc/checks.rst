@@ -203,14 +203,19 @@ Checks
        later time-outs fire a few cycles later.
      - ``lp/rtl`` with ``0x01C`` decoded as ``REVISION`` too
        (``make lp-ports-bad``).
-     - FIGURE-PORTS-1-2
+     - Run 037: PASS, 10 runs equal (the revision run but for reads of
+       ``0x018``); the results run differs in 30,092 of 76,425 lines and
+       the evict run in 4,235 of 76,392; the bad input differs first in
+       line 322
    * - ``lp-ports-2-1``
      - The same comparison of ``lp/rtl`` against release 2.1's RTL (made
        from ``lp/rtl`` with ``tests/cases/release_2_1_rtl.patch``), both
        playing release 2.1's scripts where release 2.2 adds steps, with
        the same two runs required to differ.
      - Shares ``lp-ports-bad``, whose comparison code it uses.
-     - FIGURE-PORTS-2-1
+     - Run 037: PASS, 10 runs equal; the results run differs in 23,814
+       of 58,234 lines and the evict run in 4,282 of 84,586, where the
+       give-up that frees a slot for the held writer fires a cycle sooner
    * - ``lp-check-reset-pulse``
      - 7,728 pulses of ``rst_n`` of 0.25 to 6 ``clk`` periods in the first
        eight ``hclk`` cycles of a write of ``LLR_SHIFT`` = 17 after 3, at

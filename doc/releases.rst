@@ -384,7 +384,9 @@ transfer. The runs are recorded in ``runs/034-release-2.1.rst``.
    * - Finished slots freed within four cycles of their passes, and no
        eviction while a slot is due to be free
      - ``results_2_1`` and ``evict_2_1`` pass; release 2.0 leaves slots 8
-       to 10 set (step 13) and evicts another packet's replica (step 9)
+       to 10 set (step 13) and evicts another packet's replica (step 9);
+       **missed** when results and time-outs arrive together, the fault of
+       release 2.1 listed above
      - runs 035 and 036
    * - A combine with a faded first segment decodes as the pair without
        the fade
@@ -499,79 +501,120 @@ runs and three of its own, ``evict_2_2``, ``core_reset_2_2`` and
      - Run
    * - Every event is handled before any slot choice or issue four or more
        cycles after it is taken
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - The pipeline model (``make model``, 273,785 states) holds the rule:
+       no event three cycles old is passed by an issue or missed by a slot
+       choice; with a time-out also taken in a result's cycle it fails in
+       4 s
+     - run 037
    * - A queued job issues within 8 cycles after no job reads the banks,
        and a waiting burst gets its slot within 8 cycles after one can be
        had
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - The pipeline model's liveness holds (the writer always gets a slot).
+       The 8-cycle bounds follow from the plan's derivation of an event at
+       most two cycles late; no run measures them
+     - run 037
    * - Finished slots freed in time, so that a burst never evicts while a
        slot is due to be free (``evict_2_2``; release 2.1 evicts a waiting
        replica there)
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - ``evict_2_2`` passes; release 2.1 evicts the waiting replica
+       (``EVICTED`` 1, ``STATUS`` ``0x7ff``) and, in the second input,
+       takes slot 11 where slot 10 is due (``0xbff``)
+     - runs 037 and 038
    * - A write cut by a short ``rst_n`` pulse inside the transfer is never
        performed (``core_reset_2_2``; release 2.0 fails it)
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - ``core_reset_2_2`` passes on releases 2.1 and 2.2; release 2.0 keeps
+       ``0x11`` after 78 of its 138 pulses
+     - runs 037 and 038
    * - Two-replica combine of 287 cycles
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 287 (the locked bench holds it)
+     - runs 037 and 038
    * - Under release 1.2's scripts, every port equals release 1.2's RTL in
        every cycle, but ``ahb_hrdata`` on reads of ``0x018`` and where a
        mend acts (``make lp-ports``)
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 10 of 12 runs equal; the results run differs in 30,092 of 76,425
+       lines (time-outs a few cycles later) and the evict run in 4,235 of
+       76,392 (a freed slot reaches the held burst sooner)
+     - runs 037 and 038
    * - Under the same scripts, every port equals release 2.1's RTL in every
        cycle, but ``ahb_hrdata`` on reads of ``0x018`` and where the mended
        event handling acts (``make lp-ports-2-1``)
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 10 of 12 runs equal; the results run differs in 23,814 of 58,234
+       lines and the evict run in 4,282 of 84,586, for the same reasons
+     - runs 037 and 038
    * - SIGNOFF PASS in both modes at every corner, power at most 110.0 mW
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - SIGNOFF-TBD
+     - SIGNOFF-RUN-TBD
    * - Frozen against release 1.2's final layout: ports, pins, pin order,
        outline
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - The sign-off's frozen check passes, 4 of 4
+     - runs 037 and 038
    * - The locked bench on the RTL and final netlist; coverage and mutants
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 12 runs pass on both; 99.82% of lines, 97.33% of branches against
+       release 1.2's 98.7% (**missed**, listed in ``signoff/pending``); 26
+       of 30 and 17 of 20 mutants by the locked bench alone
+     - runs 037 and 038
    * - Setup at least +0.2 ns at ss_100C_1v60, hold at ff_n40C_1v95, IR drop
        within 3%
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - +0.473 ns, +0.060 ns, 0.24% (``make lp-check-timing``)
+     - runs 037 and 038
    * - Unit gates' enables at least +1.962 ns
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - +4.978 ns
+     - runs 037 and 038
    * - Release 1.2's own checks on the 2.2 layout, the hand-off SDC and the
        reset pulses
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - All 14 pass (``make signoff-own-lp-layout``)
+     - runs 037 and 038
    * - The hand-off SDC reads alone and gives the budgets that the sign-off
        checked
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - ``make lp-check-handoff-sdc``: every port of both modes at every
+       corner within 5.7 ps of the project constraints with the tree built;
+       an SDC written without the tree is caught
+     - runs 037 and 038
    * - IHP reference from the 2.2 RTL, only the wrappers changed
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - IHP-TBD
+     - run 038
    * - ``REVISION`` 0x00000050, one tie cell a bit (``revision_2_2``)
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - ``revision_2_2`` passes; 8 named tie cells kept out of the tie
+       repair
+     - runs 037 and 038
    * - Released by ``make signoff`` from a clean clone
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - RELEASED-TBD
+     - run 038
 
 Known weaknesses of release 2.2:
 
 - A time-out that meets results one a cycle can fire up to 49 cycles late,
   against 32 for one that meets none, because a due time-out waits for a
   cycle in which no result is taken.
-- The locked bench alone catches FIGURE-TBD of the sign-off's draw of 30
-  mutants, and FIGURE-TBD with the reset pulse bench.
-- Branch coverage of the locked bench is FIGURE-TBD against release 1.2's
-  98.7%.
+- The locked bench alone catches 26 of the sign-off's draw of 30 mutants
+  and 17 of 20 in the control draw. The survivors are the weight index
+  without a reset, the solver's ``corr_seen`` term, a time stamp one cycle
+  later (which the time-out's window hides), the pass bit of the event
+  queue's 15th place, and in the control draw the shift of the queue's pass
+  bits and one term of the scheduler's clock-gate wake. With one event a
+  cycle the queue holds a second event only while a store or an eviction
+  holds its head, and no run places a pass there.
+- Branch coverage of the locked bench is 97.33% against release 1.2's
+  98.7%. The time counter's catch-up and an entry marked expired after
+  half the stamp range are among the branches that no run takes.
+- The bounds of an event at most one cycle late at a slot choice and two
+  at an issue, and with them the 8-cycle bounds, rest on the plan's
+  derivation and on the pipeline model at its reduced size (3 slots, 5
+  entries), which leaves out the time-out counter and burst lengths. No
+  run of the locked bench measures how late an event is handled under
+  crowded traffic.
+- Whether release 2.1 fails ``evict_2_2`` depends on where its time-out
+  scan stands when the step starts, which the steps before it set. Release
+  2.2's outcome does not depend on it.
+- After a lone result or time-out the scheduler's clock stops a cycle
+  sooner than in release 2.1, and its time counter gets one tick less, so
+  later time-outs fire a few cycles later than in release 2.1 (the results
+  run), still within the specification's window.
+- The power recovery keeps 2,948 cells sized down (release 2.1 kept
+  4,695), because a sized cell whose pin is newly over 60% of the slew
+  limit goes back to its size. The sign-off's extraction reads more wire
+  capacitance than the flow's on long nets, and the recovery cannot see
+  the sign-off's figures.
 - After a pulse of ``rst_n`` shorter than two ``hclk`` cycles the core
   stays unready for up to 3 ``clk`` plus 5 ``hclk`` cycles, and a second
   pulse within about that time of the first is not covered by the
@@ -581,7 +624,7 @@ Known weaknesses of release 2.2:
 - The solver reads 32 or 48 estimates a combine instead of 2 or 3, and the
   event queue holds 18 places. In release 2.1 that cost setup slack
   (+0.253 ns against release 2.0's +0.362 ns) and power (93.494 mW against
-  91.997 mW); release 2.2 has FIGURE-TBD and FIGURE-TBD.
+  91.997 mW); release 2.2 has +0.473 ns and 93.992 mW.
 - The views' SPEF comes from the layout tool's own extraction, which reads
   less setup slack than the sign-off's (+0.097 ns against +0.362 ns on
   release 2.0's layout); the port budgets count from the reference

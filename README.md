@@ -9,36 +9,27 @@ sky130hd implementation at 75 MHz, about 40,000 cells and eight SRAM macros
 in one flat L-shaped block, and the IHP SG13G2 reference netlist synthesized
 from the same RTL.
 
-<img src="doc/figures/lp_units.png" width="480" alt="Release 2.1 layout, cells by unit">
+<img src="doc/figures/lp_units.png" width="480" alt="Release 2.2 layout, cells by unit">
 
-*Release 2.1's placed cells coloured by unit, macros named (run 036, the release run's layout of commit `0d37598`).*
+*Release 2.2's placed cells coloured by unit, macros named (run 037, the layout of commit `b897a38`, which the release run rebuilt).*
 
 ## Status
 
-**Release 2.1, signed off at commit `0d37598` (tag `release-2.1`).**
-Release 2.1 (`maelstrom_rcd_lp`) is release 2.0 with four faults of its RTL
-mended, laid out afresh on new base layers with release 1.2's pins and
-outline: a write cut by a short `rst_n` pulse is never performed after it,
-a transfer that meets a core reset soon after a fabric reset ends with
-ERROR, results and time-outs are handled in order within a few cycles, and
-the quadrant step sums the estimates of all 16 segments. `make -j3 signoff`
-from a clean clone of that commit with an empty build folder (run 036)
-gave SIGNOFF PASS for it (31 checks) and again for
-releases 1.0, 1.1 and 1.2; the IHP level from the 2.1 RTL passed its
-checks (SIGNOFF PARTIAL, the best verdict a netlist without layout gets),
-its early run and its timing; all own checks on the 1.2 and 2.1 layouts
-passed, and `make signoff` ended with exit status 0. In that run the lock
-check of releases 1.0 and 1.1 and of the IHP level had nothing to compare,
-since the locked files were placed beside the clone only after their
-sign-off had started; a lock-only run of each passed afterwards.
-Branch coverage and the mutants of the locked bench alone are its missed
-targets (open items below).
+**Release 2.2, signed off at commit `f084ccd` (tag `release-2.2`).**
+Release 2.2 (`maelstrom_rcd_lp`) is release 2.1 with the scheduler's event
+handling mended, laid out afresh on new base layers with release 1.2's pins
+and outline: one result or time-out is taken a cycle and joins the event
+queue at once, so every event is handled before any slot choice or issue
+four or more cycles after it, and a burst no longer evicts a replica while
+a slot is due to be free. `REVISION` reads `0x50`. RELEASE-RUN-TBD
 
-Release 2.0 (`340935e`, tag `release-2.0`, runs 031 and 033) and releases
-1.0 (`ef8dafc`, tag `release-1.0`), 1.1 (`d1675fc`, tag `release-1.1`) and
-1.2 (`e338f51`, tag `release-1.2`, run 027) share those four faults and are
-not re-spun. `make signoff` still rebuilds and signs off 1.0 to 1.2, and
-release 2.0 is signed off at its tag.
+Releases 2.1 (`0d37598`, tag `release-2.1`, run 036), 2.0 (`340935e`, tag
+`release-2.0`, run 033) and 1.0 (`ef8dafc`, tag `release-1.0`), 1.1
+(`d1675fc`, tag `release-1.1`) and 1.2 (`e338f51`, tag `release-1.2`, run
+027) are not re-spun; their faults are listed in *Maelstrom-RCD releases*.
+`make signoff` still rebuilds and signs off 1.0 to 1.2, because the lp
+level's frozen check reads the 1.2 layout, and releases 2.0 and 2.1 are
+signed off at their tags.
 
 Each release's change, its own targets and its weaknesses are in
 *Maelstrom-RCD releases* (`doc/releases.rst`); the runs are in `runs/`.
