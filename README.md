@@ -38,34 +38,34 @@ Each release's change, its own targets and its weaknesses are in
 
 Every figure is from the sign-off unless its row names a check of ours.
 Release 1.0 is `maelstrom_rcd`, 1.1 `maelstrom_rcd_eco` (ECO 1 on 1.0's
-layout), 1.2 `maelstrom_rcd_eco2` (ECO 2 in metal only), and 2.0 and 2.1
-`maelstrom_rcd_lp` at their commits. Power, IR drop and SRAM timing are
+layout), 1.2 `maelstrom_rcd_eco2` (ECO 2 in metal only), and 2.0, 2.1 and
+2.2 `maelstrom_rcd_lp` at their commits. Power, IR drop and SRAM timing are
 estimates: the SRAM views are typical-only.
 
-| Target | Specification or release goal | 1.0 (runs 007, 027) | 1.1 (runs 022, 027) | 1.2 (run 027) | 2.0 (runs 031, 033) | 2.1 (runs 035, 036) |
-|---|---|---|---|---|---|---|
-| Setup at ss_100C_1v60 | 75 MHz, 5% OCV, 0.4 ns uncertainty; 2.x at least +0.2 ns | +0.645 ns | +0.643 ns | +0.643 ns | +0.362 ns | +0.253 ns |
-| Hold at ff_n40C_1v95 | Met, 50 ps uncertainty | +0.117 ns | +0.115 ns | +0.115 ns | +0.133 ns | +0.123 ns |
-| `hclk` 50 MHz, `shift` at 25 MHz | Met in both modes | 48 of 48 slack items | 48 of 48 | 48 of 48 | 48 of 48 | 48 of 48 |
-| `m_llr_ready` | 1.1 at least +3.0 ns | +1.032 ns | +3.599 ns | +3.595 ns | Into the output register only | Into the output register only |
-| Clock gates' enables | 1.1 within 50 ps of 1.0; 2.x at least +1.962 ns | +2.012 ns | +1.228 ns (**missed**) | +1.227 ns (**missed**) | +5.444 ns | +5.173 ns |
-| Power, sustained workload | 2.x at most 110.0 mW | 129.8 mW | 130.0 mW | 130.0 mW | 91.997 mW | 93.494 mW |
-| Static IR drop | At most 3% | 0.34% | 0.34% | 0.34% | 0.24% | 0.24% |
-| Two-replica combine | Under 300 cycles | 287 | 287 | 287 | 287 (the locked bench holds it) | 287 |
-| Read address to LLR | At most 8 cycles | 8 | 8 | 8 | 8 | 8 |
-| Resets and events | The specification's Resets and Jobs | Four faults (*Maelstrom-RCD releases*) | The same | The same | The same | Mended; the reset pulse check passes |
-| Cells | About 37,000 planned | 40,596 synthesized | 40,832 | 40,892 | 40,673 (54,492 in the layout) | 41,999 (56,536 in the layout) |
-| Outline | L in a box of at most 6,730,000 um2 | 3220 x 2090 um, 45.0% | Frozen | Frozen, base layers too | Frozen against 1.2 (41.4% placed) | Frozen against 1.2 (41.6% placed) |
-| DRC, LVS, antenna | Clean | Clean | Clean | Clean | Clean | Clean |
-| Equivalence, rtl | Netlist equal to RTL | Pass | Pass | Pass | Pass | Pass |
-| Bench and coverage | Self-checking bench; 2.x at least 1.2's | 12 runs; 99.8% lines, 98.7% branches | The same | The same | 12 runs; 99.81% lines, 97.23% branches (**missed**) | 12 runs and the reset pulse bench; 99.82% lines, 97.11% branches (**missed**) |
-| Mutants | Sign-off's draw | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 26 of 30, 17 of 20 (25 of 30 by the locked bench alone, **missed** at a release) |
-| Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 12 of 12 | 13 of 13 |
-| Spare groups | 2.x at least 1.1's | \- | 79 | 79 | 89 | 90 |
-| `REVISION` | 1.2 `0x21`, 2.0 `0x30`, 2.1 `0x40` | 0 | 0 | `0x21` | `0x30` | `0x40` |
-| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns | +4.440 / +9.112 ns |
+| Target | Specification or release goal | 1.0 (runs 007, 027) | 1.1 (runs 022, 027) | 1.2 (run 027) | 2.0 (runs 031, 033) | 2.1 (runs 035, 036) | 2.2 (runs 037, 038) |
+|---|---|---|---|---|---|---|---|
+| Setup at ss_100C_1v60 | 75 MHz, 5% OCV, 0.4 ns uncertainty; 2.x at least +0.2 ns | +0.645 ns | +0.643 ns | +0.643 ns | +0.362 ns | +0.253 ns | +0.473 ns |
+| Hold at ff_n40C_1v95 | Met, 50 ps uncertainty | +0.117 ns | +0.115 ns | +0.115 ns | +0.133 ns | +0.123 ns | +0.060 ns |
+| `hclk` 50 MHz, `shift` at 25 MHz | Met in both modes | 48 of 48 slack items | 48 of 48 | 48 of 48 | 48 of 48 | 48 of 48 | 48 of 48 |
+| `m_llr_ready` | 1.1 at least +3.0 ns | +1.032 ns | +3.599 ns | +3.595 ns | Into the output register only | Into the output register only | Into the output register only |
+| Clock gates' enables | 1.1 within 50 ps of 1.0; 2.x at least +1.962 ns | +2.012 ns | +1.228 ns (**missed**) | +1.227 ns (**missed**) | +5.444 ns | +5.173 ns | +4.978 ns |
+| Power, sustained workload | 2.x at most 110.0 mW | 129.8 mW | 130.0 mW | 130.0 mW | 91.997 mW | 93.494 mW | 93.992 mW |
+| Static IR drop | At most 3% | 0.34% | 0.34% | 0.34% | 0.24% | 0.24% | 0.24% |
+| Two-replica combine | Under 300 cycles | 287 | 287 | 287 | 287 (the locked bench holds it) | 287 | 287 |
+| Read address to LLR | At most 8 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
+| Resets and events | The specification's Resets and Jobs | Four faults (*Maelstrom-RCD releases*) | The same | The same | The same | Mended; the reset pulse check passes | Events in order too (`evict_2_2`, the pipeline model) |
+| Cells | About 37,000 planned | 40,596 synthesized | 40,832 | 40,892 | 40,673 (54,492 in the layout) | 41,999 (56,536 in the layout) | 42,289 (57,012 in the layout) |
+| Outline | L in a box of at most 6,730,000 um2 | 3220 x 2090 um, 45.0% | Frozen | Frozen, base layers too | Frozen against 1.2 (41.4% placed) | Frozen against 1.2 (41.6% placed) | Frozen against 1.2 (41.7% placed) |
+| DRC, LVS, antenna | Clean | Clean | Clean | Clean | Clean | Clean | Clean |
+| Equivalence, rtl | Netlist equal to RTL | Pass | Pass | Pass | Pass | Pass | Pass |
+| Bench and coverage | Self-checking bench; 2.x at least 1.2's | 12 runs; 99.8% lines, 98.7% branches | The same | The same | 12 runs; 99.81% lines, 97.23% branches (**missed**) | 12 runs and the reset pulse bench; 99.82% lines, 97.11% branches (**missed**) | 12 runs; 99.82% lines, 97.33% branches (**missed**) |
+| Mutants | Sign-off's draw | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 26 of 30, 17 of 20 (25 of 30 by the locked bench alone, **missed** at a release) | 26 of 30, 17 of 20, by the locked bench alone |
+| Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 12 of 12 | 13 of 13 | 14 of 14 |
+| Spare groups | 2.x at least 1.1's | \- | 79 | 79 | 89 | 90 | 88 |
+| `REVISION` | 1.2 `0x21`, 2.0 `0x30`, 2.1 `0x40`, 2.2 `0x50` | 0 | 0 | `0x21` | `0x30` | `0x40` | `0x50` |
+| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns | +4.440 / +9.112 ns | IHPTBD |
 
-The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold +0.050 ns in 2.1 and +0.051 ns in every earlier release);
+The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold IHPHOLDTBD);
 the kits comparison found the LLR ports equal in all 22,788 cycles in every
 release.
 
@@ -74,15 +74,10 @@ release.
 `signoff/pending` is the one list of open items:
 
 - `eco-check-timing`: releases 1.1 and 1.2 miss ECO 1's target for the
-  clock gates' enables (+1.228 ns against +2.012 ns). Releases 2.0 and 2.1
+  clock gates' enables (+1.228 ns against +2.012 ns). Releases 2.0 to 2.2
   fix it in their RTL.
-- `lp-coverage`: the locked bench reaches 97.11% of release 2.1's branches
+- `lp-coverage`: the locked bench reaches 97.33% of release 2.2's branches
   against release 1.2's 98.7%.
-- `lp-mutants-bench`: the locked bench alone catches 25 of the sign-off's
-  30 mutants of release 2.1 (bar 85%), since it cannot place a short
-  `rst_n` pulse inside a transfer; the reset pulse bench catches the 26th,
-  and `signoff run --release`, which counts the locked bench alone, was not
-  run.
 
 The weaknesses of every release are listed in *Maelstrom-RCD releases*.
 
@@ -93,10 +88,10 @@ they use first (Python packages from `tests/requirements.txt` in an
 environment of their own) and then runs it. CI judges the lock, design
 description and bench of every level, coverage and mutants of the release
 handed off, the reset pulse check, and the flow, equivalence proof and
-early run of release 2.1. `make -j3 signoff` rebuilds releases 1.0 to 1.2
-and 2.1 from a clean checkout and runs the sign-off on every level, the
-IHP level and our own checks on the 1.2 and 2.1 layouts. `make views`
-writes the 2.1 hand-off views, and `make views-1.2` release 1.2's. Every
+early run of release 2.2. `make -j3 signoff` rebuilds releases 1.0 to 1.2
+and 2.2 from a clean checkout and runs the sign-off on every level, the
+IHP level and our own checks on the 1.2 and 2.2 layouts. `make views`
+writes the 2.2 hand-off views, and `make views-1.2` release 1.2's. Every
 make target is listed in *Maelstrom-RCD make targets* (`doc/targets.rst`).
 
 The project needs the machine's `signoff` command (the sign-off; its
@@ -113,7 +108,7 @@ runs, are listed in `tools/README.rst`. The build folder is `build/`.
 |---|---|
 | `rtl/` | The RTL of release 1.0, with the kit wrappers in `rtl/sky130/` and `rtl/ihp/` |
 | `eco/` | ECO 1 (release 1.1) and, in `eco/eco2/`, ECO 2 (release 1.2) as patches to the RTL and the bench |
-| `lp/` | The RTL of release 2.1 (release 2.0's at its tag) |
+| `lp/` | The RTL of release 2.2 (releases 2.0 and 2.1 at their tags) |
 | `tb/`, `tests/` | The self-checking testbench and its test plan, the model's tests, vectors and the checks' bad inputs |
 | `model/`, `formal/` | The Python reference model, and Murphi models of the slot and job protocol |
 | `constraints/`, `kit/`, `flow/` | SDC for each mode and kit, the kits' set-up, and the layout's scripts and settings |
