@@ -542,8 +542,9 @@ runs and three of its own, ``evict_2_2``, ``core_reset_2_2`` and
        lines and the evict run in 4,282 of 84,586, for the same reasons
      - runs 037 and 038
    * - SIGNOFF PASS in both modes at every corner, power at most 110.0 mW
-     - SIGNOFF-TBD
-     - SIGNOFF-RUN-TBD
+     - SIGNOFF PASS, 31 checks; 93.992 mW on the sustained workload
+       (release 2.1 93.494 mW), an estimate as before
+     - runs 037 and 038
    * - Frozen against release 1.2's final layout: ports, pins, pin order,
        outline
      - The sign-off's frozen check passes, 4 of 4
@@ -571,14 +572,17 @@ runs and three of its own, ``evict_2_2``, ``core_reset_2_2`` and
        an SDC written without the tree is caught
      - runs 037 and 038
    * - IHP reference from the 2.2 RTL, only the wrappers changed
-     - IHP-TBD
-     - run 038
+     - Its sign-off checks pass (lock included), the early run, ``make
+       time-ihp`` (+4.516 ns setup on ``clk``, +9.470 ns on ``hclk``,
+       +0.051 ns hold) and the kits comparison in 22,788 cycles
+     - runs 037 and 038
    * - ``REVISION`` 0x00000050, one tie cell a bit (``revision_2_2``)
      - ``revision_2_2`` passes; 8 named tie cells kept out of the tie
        repair
      - runs 037 and 038
    * - Released by ``make signoff`` from a clean clone
-     - RELEASED-TBD
+     - Every level passed, with release 2.2's figures equal to run 037's;
+       tag ``release-2.2`` at ``f084ccd`` (``runs/037-release-2.2.rst``)
      - run 038
 
 Known weaknesses of release 2.2:

@@ -59,22 +59,7 @@ from a clean checkout (README). Each layout stage is redone only when the conten
      - The worst paths and the groups at risk of a sign-off run, for its record
    * - ``make picture-units``, ``make picture``
      - ``doc/figures/units.png`` (cells by unit), ``doc/figures/layout.png`` (the routed GDS)
-
-
-Every check of our own has a ``-bad`` target that passes only when the check
-fails on a bad input (*Maelstrom-RCD checks beside sign-off*).
-
-The project needs the machine's ``signoff`` command (the sign-off; its
-configurations are ``signoff/maelstrom_rcd.toml`` for release 1.0,
-``signoff/maelstrom_rcd_eco.toml`` for the layout after ECO 1 (release 1.1),
-``signoff/maelstrom_rcd_eco2.toml`` for the layout after ECO 2 (release 1.2)
-``signoff/maelstrom_rcd_lp.toml`` for release 2.2 and ``signoff/maelstrom_rcd_ihp.toml``), OpenROAD-flow-scripts at ``$FLOW_HOME``, the
-sky130A and ihp-sg13g2 kits at ``$PDK_ROOT``, Verilator, Yosys, KLayout with
-its Python module at ``$PYTHON_EXE``, Python 3 with NumPy and pytest, and
-Debian's rumur for ``make model``. The synthesis, placement and routing,
-simulation and equivalence tools, with their versions and the step each
-runs, are listed in ``tools/README.rst``. The build folder is ``build/``.
-   * - ``make lp-bench``, ``make lp-ports``, ``make lp-ports-bad``
+   * - ``make lp-bench``, ``make lp-ports``, ``make lp-ports-2-1``, ``make lp-ports-bad``
      - Release 2.2: the 1.2 bench on ``lp/rtl`` with the lp level's runs (``pairs_2_1``, ``results_2_1``, ``evict_2_2``, ``core_reset_2_2``, ``fabric_reset_2_1`` and ``revision_2_2`` in place of their release 1.2 runs); every port in every cycle of every run against release 1.2's RTL (``lp-ports``) and against release 2.1's (``lp-ports-2-1``), both sides playing the older release's scripts, ``ahb_hrdata`` allowed to differ only on reads of ``0x018`` and the evict and results runs required to differ; the first comparison on an RTL that also decodes ``0x01C`` as ``REVISION``, which must fail
    * - ``make lp-check-reset-pulse``, ``make lp-check-reset-pulse-bad``
      - 7,728 pulses of ``rst_n`` inside a write of ``LLR_SHIFT`` on ``lp/rtl``: none may leave the write done and every transfer must end; the same on the register file of release 2.0, which must fail
@@ -94,3 +79,18 @@ runs, are listed in ``tools/README.rst``. The build folder is ``build/``.
      - Power by group, unit and kind of cell, the clock tree's share and each SRAM port's duty, from the sign-off of release 1.2 and of 2.2, and the table of one against the other
    * - ``make views-1.2``
      - Release 1.2's hand-off views in ``build/views_1.2`` (``make views`` writes release 2.2's)
+
+
+Every check of our own has a ``-bad`` target that passes only when the check
+fails on a bad input (*Maelstrom-RCD checks beside sign-off*).
+
+The project needs the machine's ``signoff`` command (the sign-off; its
+configurations are ``signoff/maelstrom_rcd.toml`` for release 1.0,
+``signoff/maelstrom_rcd_eco.toml`` for the layout after ECO 1 (release 1.1),
+``signoff/maelstrom_rcd_eco2.toml`` for the layout after ECO 2 (release 1.2)
+``signoff/maelstrom_rcd_lp.toml`` for release 2.2 and ``signoff/maelstrom_rcd_ihp.toml``), OpenROAD-flow-scripts at ``$FLOW_HOME``, the
+sky130A and ihp-sg13g2 kits at ``$PDK_ROOT``, Verilator, Yosys, KLayout with
+its Python module at ``$PYTHON_EXE``, Python 3 with NumPy and pytest, and
+Debian's rumur for ``make model``. The synthesis, placement and routing,
+simulation and equivalence tools, with their versions and the step each
+runs, are listed in ``tools/README.rst``. The build folder is ``build/``.

@@ -189,7 +189,7 @@ lp-check-handoff-sdc-bad:
 	  --out $(HANDOFF_BAD_DIR),$(HANDOFF_BAD_DIR).log)
 
 # The integration notes with the figures of the release's own layout, sign-off and views filled in
-INTEGRATION_REVISION = 0x40
+INTEGRATION_REVISION = 0x50
 
 .PHONY: lp-integration-figures
 lp-integration-figures:

@@ -417,3 +417,23 @@ macros over the L's core area. A dash means the stage was not reached.
      - 0
      - 41.6%
      - ``034-release-2.1.rst``
+   * - 037
+     - ``lp/rtl`` at ``29db655`` (release 2.2)
+     - GDS and sign-off of ``maelstrom_rcd_lp`` in the working tree: the first layout failed the slew check on two pins of a net whose driver the power recovery had sized down; after the recovery's mend (``b897a38``) every check passed but the mutants (25 of 30), met at 26 of 30 with a step added to ``evict_2_2``; 14 own checks of the lp level passed
+     - +0.473 (sign-off, 2.2)
+     - 0
+     - +0.060 (sign-off, 2.2)
+     - 0
+     - 0
+     - 41.7%
+     - ``037-release-2.2.rst``
+   * - 038
+     - Clean clone of ``f084ccd``, every level
+     - Release run of release 2.2, ``make -j3 signoff``: SIGNOFF PASS for ``maelstrom_rcd``, ``maelstrom_rcd_eco``, ``maelstrom_rcd_eco2`` and ``maelstrom_rcd_lp`` (31 checks); the IHP level's checks, early run and timing; every own check on the 1.2 and 2.2 layouts and both timing checks; exit status 0. Release 2.2's figures equal run 037's: power 93.992 mW, hold +0.060 ns, IR 0.24%
+     - +0.473 (sign-off, 2.2)
+     - 0
+     - +0.060 (sign-off, 2.2)
+     - 0
+     - 0
+     - 41.7%
+     - ``037-release-2.2.rst``

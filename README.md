@@ -11,7 +11,7 @@ from the same RTL.
 
 <img src="doc/figures/lp_units.png" width="480" alt="Release 2.2 layout, cells by unit">
 
-*Release 2.2's placed cells coloured by unit, macros named (run 037, the layout of commit `b897a38`, which the release run rebuilt).*
+*Release 2.2's placed cells coloured by unit, macros named (run 037, the layout of commit `b897a38`, which release run 038 rebuilt with the same figures).*
 
 ## Status
 
@@ -21,7 +21,14 @@ handling mended, laid out afresh on new base layers with release 1.2's pins
 and outline: one result or time-out is taken a cycle and joins the event
 queue at once, so every event is handled before any slot choice or issue
 four or more cycles after it, and a burst no longer evicts a replica while
-a slot is due to be free. `REVISION` reads `0x50`. RELEASE-RUN-TBD
+a slot is due to be free. `REVISION` reads `0x50`. `make -j3 signoff`
+from a clean clone of that commit with an empty build folder (run 038)
+gave SIGNOFF PASS for it (31 checks) and again for releases 1.0, 1.1 and
+1.2, every lock check included; the IHP level from the 2.2 RTL passed its
+checks (SIGNOFF PARTIAL, the best verdict a netlist without layout gets),
+its early run and its timing; all own checks on the 1.2 and 2.2 layouts
+passed, and `make signoff` ended with exit status 0. Branch coverage is
+its one missed target (open items below).
 
 Releases 2.1 (`0d37598`, tag `release-2.1`, run 036), 2.0 (`340935e`, tag
 `release-2.0`, run 033) and 1.0 (`ef8dafc`, tag `release-1.0`), 1.1
@@ -63,9 +70,9 @@ estimates: the SRAM views are typical-only.
 | Own checks | *Maelstrom-RCD checks beside sign-off* | All pass | All pass | 12 of 12 | 12 of 12 | 13 of 13 | 14 of 14 |
 | Spare groups | 2.x at least 1.1's | \- | 79 | 79 | 89 | 90 | 88 |
 | `REVISION` | 1.2 `0x21`, 2.0 `0x30`, 2.1 `0x40`, 2.2 `0x50` | 0 | 0 | `0x21` | `0x30` | `0x40` | `0x50` |
-| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns | +4.440 / +9.112 ns | IHPTBD |
+| IHP reference | 75 MHz before layout | +4.152 / +9.336 ns | +4.521 / +9.388 ns | +4.257 / +9.126 ns | +4.544 / +9.395 ns | +4.440 / +9.112 ns | +4.516 / +9.470 ns |
 
-The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold IHPHOLDTBD);
+The IHP row gives setup on `clk` and `hclk` (`make time-ihp`; hold +0.051 ns in 2.2, +0.050 ns in 2.1 and +0.051 ns in every earlier release);
 the kits comparison found the LLR ports equal in all 22,788 cycles in every
 release.
 
